@@ -46,7 +46,8 @@ Port                Dir    Width   Description
 ``srst_n``          in     1       ``sclk`` reset, active low, synchronous to ``sclk``
 ``scan_en``         in     1       scan shift enable, 0 in functional mode
 ``test_mode``       in     1       test enable of the clock gates, 0 in functional mode
-``scan_in``         in     18      scan chain inputs, unused in functional mode
+``scan_in``         in     18      scan chain inputs: chains 0 to 15 on ``rclk``, 16 on
+                                   ``pclk``, 17 on ``sclk``
 ``scan_out``        out    18      scan chain outputs, driven 0 in functional mode
 ==================  =====  ======  ===================================================
 
@@ -132,8 +133,8 @@ request channel   4      one per mesh port
 response channel  4      one per mesh port
 ================  =====  =====================================================
 
-A sender's counters are full (8, 4 and 4) when the link turns up, and they are
-held at zero while the link is down.
+A sender's counters are full (8, 4 and 4) when the link turns up, and nothing
+is sent on the port while the link is down.
 
 Link state
 ~~~~~~~~~~
@@ -228,7 +229,13 @@ A reserve arriving on input port P with lane field l, and routed to output
 port Q, claims the lowest-numbered free lane m of Q, records (P, l) as the owner
 of (Q, m), and is forwarded on Q with lane field m. A mesh output lane is free
 for allocation only while its link is up. If Q has no such lane, the reserve is
-answered with a negative acknowledgment on P with lane l.
+answered with a negative acknowledgment on P with lane l. A reserve for a port
+that has a free lane but no request credit waits in its buffer. A reserve whose
+route would leave through the port it arrived on, or turn from a north or south
+input to an east or west output (which only inconsistent COORD values cause), is
+answered with a negative acknowledgment. At the destination, and at a hop that
+refuses it, a reserve is answered in 4 cycles from its input register to the
+input register of the tile that sent it.
 
 At the destination (Q is L), the reserve claims the lowest free ejection lane
 m, records (P, l) as its owner and the packet's source as its ``tid``, commits it
@@ -238,7 +245,10 @@ A response arriving on port Q with lane m looks up the owner (P, l) of output
 lane (Q, m). If (Q, m) is reserved, an acknowledgment commits it and a negative
 acknowledgment frees it, and the response is forwarded on P with lane l. If
 (Q, m) is not reserved, the response is dropped. A response forwarded to L is
-delivered to injection lane l.
+delivered to injection lane l. The commit or free is applied in the cycle the
+response is forwarded, so a response still buffered when its port's link goes
+down leaves its lane reserved, and that lane is then answered with a negative
+acknowledgment like every other reserved lane of the port.
 
 The select of a committed lane is set one cycle after its commit. A lane
 carries data only after its select is set, and an X register loads only when
@@ -260,30 +270,37 @@ cycle. A mesh lane's counter is full at 8. An ejection lane's counter counts
 the 256 words of its buffer, so it is full again only after its stream has left
 on ``ls_out``.
 
+A pinned ejection lane also holds one stream at a time. After a last word or an
+abort marker enters its X register, no further word passes until its credit
+counter is full again, and the lane stays pinned.
+
 Arbitration and simultaneous requests
 -------------------------------------
 
-==============================================  ============================================================
-Requests that meet                              Outcome
-==============================================  ============================================================
-reserves from several input ports for one      one reserve per output port per cycle, chosen round-robin
-output port in one cycle                        over the input ports; the others wait in their buffers
-reserve and the release or drain completion    the reserve sees the state before the cycle, so a lane that
-of a lane of the same port in one cycle        turns free in this cycle is claimed no earlier than the next
-commit, negative acknowledgment, release and   all take effect; they always concern different lanes
-drain completion in one cycle
-responses from several sources for one         one response per port per cycle, round-robin over the
-response output                                 sources; the others wait in their buffers
-AXI4-Lite read and write to one register       the read returns the value from before the write
-accepted in the same cycle
-PIN register written while its lane is not     the pin waits: the lane turns pinned instead of free when
-free                                            its current stream has released and drained
-PIN enable cleared on a pinned lane            the select is cleared, the lane turns draining, then free
-PIN owner or tid changed on a pinned lane      takes effect in the next cycle; the order against data in
-                                                flight is free
-COORD or BACKOFF written during traffic        takes effect in the next cycle; a reserve already routed
-                                                keeps its route
-==============================================  ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - Reserves from several input ports for one output port in one cycle
+     - One reserve per output port per cycle, chosen round-robin over the input ports. The others wait in their buffers.
+   * - A reserve and the release or drain completion of a lane of the same port in one cycle
+     - The reserve sees the state before the cycle, so a lane that turns free in this cycle is claimed no earlier than the next.
+   * - Commit, negative acknowledgment, release and drain completion in one cycle
+     - All take effect. They always concern different lanes.
+   * - Responses from several sources for one response output
+     - One response per port per cycle, round-robin over the sources. The others wait in their buffers.
+   * - AXI4-Lite read and write to one register accepted in the same cycle
+     - The read returns the value from before the write.
+   * - PIN register enabled while its lane is not free
+     - The pin waits. The lane turns pinned instead of free when its current stream has released and drained.
+   * - PIN enable cleared on a pinned lane
+     - The select is cleared, and the lane turns draining, then free.
+   * - PIN owner or tid changed on a pinned lane
+     - Takes effect in the next cycle. The order against data in flight is free.
+   * - COORD or BACKOFF written during traffic
+     - Takes effect in the next cycle. A reserve already routed keeps its route.
 
 Injection lanes
 ---------------
@@ -298,18 +315,25 @@ Each injection lane owns one 128-word buffer (a ``fakeregfile_128x64``).
 3. On an acknowledgment the lane streams from the buffer into the crossbar at
    up to one word per cycle, while it keeps accepting beats. The word from the
    beat with ``tlast`` is sent as the last word.
-4. On a negative acknowledgment the lane waits for BACKOFF ``rclk`` cycles and
-   sends the reserve again, keeping its data.
+4. On a negative acknowledgment the lane presents its reserve again BACKOFF + 1
+   ``rclk`` cycles after the negative acknowledgment reaches it, keeping its
+   data. BACKOFF is read when the negative acknowledgment arrives.
 5. After the beat with ``tlast`` is accepted, ``tready`` stays low until that
    stream's last word has entered the X register. The lane is then idle.
 
-A lane whose INJ_PIN bit is set sends no reserve. It streams into the
+A beat counts toward the 128 words from its acceptance until its word has
+entered the X register or has been discarded by a teardown. A discarded last
+word ends the stream like one that entered the X register.
+
+The INJ_PIN bit is read when the first beat of a stream is accepted and applies
+to the whole stream. A lane whose INJ_PIN bit is set sends no reserve. It streams into the
 crossbar under credits as soon as words are in the buffer, and its data is
 carried by the output lane whose PIN register names (L, l) as owner. ``tdest`` is
 ignored. If no pinned output lane selects it, its words wait.
 
 ``ls_in_tready`` is low while the ``rclk`` internal reset is active and while
-ENABLE is clear.
+ENABLE is clear. While ENABLE is clear an injection lane accepts no beat but
+keeps its state and its buffered words.
 
 Ejection lanes
 --------------
@@ -340,7 +364,10 @@ When the link of mesh port D goes down:
   way, is treated the same;
 * the input lanes and the request and response buffers of D are emptied, and
   packets bound for D are dropped;
-* pinned lanes keep their state and stall until the link is up again.
+* pinned lanes keep their state, receive no abort marker, and stall until the
+  link is up again;
+* an input lane that is discarding stops when its own link goes down, because
+  its buffer is emptied.
 
 When the link turns up again, the credit counters of D are refilled.
 
@@ -368,37 +395,51 @@ Reset alone                     Effect
 
 While either the ``rclk`` or the ``pclk`` internal reset is active, the AXI4-Lite
 port holds ``axil_awready``, ``axil_wready`` and ``axil_arready`` low and
-``axil_bvalid`` and ``axil_rvalid`` low. A transfer can be accepted in the first
-cycle after both internal resets end.
+``axil_bvalid`` and ``axil_rvalid`` low. The port is closed in every ``pclk``
+cycle that overlaps the ``rclk`` internal reset and opens in the first ``pclk`` cycle
+that does not, so a transfer can be accepted in the first cycle after both
+internal resets end. A response that is pending when the ``rclk`` internal reset
+starts is held and presented after it ends.
+
+The mesh valid, last, credit, request, response and link-up outputs are 0 from
+the first ``rclk`` edge at which ``rrst_n`` is low until the internal reset ends.
+Other registered outputs take their reset value at the first edge at which their
+internal reset is active, so ``sb_data_out`` is 0 from the third ``sclk`` edge after
+``srst_n`` falls up to the third edge after it rises.
 
 Registers
 ---------
 
-Registers are 32 bits wide and word aligned. Writes honour ``axil_wstrb``. Bits
+Registers are 32 bits wide and word aligned, and address bits 1:0 are ignored.
+Writes honour ``axil_wstrb``. The slave holds one write and one read at a time.
+AW and W may arrive in either order, and a write takes effect at the edge at
+which the later of the two is accepted. Bits
 not listed read 0 and ignore writes. Writes to read-only registers are ignored
 with an OKAY response. An access to an address not listed returns SLVERR, and a
 read of it returns 0.
 
-=========  ============  ====  =======  ==========================================================
-Address    Name          Type  Reset    Fields
-=========  ============  ====  =======  ==========================================================
-0x000      ID            RO    see text constant 0x48460001
-0x004      CTRL          RW    0        bit 0 ENABLE
-0x008      COORD         RW    0        bits 2:0 x, bits 5:3 y
-0x00C      BACKOFF       RW    16       bits 7:0 wait after a negative acknowledgment, in
-                                        ``rclk`` cycles (0 retries in the next cycle)
-0x010      STATUS        RO    0        bits 3:0 link up per mesh port, bits 7:4 injection lane
-                                        busy, bits 11:8 ejection lane busy, bit 12 ``rclk`` in reset
-0x014      INJ_PIN       RW    0        bits 3:0 pin flag per injection lane
-0x040+4i   PIN[i]        RW    0        output lane i (0 to 19): bit 0 enable, bits 3:1 owner
-                                        port, bits 5:4 owner lane, bits 13:8 tid (ejection lanes)
-0x100+16k  INJ_WORDS[k]  RO    0        words sent by injection lane k into the crossbar
-0x104+16k  INJ_NACKS[k]  RO    0        negative acknowledgments received by injection lane k
-0x108+16k  EJ_WORDS[k]   RO    0        beats delivered on ejection lane k
-0x10C+16k  EJ_STREAMS[k] RO    0        streams ended (beats with ``tlast``) on ejection lane k
-0x140+4k   EJ_ABORTS[k]  RO    0        aborted streams on ejection lane k
-=========  ============  ====  =======  ==========================================================
+=========  =============  ====  =======  =========================================================
+Address    Name           Type  Reset    Fields
+=========  =============  ====  =======  =========================================================
+0x000      ID             RO    fixed    constant 0x48460001
+0x004      CTRL           RW    0        bit 0 ENABLE
+0x008      COORD          RW    0        bits 2:0 x, bits 5:3 y
+0x00C      BACKOFF        RW    16       bits 7:0 wait after a negative acknowledgment, in
+                                         ``rclk`` cycles (0 retries in the next cycle)
+0x010      STATUS         RO    0        bits 3:0 link up per mesh port, bits 7:4 injection lane
+                                         busy, bits 11:8 ejection lane busy
+0x014      INJ_PIN        RW    0        bits 3:0 pin flag per injection lane
+0x040+4i   PIN[i]         RW    0        output lane i (0 to 19): bit 0 enable, bits 3:1 owner
+                                         port, bits 5:4 owner lane, bits 13:8 tid (ejection lanes)
+0x100+16k  INJ_WORDS[k]   RO    0        words sent by injection lane k into the crossbar
+0x104+16k  INJ_NACKS[k]   RO    0        negative acknowledgments received by injection lane k
+0x108+16k  EJ_WORDS[k]    RO    0        beats delivered on ejection lane k
+0x10C+16k  EJ_STREAMS[k]  RO    0        streams ended (beats with ``tlast``) on ejection lane k
+0x140+4k   EJ_ABORTS[k]   RO    0        aborted streams on ejection lane k
+=========  =============  ====  =======  =========================================================
 
+INJ_WORDS counts only words that entered an X register, not words discarded by a
+teardown. EJ_WORDS counts every beat, including the beat of an abort marker.
 The counters are 32 bits, wrap, and belong to the ``rclk`` domain, so an ``rclk``
 reset clears them and a ``pclk`` reset does not. A busy injection lane has
 accepted the first beat of a stream whose last word has not yet entered the X

@@ -1,0 +1,161 @@
+Houndfish-RTR design review
+===========================
+
+The design review tries to break the plan before design work starts, by
+working concrete cases through it step by step and recomputing its budgets.
+Only faults that could be shown with a failing case are kept, and each is
+listed below with its fix, which is now part of the Houndfish-RTR design plan.
+
+The bench runs named in the last column belong to the self-checking top-level
+testbench. The protocol model runs with ``make model`` (``model/messages.m``),
+and the flow figures are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Stream S1 from (0,0) to (1,1) has a stalled consumer, so its tail waits
+       in west lane 0 at (1,0). East lane 0 at (0,0), freed as S1's last word
+       passed, is granted to S2, whose words then follow S1's tail, and north
+       lane 0 at (1,0) is never released.
+     - high
+     - A last word turns its lane to draining, and the lane is free only when
+       its credit counter is full again. An injection lane sends its next
+       reserve only after its previous last word has entered the X register.
+     - ``lane_reuse`` (stalled consumer, back-to-back streams on one lane),
+       ``make model`` with draining
+   * - R2
+     - Ejection lane 0 at (2,0) is freed while up to 255 words of stream A
+       still wait in its SRAM for a slow consumer. A reserve from (5,0) claims
+       the lane and rewrites ``tid``, so the rest of A leaves marked as (5,0).
+       The 64-bit macro also has no bit for last.
+     - high
+     - An ejection lane is free only when all 256 credits are back, so it
+       holds one stream at a time, with ``tid`` and the address of the last
+       word in lane registers.
+     - ``tid_reuse`` (two sources, one destination, slow consumer, ``tid``,
+       ``tlast`` and ``tuser`` checked on every beat)
+   * - R3
+     - North lane 0 at (1,0) is released with its select still on west lane 0,
+       which now carries S2 east. When S3 commits north lane 0, the select is
+       rewritten a cycle late and the S2 word popped in the commit cycle enters
+       S3's circuit. Without a load qualifier a free lane copies S2 for as long
+       as it stays free.
+     - medium
+     - The select is cleared in the cycle of the release, and an X register
+       loads only on a set select bit.
+     - ``lane_reuse`` (a lane reused while its old owner streams elsewhere),
+       testbench assertion that no X register loads without a set select bit
+   * - R4
+     - East lane 3 at (0,0) and (1,0) and ejection lane 3 at (2,0) are pinned
+       for local lane 3. A stream on ``ls_in`` lane 3 still sends a reserve,
+       also claims east lane 0, and every word goes out twice. The pinned
+       ejection lane never records a ``tid``.
+     - medium
+     - A pin flag per injection lane (INJ_PIN) streams on the pinned lane under
+       credits without a reserve, and a pinned ejection lane takes its ``tid``
+       from its PIN register.
+     - ``pinned`` (pinned path from injection to ejection beside dynamic
+       traffic)
+   * - R5
+     - A reset arrives while an O register holds a word. The clock-gate enables
+       fall as the ungated logic resets, the gated registers get no further
+       edge, ``e_valid_out`` stays high and the neighbour takes the same word
+       every cycle. In gate-level simulation from all ones a gated credit
+       counter stays at 15 for an 8-word buffer.
+     - medium
+     - Valid and last bits and every counter stay on ungated flops, and every
+       gate's enable includes its domain's internal reset.
+     - ``rclk_reset``, ``pclk_reset`` and ``srst_reset`` in mid-traffic,
+       four-state reset simulation, gate-level simulation from all ones
+   * - R6
+     - A circuit from (0,0) to (4,0) is streaming when (2,0) resets. If only
+       the two links next to it are cleared, west lane k at (1,0) fills with no
+       owner, the source stalls with ``tready`` low for good, and the lanes at
+       (3,0) and (4,0) never see a last word. A neighbour holding credits also
+       keeps sending during the reset and for two cycles after it.
+     - high
+     - A link-up wire per port and direction is low during the ``rclk`` reset
+       and while ENABLE is clear. A neighbour that sees it low sends nothing on
+       the link and tears every circuit on it down end to end, as given in the
+       Houndfish-RTR interface, Link down and teardown. Credits are refilled
+       when link-up rises. Port behaviour is stated against the internal reset
+       with its two-cycle latency, and the LINK_CLEAR register is dropped.
+     - ``rclk_reset`` and ``link_down``, each checking afterwards that every
+       lane is free and every credit counter full, ``make model`` with a
+       link-down event
+   * - R7
+     - Tile (3,2) loses its coordinates and pins in an ``rclk`` reset. It then
+       routes as (0,0), sends a reserve east that the crossbar cannot feed, and
+       grants a formerly pinned lane to a dynamic reserve, which mixes dynamic
+       data into a static path downstream.
+     - high
+     - Configuration lives in the register block's ``pclk`` flops and is read
+       directly by the ``rclk`` logic. An ``rclk`` reset keeps it. A ``pclk``
+       reset clears it, which drops ENABLE and with it link-up until ENABLE is
+       set again.
+     - ``rclk_reset`` (routing and pins checked afterwards), ``pclk_reset``
+       (link down checked), ``srst_reset``, each with an access in the first
+       cycle after the reset
+   * - R8
+     - The revision takes 33 ps from every path, so a base repaired to +20 ps
+       leaves each repaired path at −13 ps. The crossbar alone has 1,320
+       X-register cones against a budget of 2,000 changed instances, and every
+       Vt swap also uses SLVT headroom.
+     - high
+     - The base flow repairs against a 45 ps setup margin and keeps SLVT at or
+       below 28%.
+     - routed base slack at 892.9 ps recorded in ``runs/`` before the ECO, the
+       ECO's changed share and SLVT share from the project's own scripts
+   * - R9
+     - At 35% output delay tile A may take 574 ps from the mean clock to its
+       pin, and at 35% input delay tile B another 574 ps, which is 1,148 ps
+       against 898 ps. The sample bus at 45% gives 1,058 ps against 987 ps.
+     - medium
+     - The SDC constrains the mesh ports at 65% in and out and the sample bus
+       at 55%, tighter than the requirement.
+     - ``signoff`` timing with the tightened port delays, the project's own
+       check that the routed output port path plus input port path fit one
+       period
+   * - R10
+     - The locked limit of 100,000 cells lets a netlist far above the planned
+       50,000 placed cells pass.
+     - medium
+     - No change. The locked figure is a ceiling of twice the estimate,
+       because synthesis settings alone move the count by half. The planned
+       size is held by the sizing rule (the lane count nearest 50,000 placed
+       cells) and by the cell count that the project reports against its
+       targets.
+     - first synthesis count and the lane-count decision recorded in ``runs/``
+   * - R11
+     - With two 128-bit lanes each moving 64 bits per cycle, a per-lane goal of
+       64 bits passes while the link carries half of its 256 bits.
+     - medium
+     - The goal is per link, ``link_bits_per_cycle`` of at least 256 with every
+       lane of one output link streaming.
+     - ``workload``, which prints ``link_bits_per_cycle``
+   * - R12
+     - Six macros of 8.36 µm with 6 µm channels span 86 µm, so rows from
+       x = 10 µm end at 96 µm, over the band planned for the sample bus and the
+       north and south mesh pins, and they block the north arm.
+     - low
+     - The core is 178 µm by 152 µm. The rows span x = 10 µm to 96 µm, the
+       north and south mesh pins and arms sit east of them, the sample bus runs
+       in a band at x = 66 µm to 96 µm on M5 and M7 over the rows, and the
+       crossbar sits a little east of the centre.
+     - first floorplan and placement in ``runs/``, with the congestion map and
+       the layout picture
+
+Two risks have no failing case. The SRAM inputs need 50 ps of hold at every
+corner from a typical-only view, so hold buffering around the macros may take
+the placed count toward 54,000. The SRAM rows are the densest power area and
+the first place to look in the IR analysis.
+
+A later change to the architecture is reviewed in the same way before it is
+built.
