@@ -20,7 +20,7 @@ module hf_crossbar #(
   input  logic [4*LANES+3:0]                      select_clear,
   input  logic [4*LANES+3:0]                      teardown,
   output logic [4*LANES+3:0]                      entered,
-  output logic [4*LANES+3:0]                      release_lane,
+  output logic [4*LANES+3:0]                      stream_end,
   output logic [4*LANES+3:0]                      x_valid,
   output logic [4*LANES+3:0]                      x_last,
   output logic [4*LANES+3:0][256/LANES-1:0]       x_data
@@ -82,7 +82,7 @@ module hf_crossbar #(
       .select       (select[j]),
       .go           (go[j]),
       .entered      (entered[j]),
-      .release_lane (release_lane[j]),
+      .stream_end   (stream_end[j]),
       .x_valid      (x_valid[j]),
       .x_last       (x_last[j]),
       .x_data       (x_data[j])

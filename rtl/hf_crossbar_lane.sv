@@ -21,7 +21,7 @@ module hf_crossbar_lane #(
   output logic [INPUTS-1:0]            select,
   output logic                         go,
   output logic                         entered,
-  output logic                         release_lane,
+  output logic                         stream_end,
   output logic                         x_valid,
   output logic                         x_last,
   output logic [WIDTH-1:0]             x_data
@@ -37,7 +37,7 @@ module hf_crossbar_lane #(
   logic                                     last_taken;
   logic                                     load;
   logic                                     abort_go;
-  logic                                     ends_stream;
+  logic                                     release_lane;
   logic [WIDTH-1:0]                         mux_data;
   logic [WIDTH-1:0]                         input_word [INPUTS];
   logic                                     x_clk;
@@ -69,8 +69,8 @@ module hf_crossbar_lane #(
   assign load = go & head_taken;
   assign abort_go = abort & credit_ok;
   assign entered = load | abort_go;
-  assign ends_stream = (load & last_taken) | abort_go;
-  assign release_lane = ends_stream & !pinned;
+  assign stream_end = (load & last_taken) | abort_go;
+  assign release_lane = stream_end & !pinned;
 
   // keep stops synthesis from merging the copies back into one register
   (* keep *) always_ff @(posedge clk) begin
@@ -104,7 +104,7 @@ module hf_crossbar_lane #(
       x_last <= 1'b0;
     end else begin
       x_valid <= load & valid_taken;
-      x_last <= ends_stream;
+      x_last <= stream_end;
     end
   end
 

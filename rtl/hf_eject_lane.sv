@@ -29,9 +29,9 @@ module hf_eject_lane (
   logic         write_end;
   logic [8:0]   write_pointer;
   logic [8:0]   read_pointer;
-  logic [255:0] end_flags;
-  logic         abort_stored;
-  logic [7:0]   abort_address;
+  logic         end_stored;
+  logic         end_abort;
+  logic [7:0]   end_address;
   logic         unread;
   logic         issue_with_take;
   logic         issue_without_take;
@@ -78,18 +78,13 @@ module hf_eject_lane (
   assign write_data = word_data & {64{word_valid}};
   assign write_end = (word_valid & word_last) | word_abort;
 
-  // a pinned lane can hold many short streams at once, so the end of
-  // every stream is kept per word and not in a single address register
+  // one end address is enough because the lane table admits no word after
+  // an end until the buffer is empty, for pinned lanes as well
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 256; i++) begin
-      if (write_enable && write_pointer[7:0] == i[7:0])
-        end_flags[i] <= write_end;
+    if (write_end) begin
+      end_address <= write_pointer[7:0];
+      end_abort <= word_abort;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (word_abort)
-      abort_address <= write_pointer[7:0];
   end
 
   // buffer read
@@ -97,22 +92,22 @@ module hf_eject_lane (
 
   // a read is issued only when its word will find room in the queue, and
   // this cycle's beat counts, so tready reaches the macro read enable and
-  // selects between two decisions made from flops. The end flags are taken
-  // without read_issue to keep tready out of the flag lookup, and are used
-  // only with flight_valid.
+  // selects between two decisions made from flops. The end match is taken
+  // without read_issue to keep tready out of the compare, and is used only
+  // with flight_valid.
   assign unread = (write_pointer != read_pointer);
   assign issue_with_take = unread & !(s_valid & flight_valid);
   assign issue_without_take = unread & (!h_valid | (!s_valid & !flight_valid));
   assign read_issue = take ? issue_with_take : issue_without_take;
 
-  assign read_end = end_flags[read_pointer[7:0]];
-  assign read_abort = read_end & abort_stored & (read_pointer[7:0] == abort_address);
+  assign read_end = end_stored & (read_pointer[7:0] == end_address);
+  assign read_abort = read_end & end_abort;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
-      abort_stored <= 1'b0;
+      end_stored <= 1'b0;
       flight_valid <= 1'b0;
       flight_end <= 1'b0;
       flight_abort <= 1'b0;
@@ -121,10 +116,10 @@ module hf_eject_lane (
         write_pointer <= write_pointer + 9'd1;
       if (read_issue)
         read_pointer <= read_pointer + 9'd1;
-      if (word_abort)
-        abort_stored <= 1'b1;
-      else if (flight_valid && flight_abort)
-        abort_stored <= 1'b0;
+      if (write_end)
+        end_stored <= 1'b1;
+      else if (flight_valid && flight_end)
+        end_stored <= 1'b0;
       flight_valid <= read_issue;
       flight_end <= unread & read_end;
       flight_abort <= unread & read_abort;
@@ -265,6 +260,8 @@ module hf_eject_lane (
       buffer_no_collision: assert (!(read_issue && write_enable && read_pointer[7:0] == write_pointer[7:0]));
     if (!rst)
       queue_no_overflow: assert (!(h_valid && s_valid && flight_valid && !take));
+    if (!rst)
+      single_stream_end: assert (!(write_end && end_stored));
   end
 
 endmodule

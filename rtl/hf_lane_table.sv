@@ -21,7 +21,7 @@ module hf_lane_table #(
   output logic [4*LANES+3:0][1:0]       owner_lane,
 
   input  logic [4*LANES+3:0]            entered,
-  input  logic [4*LANES+3:0]            release_lane,
+  input  logic [4*LANES+3:0]            stream_end,
   input  logic [4*LANES+3:0]            credit_return,
   output logic [4*LANES+3:0]            credit_ok,
   output logic [4*LANES+3:0]            abort,
@@ -70,6 +70,7 @@ module hf_lane_table #(
     logic                     pin;
     logic                     full;
     logic                     returned;
+    logic                     holding_next;
 
     assign up = EJECTION || link_up[PORT % 4];
     assign up_next = EJECTION || link_up_next[PORT % 4];
@@ -112,7 +113,7 @@ module hf_lane_table #(
             state_next = FREE;
         end
         COMMITTED: begin
-          if (release_lane[j] || teardown[j])
+          if (stream_end[j] || teardown[j])
             state_next = DRAINING;
         end
         DRAINING: begin
@@ -169,13 +170,32 @@ module hf_lane_table #(
         count <= count_next;
     end
 
+    // a pinned ejection lane takes no word after a last word or abort until all
+    // its credits are back, because the ejection buffer keeps one stream end only
+    if (EJECTION) begin : g_pinned_hold
+      logic holding;
+
+      assign holding_next = ((state == PINNED) && stream_end[j]) || (holding && count_next != FULL);
+
+      always_ff @(posedge clk) begin
+        if (rst)
+          holding <= 1'b0;
+        else
+          holding <= holding_next;
+      end
+
+      hold_blocks_entry: assert property (@(posedge clk) disable iff (rst) !(holding && entered[j]));
+    end else begin : g_no_hold
+      assign holding_next = 1'b0;
+    end
+
     // credit and abort flags are registered from next-state terms to keep the pop path short
     always_ff @(posedge clk) begin
       if (rst) begin
         credit_state <= EJECTION;
         abort_state <= 1'b0;
       end else begin
-        credit_state <= up_next && (!up || count_next != '0);
+        credit_state <= up_next && (!up || count_next != '0) && !holding_next;
         abort_state <= (state_next == COMMITTED) && (state == COMMITTED) && up_next && owner_down_next;
       end
     end

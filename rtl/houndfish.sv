@@ -206,7 +206,7 @@ module houndfish #(
   logic [COUNT-1:0]                    select_clear;
   logic [COUNT-1:0]                    teardown;
   logic [COUNT-1:0]                    entered;
-  logic [COUNT-1:0]                    release_lane;
+  logic [COUNT-1:0]                    stream_end;
   logic [COUNT-1:0]                    x_valid;
   logic [COUNT-1:0]                    x_last;
   logic [COUNT-1:0][WIDTH-1:0]         x_data;
@@ -547,7 +547,7 @@ module houndfish #(
     .select_clear  (select_clear),
     .teardown      (teardown),
     .entered       (entered),
-    .release_lane  (release_lane),
+    .stream_end    (stream_end),
     .x_valid       (x_valid),
     .x_last        (x_last),
     .x_data        (x_data)
@@ -574,7 +574,7 @@ module houndfish #(
     .owner_port     (owner_port),
     .owner_lane     (owner_lane),
     .entered        (entered),
-    .release_lane   (release_lane),
+    .stream_end     (stream_end),
     .credit_return  (credit_return),
     .credit_ok      (credit_ok),
     .abort          (abort),
