@@ -369,6 +369,17 @@ When the link of mesh port D goes down:
 * an input lane that is discarding stops when its own link goes down, because
   its buffer is emptied.
 
+A reserved lane whose owner is an input lane of D sends no further response
+toward its owner, even after the link is up again. An acknowledgment commits
+it only so that it receives an abort marker, and a negative acknowledgment or
+a link-down of its own port frees it. The select of a committed lane whose
+owner is an input lane of D is cleared when the link goes down, so the lane
+takes no word before its abort marker. A committed lane of D that is still
+waiting to send an abort marker is released without it. An injection lane
+whose committed output lane is released by a link-down discards its stream up
+to and including the beat with ``tlast``, is then idle, and sends no reserve for
+that stream again.
+
 When the link turns up again, the credit counters of D are refilled.
 
 Resets
