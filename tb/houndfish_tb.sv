@@ -1,0 +1,1630 @@
+`timescale 1ns/1ps
+
+`include "tb/hf_vip_axil.sv"
+`include "tb/hf_vip_mesh.sv"
+`include "tb/hf_vip_stream.sv"
+
+module houndfish_tb;
+
+  import hf_ref_pkg::*;
+  import hf_score_pkg::*;
+  import hf_mesh_pkg::*;
+  import hf_stream_pkg::*;
+  import hf_axil_pkg::*;
+
+  localparam bit [11:0] ID = 12'h000;
+  localparam bit [11:0] CTRL = 12'h004;
+  localparam bit [11:0] COORD = 12'h008;
+  localparam bit [11:0] BACKOFF = 12'h00C;
+  localparam bit [11:0] STATUS = 12'h010;
+  localparam bit [11:0] INJ_PIN = 12'h014;
+
+  real period_ns;
+  real sclk_ns;
+  string test;
+  int seed;
+  int limit;
+
+  logic rclk;
+  logic pclk;
+  logic sclk;
+  logic rrst_n;
+  logic prst_n;
+  logic srst_n;
+  logic [17:0] scan_out;
+
+  // mesh ports by number
+  logic [255:0] data_out [4];
+  logic [3:0] valid_out [4];
+  logic [3:0] last_out [4];
+  logic [3:0] credit_in [4];
+  logic [255:0] data_in [4];
+  logic [3:0] valid_in [4];
+  logic [3:0] last_in [4];
+  logic [3:0] credit_out [4];
+  logic [13:0] req_out [4];
+  logic req_valid_out [4];
+  logic req_credit_in [4];
+  logic [13:0] req_in [4];
+  logic req_valid_in [4];
+  logic req_credit_out [4];
+  logic [2:0] rsp_out [4];
+  logic rsp_valid_out [4];
+  logic rsp_credit_in [4];
+  logic [2:0] rsp_in [4];
+  logic rsp_valid_in [4];
+  logic rsp_credit_out [4];
+  logic link_up_out [4];
+  logic link_up_in [4];
+
+  logic [255:0] ls_in_tdata;
+  logic [3:0] ls_in_tvalid;
+  logic [3:0] ls_in_tready;
+  logic [3:0] ls_in_tlast;
+  logic [23:0] ls_in_tdest;
+  logic [255:0] ls_out_tdata;
+  logic [3:0] ls_out_tvalid;
+  logic [3:0] ls_out_tready;
+  logic [3:0] ls_out_tlast;
+  logic [23:0] ls_out_tid;
+  logic [3:0] ls_out_tuser;
+
+  logic [11:0] axil_awaddr;
+  logic axil_awvalid;
+  logic axil_awready;
+  logic [31:0] axil_wdata;
+  logic [3:0] axil_wstrb;
+  logic axil_wvalid;
+  logic axil_wready;
+  logic [1:0] axil_bresp;
+  logic axil_bvalid;
+  logic axil_bready;
+  logic [11:0] axil_araddr;
+  logic axil_arvalid;
+  logic axil_arready;
+  logic [31:0] axil_rdata;
+  logic [1:0] axil_rresp;
+  logic axil_rvalid;
+  logic axil_rready;
+
+  logic [259:0] sb_data_in;
+  logic [259:0] sb_data_out;
+
+  houndfish dut (
+    .rclk(rclk),
+    .pclk(pclk),
+    .sclk(sclk),
+    .rrst_n(rrst_n),
+    .prst_n(prst_n),
+    .srst_n(srst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(18'd0),
+    .scan_out(scan_out),
+
+    .n_data_out(data_out[N]),
+    .n_valid_out(valid_out[N]),
+    .n_last_out(last_out[N]),
+    .n_credit_in(credit_in[N]),
+    .n_data_in(data_in[N]),
+    .n_valid_in(valid_in[N]),
+    .n_last_in(last_in[N]),
+    .n_credit_out(credit_out[N]),
+    .n_req_out(req_out[N]),
+    .n_req_valid_out(req_valid_out[N]),
+    .n_req_credit_in(req_credit_in[N]),
+    .n_req_in(req_in[N]),
+    .n_req_valid_in(req_valid_in[N]),
+    .n_req_credit_out(req_credit_out[N]),
+    .n_rsp_out(rsp_out[N]),
+    .n_rsp_valid_out(rsp_valid_out[N]),
+    .n_rsp_credit_in(rsp_credit_in[N]),
+    .n_rsp_in(rsp_in[N]),
+    .n_rsp_valid_in(rsp_valid_in[N]),
+    .n_rsp_credit_out(rsp_credit_out[N]),
+    .n_link_up_out(link_up_out[N]),
+    .n_link_up_in(link_up_in[N]),
+
+    .e_data_out(data_out[E]),
+    .e_valid_out(valid_out[E]),
+    .e_last_out(last_out[E]),
+    .e_credit_in(credit_in[E]),
+    .e_data_in(data_in[E]),
+    .e_valid_in(valid_in[E]),
+    .e_last_in(last_in[E]),
+    .e_credit_out(credit_out[E]),
+    .e_req_out(req_out[E]),
+    .e_req_valid_out(req_valid_out[E]),
+    .e_req_credit_in(req_credit_in[E]),
+    .e_req_in(req_in[E]),
+    .e_req_valid_in(req_valid_in[E]),
+    .e_req_credit_out(req_credit_out[E]),
+    .e_rsp_out(rsp_out[E]),
+    .e_rsp_valid_out(rsp_valid_out[E]),
+    .e_rsp_credit_in(rsp_credit_in[E]),
+    .e_rsp_in(rsp_in[E]),
+    .e_rsp_valid_in(rsp_valid_in[E]),
+    .e_rsp_credit_out(rsp_credit_out[E]),
+    .e_link_up_out(link_up_out[E]),
+    .e_link_up_in(link_up_in[E]),
+
+    .s_data_out(data_out[S]),
+    .s_valid_out(valid_out[S]),
+    .s_last_out(last_out[S]),
+    .s_credit_in(credit_in[S]),
+    .s_data_in(data_in[S]),
+    .s_valid_in(valid_in[S]),
+    .s_last_in(last_in[S]),
+    .s_credit_out(credit_out[S]),
+    .s_req_out(req_out[S]),
+    .s_req_valid_out(req_valid_out[S]),
+    .s_req_credit_in(req_credit_in[S]),
+    .s_req_in(req_in[S]),
+    .s_req_valid_in(req_valid_in[S]),
+    .s_req_credit_out(req_credit_out[S]),
+    .s_rsp_out(rsp_out[S]),
+    .s_rsp_valid_out(rsp_valid_out[S]),
+    .s_rsp_credit_in(rsp_credit_in[S]),
+    .s_rsp_in(rsp_in[S]),
+    .s_rsp_valid_in(rsp_valid_in[S]),
+    .s_rsp_credit_out(rsp_credit_out[S]),
+    .s_link_up_out(link_up_out[S]),
+    .s_link_up_in(link_up_in[S]),
+
+    .w_data_out(data_out[W]),
+    .w_valid_out(valid_out[W]),
+    .w_last_out(last_out[W]),
+    .w_credit_in(credit_in[W]),
+    .w_data_in(data_in[W]),
+    .w_valid_in(valid_in[W]),
+    .w_last_in(last_in[W]),
+    .w_credit_out(credit_out[W]),
+    .w_req_out(req_out[W]),
+    .w_req_valid_out(req_valid_out[W]),
+    .w_req_credit_in(req_credit_in[W]),
+    .w_req_in(req_in[W]),
+    .w_req_valid_in(req_valid_in[W]),
+    .w_req_credit_out(req_credit_out[W]),
+    .w_rsp_out(rsp_out[W]),
+    .w_rsp_valid_out(rsp_valid_out[W]),
+    .w_rsp_credit_in(rsp_credit_in[W]),
+    .w_rsp_in(rsp_in[W]),
+    .w_rsp_valid_in(rsp_valid_in[W]),
+    .w_rsp_credit_out(rsp_credit_out[W]),
+    .w_link_up_out(link_up_out[W]),
+    .w_link_up_in(link_up_in[W]),
+
+    .ls_in_tdata(ls_in_tdata),
+    .ls_in_tvalid(ls_in_tvalid),
+    .ls_in_tready(ls_in_tready),
+    .ls_in_tlast(ls_in_tlast),
+    .ls_in_tdest(ls_in_tdest),
+    .ls_out_tdata(ls_out_tdata),
+    .ls_out_tvalid(ls_out_tvalid),
+    .ls_out_tready(ls_out_tready),
+    .ls_out_tlast(ls_out_tlast),
+    .ls_out_tid(ls_out_tid),
+    .ls_out_tuser(ls_out_tuser),
+
+    .axil_awaddr(axil_awaddr),
+    .axil_awvalid(axil_awvalid),
+    .axil_awready(axil_awready),
+    .axil_wdata(axil_wdata),
+    .axil_wstrb(axil_wstrb),
+    .axil_wvalid(axil_wvalid),
+    .axil_wready(axil_wready),
+    .axil_bresp(axil_bresp),
+    .axil_bvalid(axil_bvalid),
+    .axil_bready(axil_bready),
+    .axil_araddr(axil_araddr),
+    .axil_arvalid(axil_arvalid),
+    .axil_arready(axil_arready),
+    .axil_rdata(axil_rdata),
+    .axil_rresp(axil_rresp),
+    .axil_rvalid(axil_rvalid),
+    .axil_rready(axil_rready),
+
+    .sb_data_in(sb_data_in),
+    .sb_data_out(sb_data_out)
+  );
+
+  // pclk toggles on every rclk rising edge, so their rising edges align
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.925926;
+    sclk_ns = 1.017253;
+    rclk = 0;
+    pclk = 0;
+    sclk = 0;
+    forever begin
+      #(period_ns / 2);
+      rclk = 1;
+      pclk = ~pclk;
+      #(period_ns / 2);
+      rclk = 0;
+    end
+  end
+
+  initial begin
+    #0.37;
+    forever begin
+      #(sclk_ns / 2);
+      sclk = ~sclk;
+    end
+  end
+
+  // reset windows in rclk cycles
+  int rrst_request;
+  int rrst_low_t;
+  int rrst_high_t;
+  int prst_request;
+  int prst_low_t;
+  int prst_high_t;
+
+  function automatic bit rclk_in_reset(int cycle);
+    return cycle >= rrst_low_t + 2 && cycle < rrst_high_t + 2;
+  endfunction
+
+  function automatic bit rclk_outputs_off(int cycle);
+    return cycle >= rrst_low_t + 3 && cycle < rrst_high_t + 2;
+  endfunction
+
+  // pclk cycle starting at rclk cycle first lies in an internal reset
+  function automatic bit axil_blocked(int first);
+    return first >= rrst_low_t + 3 && first + 1 < rrst_high_t + 2 ||
+           first >= prst_low_t + 6 && first + 1 < prst_high_t + 4;
+  endfunction
+
+  // link tracking
+  int link_high [4];
+  int link_fall_at [4];
+  bit [4:0] out_history [4];
+  bit [4:0] in_history [4];
+  bit enable_seen;
+  int enable_changed;
+
+  task automatic drive_phase();
+    if (rrst_request > 0) begin
+      rrst_n = 0;
+      rrst_low_t = now;
+      rrst_high_t = now + rrst_request;
+      rrst_request = 0;
+    end
+    if (now == rrst_high_t)
+      rrst_n = 1;
+    if (pclk && prst_request > 0) begin
+      prst_n = 0;
+      prst_low_t = now;
+      prst_high_t = now + 2 * prst_request;
+      prst_request = 0;
+    end
+    if (pclk && now >= prst_high_t)
+      prst_n = 1;
+
+    for (int p = 0; p < 4; p++) begin
+      neighbour[p].garbage = now >= rrst_low_t + 3 && now <= rrst_high_t + 2 && rrst_low_t >= 0;
+      neighbour[p].drive();
+      data_in[p] = neighbour[p].data_in;
+      valid_in[p] = neighbour[p].valid_in;
+      last_in[p] = neighbour[p].last_in;
+      credit_in[p] = neighbour[p].credit_in;
+      req_in[p] = neighbour[p].req_in;
+      req_valid_in[p] = neighbour[p].req_valid_in;
+      req_credit_in[p] = neighbour[p].req_credit_in;
+      rsp_in[p] = neighbour[p].rsp_in;
+      rsp_valid_in[p] = neighbour[p].rsp_valid_in;
+      rsp_credit_in[p] = neighbour[p].rsp_credit_in;
+      link_up_in[p] = neighbour[p].link_up_in;
+    end
+
+    source.drive();
+    ls_in_tdata = source.tdata;
+    ls_in_tvalid = source.tvalid;
+    ls_in_tlast = source.tlast;
+    ls_in_tdest = source.tdest;
+
+    sink.drive();
+    ls_out_tready = sink.tready;
+
+    if (pclk) begin
+      axil.drive();
+      axil_awaddr = axil.awaddr;
+      axil_awvalid = axil.awvalid;
+      axil_wdata = axil.wdata;
+      axil_wstrb = axil.wstrb;
+      axil_wvalid = axil.wvalid;
+      axil_bready = axil.bready;
+      axil_araddr = axil.araddr;
+      axil_arvalid = axil.arvalid;
+      axil_rready = axil.rready;
+    end
+  endtask
+
+  task automatic sample_phase();
+    bit off = rclk_outputs_off(now);
+
+    if (now == rrst_low_t + 3)
+      board.rclk_reset();
+    if (now == rrst_high_t + 2)
+      model.rclk_reset_end();
+    if (now == prst_low_t + 4)
+      model.pclk_reset();
+
+    // quiet during rclk reset
+    if (off) begin
+      for (int p = 0; p < 4; p++)
+        if (valid_out[p] !== 0 || last_out[p] !== 0 || credit_out[p] !== 0 || req_valid_out[p] !== 0 ||
+            req_credit_out[p] !== 0 || rsp_valid_out[p] !== 0 || rsp_credit_out[p] !== 0 || link_up_out[p] !== 0)
+          fail($sformatf("port %s drives a valid, credit or link-up output during the rclk reset", port_name(p)));
+      if (ls_in_tready !== 0 || ls_out_tvalid !== 0)
+        fail("stream port drives tready or tvalid during the rclk reset");
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      neighbour[p].data_out = data_out[p];
+      neighbour[p].valid_out = valid_out[p];
+      neighbour[p].last_out = last_out[p];
+      neighbour[p].credit_out = credit_out[p];
+      neighbour[p].req_out = req_out[p];
+      neighbour[p].req_valid_out = req_valid_out[p];
+      neighbour[p].req_credit_out = req_credit_out[p];
+      neighbour[p].rsp_out = rsp_out[p];
+      neighbour[p].rsp_valid_out = rsp_valid_out[p];
+      neighbour[p].rsp_credit_out = rsp_credit_out[p];
+      neighbour[p].link_up_out = link_up_out[p];
+      neighbour[p].sample();
+      track_link(p);
+    end
+
+    sink.tvalid = ls_out_tvalid;
+    sink.tdata = ls_out_tdata;
+    sink.tlast = ls_out_tlast;
+    sink.tid = ls_out_tid;
+    sink.tuser = ls_out_tuser;
+    sink.in_reset = now >= rrst_low_t + 2 && now <= rrst_high_t + 3;
+    sink.sample();
+
+    source.tready = ls_in_tready;
+    source.sample();
+
+    if (!pclk) begin
+      axil.awready = axil_awready;
+      axil.wready = axil_wready;
+      axil.bresp = axil_bresp;
+      axil.bvalid = axil_bvalid;
+      axil.arready = axil_arready;
+      axil.rdata = axil_rdata;
+      axil.rresp = axil_rresp;
+      axil.rvalid = axil_rvalid;
+      axil.blocked = axil_blocked(now - 1);
+      axil.sample();
+    end
+
+    // link-up and tready follow ENABLE
+    if (model.enabled() != enable_seen) begin
+      enable_seen = model.enabled();
+      enable_changed = now;
+    end
+    if (now - enable_changed > 8 && now > rrst_high_t + 8 && now > prst_low_t + 12) begin
+      for (int p = 0; p < 4; p++)
+        if (link_up_out[p] !== enable_seen)
+          fail($sformatf("%s link-up is %b with ENABLE %0d", port_name(p), link_up_out[p], enable_seen));
+      if (!enable_seen && ls_in_tready !== 0)
+        fail("ls_in_tready high while ENABLE is clear");
+    end
+
+    if (now > 4 && scan_out !== 0)
+      fail("scan_out is not 0 in functional mode");
+
+    model.tick();
+    if (now > limit)
+      fail($sformatf("watchdog: run %s passed %0d cycles", test, limit));
+  endtask
+
+  // the tile sees a link down one cycle after either link-up wire is low and
+  // its port registers empty a cycle later, so the model takes the link down
+  // three cycles after the bench sees the first low level
+  task automatic track_link(int p);
+    bit own = link_up_out[p] === 1'b1;
+    bit theirs = neighbour[p].up_drive;
+    out_history[p] = {out_history[p][3:0], own};
+    in_history[p] = {in_history[p][3:0], theirs};
+    if (own && theirs)
+      link_high[p]++;
+    else begin
+      link_high[p] = 0;
+      if (model.link[p] && link_fall_at[p] < 0)
+        link_fall_at[p] = now + 3;
+    end
+    if (link_fall_at[p] >= 0 && now >= link_fall_at[p]) begin
+      model.link_down(p);
+      link_fall_at[p] = -1;
+    end
+    if (!model.link[p] && link_fall_at[p] < 0 && link_high[p] >= 4 && !rclk_in_reset(now))
+      model.link_up(p);
+
+    // up three cycles after both wires rise, down the cycle after either
+    // falls, plus one cycle for the output register
+    if (now > 6 && !(out_history[p][2] && out_history[p][3] && in_history[p][3] && in_history[p][4]))
+      if (valid_out[p] !== 0 || last_out[p] !== 0 || credit_out[p] !== 0 || req_valid_out[p] !== 0 ||
+          req_credit_out[p] !== 0 || rsp_valid_out[p] !== 0 || rsp_credit_out[p] !== 0)
+        fail($sformatf("port %s sends while its link is down", port_name(p)));
+  endtask
+
+  initial begin
+    rrst_n = 0;
+    prst_n = 0;
+    srst_n = 0;
+    rrst_request = 0;
+    prst_request = 0;
+    rrst_low_t = 1;
+    rrst_high_t = 10;
+    prst_low_t = 1;
+    prst_high_t = 10;
+    now = 0;
+    failed = 0;
+    enable_seen = 0;
+    enable_changed = 0;
+    for (int p = 0; p < 4; p++) begin
+      link_high[p] = 0;
+      link_fall_at[p] = -1;
+      out_history[p] = 0;
+      in_history[p] = 0;
+      data_in[p] = 0;
+      valid_in[p] = 0;
+      last_in[p] = 0;
+      credit_in[p] = 0;
+      req_in[p] = 0;
+      req_valid_in[p] = 0;
+      req_credit_in[p] = 0;
+      rsp_in[p] = 0;
+      rsp_valid_in[p] = 0;
+      rsp_credit_in[p] = 0;
+      link_up_in[p] = 0;
+    end
+    ls_in_tdata = 0;
+    ls_in_tvalid = 0;
+    ls_in_tlast = 0;
+    ls_in_tdest = 0;
+    ls_out_tready = 0;
+    axil_awaddr = 0;
+    axil_awvalid = 0;
+    axil_wdata = 0;
+    axil_wstrb = 0;
+    axil_wvalid = 0;
+    axil_bready = 0;
+    axil_araddr = 0;
+    axil_arvalid = 0;
+    axil_rready = 0;
+
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    limit = test == "workload" ? 6000 : 8000;
+
+    model = new();
+    board = new(model);
+    for (int p = 0; p < 4; p++)
+      neighbour[p] = new(p);
+    source = new();
+    sink = new();
+    axil = new();
+
+    forever begin
+      @(negedge rclk);
+      now++;
+      drive_phase();
+      #(period_ns / 4);
+      sample_phase();
+    end
+  end
+
+  // sample bus
+  logic [259:0] sb_history [4];
+  int sclk_cycle;
+  int srst_request;
+  int srst_low_t;
+  int srst_high_t;
+  int sb_lag_min;
+  int sb_lag_max;
+  int sb_checks;
+  logic [259:0] sb_held;
+
+  initial begin
+    sb_data_in = 0;
+    sclk_cycle = 0;
+    srst_request = 0;
+    srst_low_t = 1;
+    srst_high_t = 8;
+    sb_lag_min = 99;
+    sb_lag_max = 0;
+    sb_checks = 0;
+    for (int k = 0; k < 4; k++)
+      sb_history[k] = 0;
+    forever begin
+      @(negedge sclk);
+      sclk_cycle++;
+
+      if (sclk_cycle >= srst_low_t + 3 && sclk_cycle <= srst_high_t + 2) begin
+        if (sb_data_out !== 0)
+          fail("sb_data_out is not zero during the sclk reset");
+      end else if (sclk_cycle > srst_high_t + 2 && sclk_cycle != srst_low_t + 2) begin
+        int lag;
+        lag = 0;
+        for (int k = 0; k < 4 && lag == 0; k++)
+          if (sb_data_out === sb_history[k])
+            lag = k + 1;
+        if (lag == 0)
+          fail("sb_data_out matches no recent sb_data_in");
+        if (lag < sb_lag_min)
+          sb_lag_min = lag;
+        if (lag > sb_lag_max)
+          sb_lag_max = lag;
+        sb_checks++;
+        if (lag != 1)
+          fail($sformatf("sample bus took %0d sclk cycles", lag));
+      end
+
+      if (srst_request > 0) begin
+        srst_n = 0;
+        srst_low_t = sclk_cycle;
+        srst_high_t = sclk_cycle + srst_request;
+        srst_request = 0;
+      end
+      if (sclk_cycle == srst_high_t)
+        srst_n = 1;
+      for (int k = 3; k > 0; k--)
+        sb_history[k] = sb_history[k - 1];
+      sb_held = sb_data_out;
+      for (int k = 0; k < 9; k++)
+        sb_data_in[32*k +: 32] = (32*k + 31 < 260) ? $urandom : 32'($urandom) & 32'hF;
+      sb_history[0] = sb_data_in;
+
+      // the output holds between rising edges
+      #(sclk_ns / 4);
+      if (sb_data_out !== sb_held)
+        fail("sb_data_out changed between sclk rising edges");
+    end
+  end
+
+  // test helpers
+
+  task automatic step(int cycles = 1);
+    repeat (cycles) @(posedge rclk);
+  endtask
+
+  task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    axil.start(DO_WRITE, address, data, strobe, 0);
+    while (axil.busy)
+      step();
+  endtask
+
+  task automatic axi_read(bit [11:0] address, output bit [31:0] data, input bit check = 1);
+    axil.start(DO_READ, address, 0, 0, check);
+    while (axil.busy)
+      step();
+    data = axil.read_data;
+  endtask
+
+  task automatic axi_check(bit [11:0] address);
+    bit [31:0] data;
+    axi_read(address, data, 1);
+  endtask
+
+  function automatic bit [11:0] pin_address(int index);
+    return 12'h040 + 12'(4 * index);
+  endfunction
+
+  function automatic bit [31:0] pin_value(bit enable, int owner_port, int owner_lane, bit [5:0] tid);
+    return {18'd0, tid, 2'd0, owner_lane[1:0], owner_port[2:0], enable};
+  endfunction
+
+  task automatic wait_links(int timeout = 200);
+    int start = now;
+    forever begin
+      bit all_up = 1;
+      for (int p = 0; p < 4; p++)
+        if (!neighbour[p].link || !model.link[p])
+          all_up = 0;
+      if (all_up)
+        break;
+      if (now - start > timeout)
+        fail("links did not come up");
+      step();
+    end
+    step(4);
+  endtask
+
+  task automatic bring_up(bit [5:0] here);
+    axi_write(COORD, {26'd0, here});
+    axi_write(CTRL, 1);
+    wait_links();
+  endtask
+
+  task automatic wait_done(int stream, int timeout = 5000);
+    int start = now;
+    while (!board.stream_finished(stream)) begin
+      if (now - start > timeout)
+        fail($sformatf("stream %0d did not finish", stream));
+      step();
+    end
+  endtask
+
+  task automatic wait_out(int stream, int words, int timeout = 3000);
+    int start = now;
+    while (model.streams[stream].words_out < words) begin
+      if (now - start > timeout)
+        fail($sformatf("stream %0d did not reach %0d words out", stream, words));
+      step();
+    end
+  endtask
+
+  function automatic bit lanes_settled();
+    for (int i = 0; i < 20; i++)
+      if (model.lane_state[i] != FREE && model.lane_state[i] != PINNED)
+        return 0;
+    for (int i = 0; i < 20; i++)
+      if (model.in_state[i] != IDLE)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string unsettled();
+    string text = "";
+    if (!source.idle())
+      text = {text, " injection beats waiting;"};
+    if (board.open_streams() > 0)
+      text = {text, $sformatf(" %0d streams open;", board.open_streams())};
+    for (int i = 0; i < 20; i++) begin
+      if (model.lane_state[i] != FREE && model.lane_state[i] != PINNED)
+        text = {text, $sformatf(" lane %s in state %0d;", lane_name(i), model.lane_state[i])};
+      if (model.in_state[i] != IDLE)
+        text = {text, $sformatf(" input %s in context %0d;", lane_name(i), model.in_state[i])};
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (!neighbour[p].idle())
+        text = {text, $sformatf(" neighbour %s busy;", port_name(p))};
+      if (neighbour[p].link && !neighbour[p].credits_full())
+        text = {text, $sformatf(" neighbour %s short of credits (%0d %0d %0d %0d, %0d, %0d);", port_name(p),
+                                neighbour[p].lane_credits[0], neighbour[p].lane_credits[1], neighbour[p].lane_credits[2],
+                                neighbour[p].lane_credits[3], neighbour[p].req_credits, neighbour[p].rsp_credits)};
+    end
+    return text;
+  endfunction
+
+  // wait until every credit is home and every lane free
+  task automatic wait_quiet(int timeout = 8000);
+    int start = now;
+    forever begin
+      bit quiet = source.idle() && board.open_streams() == 0 && lanes_settled();
+      for (int p = 0; p < 4; p++)
+        if (!neighbour[p].idle() || neighbour[p].link && !neighbour[p].credits_full())
+          quiet = 0;
+      if (quiet)
+        break;
+      if (now - start > timeout)
+        fail($sformatf("tile did not settle: %s", unsettled()));
+      step();
+    end
+    step(12);
+  endtask
+
+  // resend a refused stream, as an upstream tile retries
+  function automatic int resend_refused(int port, int lane, int stream, bit [5:0] dest, bit [5:0] from, int words);
+    if (neighbour[port].was_refused(stream) && neighbour[port].lane_idle(lane)) begin
+      neighbour[port].forget_refused(stream);
+      return neighbour[port].add_stream(lane, dest, from, words);
+    end
+    return stream;
+  endfunction
+
+  // reserve every lane of every mesh output at once, then stream
+  task automatic check_all_lanes(bit [3:0] pinned_east = 0, bit measure = 0);
+    int feeder [4];
+    bit [5:0] dest [4][4];
+    bit [5:0] from [4][4];
+    int expected;
+    feeder[E] = W;
+    feeder[W] = E;
+    feeder[N] = S;
+    feeder[S] = N;
+    for (int l = 0; l < 4; l++) begin
+      dest[E][l] = xy(3 + l % 3, 2);
+      from[E][l] = xy(l % 2, 2);
+      dest[W][l] = xy(l % 2, 2);
+      from[W][l] = xy(3 + l % 3, 2);
+      dest[N][l] = xy(2, 3 + l % 3);
+      from[N][l] = xy(2, l % 2);
+      dest[S][l] = xy(2, l % 2);
+      from[S][l] = xy(2, 3 + l % 3);
+    end
+    for (int q = 0; q < 4; q++) begin
+      neighbour[q].answer = ANSWER_HOLD;
+      neighbour[q].held.delete();
+      neighbour[feeder[q]].refused.delete();
+      for (int l = 0; l < 4; l++)
+        void'(neighbour[feeder[q]].add_stream(l, dest[q][l], from[q][l], measure ? 300 : 40));
+    end
+    step(60);
+    for (int q = 0; q < 4; q++) begin
+      bit [3:0] lanes = 0;
+      expected = q == E ? 4 - $countones(pinned_east) : 4;
+      if (neighbour[q].held.size() != expected)
+        fail($sformatf("%0d of %0d lanes of %s could be reserved", neighbour[q].held.size(), expected, port_name(q)));
+      foreach (neighbour[q].held[k])
+        lanes[neighbour[q].held[k][1:0]] = 1;
+      if (q == E && (lanes & pinned_east) != 0)
+        fail("a reserve claimed a pinned lane of E");
+      if (neighbour[feeder[q]].refused.size() != 4 - expected)
+        fail($sformatf("%0d reserves toward %s were refused, expected %0d", neighbour[feeder[q]].refused.size(),
+                       port_name(q), 4 - expected));
+      if (measure)
+        board.meter_clear(q);
+      board.meter_on[q] = measure;
+      neighbour[q].answer = ANSWER_ACK;
+      neighbour[q].release_held(1);
+    end
+    wait_quiet();
+    if (measure)
+      for (int q = 0; q < 4; q++) begin
+        real rate = board.link_rate(q);
+        board.meter_on[q] = 0;
+        if (q != E || pinned_east == 0)
+          if (rate < 256.0)
+            fail($sformatf("link %s moved %0.2f bits per cycle after the reset", port_name(q), rate));
+      end
+  endtask
+
+  task automatic print_figure(string name, real value);
+    if (value == $floor(value))
+      $display("FIGURE %s %0d", name, int'(value));
+    else
+      $display("FIGURE %s %0.2f", name, value);
+  endtask
+
+  task automatic finish_run();
+    wait_quiet();
+    board.final_check();
+    if (sb_checks == 0)
+      fail("the sample bus was never checked");
+    if (!failed) begin
+      $display("%s, %0d rclk cycles, %0.1f ns", board.summary(), now, $realtime);
+      $display("BENCH PASS");
+      $finish;
+    end
+  endtask
+
+  // runs
+
+  localparam bit [5:0] HERE = 6'o22;
+
+  task automatic run_workload();
+    bit [31:0] data;
+    real east;
+    real north;
+    bring_up(HERE);
+    for (int l = 0; l < 4; l++)
+      sink.ready_pct[l] = 85;
+    board.meter_on[E] = 1;
+    board.meter_on[N] = 1;
+    for (int l = 0; l < 4; l++) begin
+      void'(source.add_stream(l, xy(3 + l % 3, l), 1200));
+      void'(neighbour[W].add_stream(l, xy(2, 3 + l % 3), xy(l % 2, 2), 1200));
+      void'(neighbour[E].add_stream(l, xy(l % 2, 1 + l), xy(3 + l % 3, 2), 1200));
+      void'(neighbour[N].add_stream(l, xy(2, l % 2), xy(2, 3 + l % 3), 1200));
+      void'(neighbour[S].add_stream(l, HERE, xy(l, l % 2), 1200));
+    end
+
+    // register traffic
+    while (board.open_streams() > 0 && now < limit - 2000) begin
+      axi_read(12'h100 + 12'($urandom_range(3) * 16), data, 0);
+      axi_read(12'h108 + 12'($urandom_range(3) * 16), data, 0);
+      axi_read(STATUS, data, 0);
+    end
+    wait_quiet();
+    for (int k = 0; k < 4; k++) begin
+      axi_check(12'h100 + 12'(16 * k));
+      axi_check(12'h104 + 12'(16 * k));
+      axi_check(12'h108 + 12'(16 * k));
+      axi_check(12'h10C + 12'(16 * k));
+      axi_check(12'h140 + 12'(4 * k));
+    end
+
+    east = board.link_rate(E);
+    north = board.link_rate(N);
+    $display("link E %0.2f and link N %0.2f bits per cycle with every lane streaming", east, north);
+    print_figure("link_bits_per_cycle", east < north ? east : north);
+    print_figure("sample_bus_cycles", sb_lag_max);
+  endtask
+
+  // a word sits at the input pin one cycle before this tile's I register
+  // takes it and at the output pin one cycle before the next tile's I register
+  // would, so the pin-to-pin count equals the I-to-I count of a hop
+  task automatic run_latency();
+    int data_worst = 0;
+    int reserve_worst = 0;
+    int response_worst = 0;
+    int from_port [5];
+    int to_port [5];
+    bit [5:0] dest [5];
+    bit [5:0] from [5];
+    bring_up(HERE);
+    from_port = '{W, E, S, N, W};
+    to_port = '{E, W, N, S, S};
+    dest[0] = xy(4, 2);
+    dest[1] = xy(0, 2);
+    dest[2] = xy(2, 5);
+    dest[3] = xy(2, 0);
+    dest[4] = xy(2, 1);
+    from[0] = xy(0, 2);
+    from[1] = xy(5, 2);
+    from[2] = xy(2, 0);
+    from[3] = xy(2, 4);
+    from[4] = xy(1, 2);
+    for (int k = 0; k < 5; k++) begin
+      int stream;
+      int data_cycles;
+      int reserve_cycles;
+      int response_cycles;
+      neighbour[to_port[k]].answer_delay = 6;
+      stream = neighbour[from_port[k]].add_stream(k % 4, dest[k], from[k], 12);
+      wait_done(stream);
+      data_cycles = model.streams[stream].first_out_t - model.streams[stream].first_in_t;
+      reserve_cycles = model.streams[stream].reserve_out_t - model.streams[stream].reserve_in_t;
+      response_cycles = board.rsp_out_t[from_port[k]] - board.rsp_in_t[to_port[k]];
+      $display("%s to %s: reserve %0d, response %0d, data %0d cycles", port_name(from_port[k]),
+               port_name(to_port[k]), reserve_cycles, response_cycles, data_cycles);
+      if (data_cycles > data_worst)
+        data_worst = data_cycles;
+      if (reserve_cycles > reserve_worst)
+        reserve_worst = reserve_cycles;
+      if (response_cycles > response_worst)
+        response_worst = response_cycles;
+      if (data_cycles > 4 || data_cycles < 2)
+        fail($sformatf("a data word crossed the hop in %0d cycles", data_cycles));
+      if (reserve_cycles > 4 || reserve_cycles < 2)
+        fail($sformatf("a reserve crossed the hop in %0d cycles", reserve_cycles));
+      if (response_cycles != 3)
+        fail($sformatf("a response crossed the hop in %0d cycles", response_cycles));
+      wait_quiet();
+    end
+    print_figure("hop_data_cycles", data_worst);
+    print_figure("hop_reserve_cycles", reserve_worst);
+    print_figure("hop_response_cycles", response_worst);
+  endtask
+
+  task automatic run_collide();
+    int west [4];
+    int responses;
+    int inject [4];
+    bit [31:0] nacks_before;
+    bit [31:0] nacks_after;
+    bring_up(HERE);
+    axi_write(BACKOFF, 12);
+
+    // eight reserves for four lanes
+    neighbour[E].answer = ANSWER_HOLD;
+    for (int l = 0; l < 4; l++) begin
+      west[l] = neighbour[W].add_stream(l, xy(3 + l % 3, 2), xy(l % 2, 2), 40);
+      inject[l] = source.add_stream(l, xy(3 + l % 3, l), 40);
+    end
+    step(80);
+    if (neighbour[E].held.size() != 4)
+      fail($sformatf("%0d reserves reached E, expected 4", neighbour[E].held.size()));
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].release_held(1);
+
+    // retries from the west
+    for (int round = 0; round < 40 && board.open_streams() > 0; round++) begin
+      for (int l = 0; l < 4; l++)
+        west[l] = resend_refused(W, l, west[l], xy(3 + l % 3, 2), xy(l % 2, 2), 40);
+      step(25);
+    end
+    wait_quiet();
+
+    // retry after BACKOFF
+    for (int round = 0; round < 2; round++) begin
+      int backoff = round == 0 ? 40 : 0;
+      int stream;
+      int first;
+      axi_write(BACKOFF, backoff);
+      axi_read(12'h104, nacks_before, 0);
+      board.req_times[E].delete();
+      neighbour[E].answer_delay = 2;
+      neighbour[E].nacks_first = 2;
+      stream = source.add_stream(0, xy(4, 2), 16);
+      wait_done(stream);
+      if (board.req_times[E].size() != 3)
+        fail($sformatf("%0d reserves for one stream after two refusals", board.req_times[E].size()));
+      for (int k = 1; k < 3; k++) begin
+        int gap = board.req_times[E][k] - board.req_times[E][k - 1] - neighbour[E].answer_delay;
+        $display("retry %0d after a negative acknowledgment with BACKOFF %0d: %0d cycles", k, backoff, gap);
+        if (gap > backoff + 16)
+          fail($sformatf("retry came %0d cycles after the negative acknowledgment with BACKOFF %0d", gap, backoff));
+      end
+      axi_read(12'h104, nacks_after, 0);
+      if (nacks_after - nacks_before != 2)
+        fail($sformatf("INJ_NACKS[0] rose by %0d for two negative acknowledgments", nacks_after - nacks_before));
+      wait_quiet();
+    end
+
+    // full port refuses
+    neighbour[N].answer = ANSWER_HOLD;
+    for (int l = 0; l < 4; l++)
+      west[l] = neighbour[S].add_stream(l, xy(2, 5), xy(l % 2, 1), 10);
+    step(60);
+    neighbour[E].refused.delete();
+    inject[0] = neighbour[E].add_stream(0, xy(2, 4), xy(4, 2), 10);
+    step(40);
+    if (!neighbour[E].was_refused(inject[0]))
+      fail("a reserve into a full port was not refused");
+    neighbour[N].answer = ANSWER_ACK;
+    neighbour[N].release_held(1);
+    wait_quiet();
+
+    // thirteen reserves for N
+    neighbour[N].answer = ANSWER_HOLD;
+    for (int p = 1; p < 4; p++)
+      neighbour[p].refused.delete();
+    for (int l = 0; l < 4; l++) begin
+      void'(neighbour[E].add_stream(l, xy(2, 3 + l % 3), xy(3 + l, 2), 20));
+      void'(neighbour[S].add_stream(l, xy(2, 3 + l % 3), xy(l, 1), 20));
+      void'(neighbour[W].add_stream(l, xy(2, 3 + l % 3), xy(l % 2, 2), 20));
+    end
+    void'(source.add_stream(1, xy(2, 5), 20));
+    step(80);
+    if (neighbour[N].held.size() != 4)
+      fail($sformatf("%0d reserves reached N, expected 4", neighbour[N].held.size()));
+    if (neighbour[E].refused.size() + neighbour[S].refused.size() + neighbour[W].refused.size() < 8)
+      fail("reserves into the full N port were not all refused");
+    neighbour[N].answer = ANSWER_ACK;
+    neighbour[N].release_held(1);
+    wait_quiet();
+
+    // responses meeting at W
+    for (int p = 0; p < 3; p++)
+      neighbour[p].answer = ANSWER_HOLD;
+    void'(neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 20));
+    void'(neighbour[W].add_stream(1, xy(2, 4), xy(1, 2), 20));
+    void'(neighbour[W].add_stream(2, xy(2, 0), xy(0, 2), 20));
+    step(30);
+    void'(neighbour[W].add_stream(3, HERE, xy(1, 2), 20));
+    step(1);
+    for (int p = 0; p < 3; p++) begin
+      neighbour[p].answer = ANSWER_ACK;
+      neighbour[p].release_held(1);
+    end
+    wait_quiet();
+
+    // request credits exhausted
+    axi_write(BACKOFF, 0);
+    neighbour[E].answer = ANSWER_NACK;
+    neighbour[E].req_stall = 1;
+    neighbour[E].reserves_seen = 0;
+    inject[0] = source.add_stream(0, xy(4, 2), 10);
+    step(100);
+    if (neighbour[E].reserves_seen != CHANNEL_CREDITS)
+      fail($sformatf("%0d reserves sent into a request buffer of %0d", neighbour[E].reserves_seen, CHANNEL_CREDITS));
+    neighbour[E].req_stall = 0;
+    step(20);
+    neighbour[E].answer = ANSWER_ACK;
+    wait_done(inject[0]);
+    wait_quiet();
+
+    // response credits exhausted
+    neighbour[E].answer = ANSWER_NACK;
+    neighbour[W].rsp_stall = 1;
+    neighbour[W].refused.delete();
+    responses = neighbour[W].rsp_received;
+    for (int l = 0; l < 4; l++)
+      west[l] = neighbour[W].add_stream(l, xy(3 + l % 3, 2), xy(l % 2, 2), 10);
+    step(40);
+    for (int l = 0; l < 4; l++)
+      west[l] = resend_refused(W, l, west[l], xy(3 + l % 3, 2), xy(l % 2, 2), 10);
+    step(60);
+    if (neighbour[W].rsp_received - responses != CHANNEL_CREDITS)
+      fail($sformatf("%0d responses sent into a response buffer of %0d", neighbour[W].rsp_received - responses,
+                     CHANNEL_CREDITS));
+    neighbour[W].rsp_stall = 0;
+    step(40);
+    neighbour[E].answer = ANSWER_ACK;
+    wait_quiet();
+    axi_write(BACKOFF, 16);
+
+    // nothing leaked
+    for (int p = 0; p < 4; p++)
+      neighbour[p].ready_pct = 70;
+    check_all_lanes();
+    for (int p = 0; p < 4; p++)
+      neighbour[p].ready_pct = 100;
+  endtask
+
+  task automatic run_loopback();
+    int streams [$];
+    bring_up(HERE);
+    streams.push_back(source.add_stream(0, HERE, 100));
+    wait_done(streams[0]);
+
+    // all lanes loop back
+    for (int l = 0; l < 4; l++) begin
+      sink.ready_pct[l] = 60 + 10 * l;
+      source.gap_pct[l] = 10 * l;
+      void'(source.add_stream(l, HERE, 40 + 7 * l));
+      void'(source.add_stream(l, HERE, 1));
+      void'(source.add_stream(l, HERE, 13));
+      void'(source.add_stream(l, HERE, 2));
+    end
+    step(30);
+    neighbour[S].gap_pct = 30;
+    void'(neighbour[S].add_stream(0, HERE, xy(2, 0), 30));
+    wait_quiet();
+    neighbour[S].gap_pct = 0;
+    for (int l = 0; l < 4; l++)
+      source.gap_pct[l] = 0;
+
+    // one-word streams through the mesh
+    void'(neighbour[S].add_stream(3, HERE, xy(2, 1), 1));
+    void'(neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 1));
+    void'(neighbour[W].add_stream(0, xy(2, 4), xy(0, 2), 2));
+    void'(source.add_stream(1, xy(2, 0), 1));
+    void'(source.add_stream(1, xy(0, 1), 1));
+    wait_quiet();
+
+    // new coordinates during traffic
+    void'(neighbour[E].add_stream(0, xy(1, 2), xy(4, 2), 200));
+    step(40);
+    axi_write(COORD, 6'o33);
+    step(4);
+    void'(source.add_stream(2, 6'o33, 30));
+    void'(neighbour[S].add_stream(1, 6'o33, xy(3, 1), 30));
+    void'(neighbour[W].add_stream(2, xy(4, 3), xy(0, 3), 30));
+    void'(neighbour[W].add_stream(3, xy(3, 5), xy(1, 3), 30));
+    wait_quiet();
+    axi_write(COORD, HERE);
+    for (int l = 0; l < 4; l++)
+      sink.ready_pct[l] = 100;
+    for (int a = 12'h100; a < 12'h150; a += 4)
+      axi_check(a);
+  endtask
+
+  task automatic run_pinned();
+    int stream;
+    int pinned_west;
+    bring_up(HERE);
+
+    // static paths
+    axi_write(pin_address(4 * E + 3), pin_value(1, L, 3, 0));
+    axi_write(INJ_PIN, 4'b1000);
+    axi_write(pin_address(16 + 2), pin_value(1, W, 1, xy(0, 2)));
+    axi_write(pin_address(4 * N + 1), pin_value(1, N, 0, 0));
+    step(4);
+    for (int i = 0; i < 20; i++)
+      axi_check(pin_address(i));
+    axi_check(INJ_PIN);
+
+    // pinned next to dynamic
+    neighbour[E].ready_pct = 60;
+    neighbour[N].ready_pct = 80;
+    sink.ready_pct[2] = 70;
+    source.gap_pct[3] = 20;
+    void'(source.add_stream(3, xy(0, 0), 100));
+    void'(source.add_stream(3, xy(5, 5), 30));
+    void'(neighbour[W].add_pinned(1, 80));
+    void'(neighbour[W].add_pinned(1, 20));
+    for (int l = 0; l < 3; l++)
+      void'(source.add_stream(l, xy(3 + l, 1), 60));
+    void'(neighbour[S].add_stream(0, HERE, xy(2, 0), 60));
+    void'(neighbour[S].add_stream(1, HERE, xy(1, 0), 60));
+    void'(neighbour[E].add_stream(0, HERE, xy(3, 2), 60));
+    void'(neighbour[S].add_stream(2, xy(2, 4), xy(2, 0), 40));
+    void'(neighbour[E].add_stream(1, xy(2, 5), xy(4, 2), 40));
+    wait_quiet();
+
+    neighbour[E].ready_pct = 100;
+    neighbour[N].ready_pct = 100;
+    sink.ready_pct[2] = 100;
+    source.gap_pct[3] = 0;
+
+    // new tid
+    axi_write(pin_address(16 + 2), pin_value(1, W, 1, xy(1, 2)));
+    step(4);
+    void'(neighbour[W].add_pinned(1, 25));
+    wait_quiet();
+
+    // PIN written while in use
+    neighbour[E].stall[0] = 1;
+    stream = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 30);
+    wait_out(stream, 8);
+    axi_write(pin_address(4 * E + 0), pin_value(1, W, 2, 0));
+    step(20);
+    void'(source.add_stream(1, xy(4, 4), 20));
+    step(20);
+    neighbour[E].stall[0] = 0;
+    wait_done(stream);
+    wait_quiet();
+    pinned_west = neighbour[W].add_pinned(2, 40);
+    void'(source.add_stream(0, xy(3, 1), 20));
+    wait_done(pinned_west);
+    wait_quiet();
+    source.accepted[2] = 0;
+
+    // INJ_PIN with no PIN
+    axi_write(INJ_PIN, 4'b0100);
+    step(4);
+    stream = source.add_stream(2, xy(5, 5), 150);
+    step(300);
+    if (source.accepted[2] != 128 || model.streams[stream].words_out != 0)
+      fail($sformatf("injection lane 2 took %0d beats and sent %0d words with no pinned lane", source.accepted[2],
+                     model.streams[stream].words_out));
+    axi_write(pin_address(4 * E + 1), pin_value(1, L, 2, 0));
+    wait_done(stream);
+    wait_quiet();
+    axi_write(pin_address(4 * E + 1), 0);
+
+    // pins cleared
+    axi_write(pin_address(4 * E + 3), 0);
+    axi_write(pin_address(4 * E + 0), 0);
+    axi_write(pin_address(4 * N + 1), 0);
+    axi_write(pin_address(16 + 2), 0);
+    axi_write(INJ_PIN, 0);
+    step(12);
+    check_all_lanes();
+  endtask
+
+  task automatic run_rclk_reset();
+    bring_up(HERE);
+    axi_write(BACKOFF, 9);
+    axi_write(pin_address(4 * E + 3), pin_value(1, L, 3, 0));
+    axi_write(INJ_PIN, 4'b1000);
+    step(4);
+
+    for (int l = 0; l < 2; l++)
+      void'(neighbour[W].add_stream(l, xy(4 + l, 2), xy(l, 2), 400));
+    void'(neighbour[E].add_stream(0, xy(0, 2), xy(4, 2), 400));
+    void'(neighbour[S].add_stream(0, HERE, xy(2, 0), 400));
+    void'(neighbour[S].add_stream(1, xy(2, 5), xy(2, 1), 400));
+    void'(source.add_stream(0, xy(2, 4), 400));
+    void'(source.add_stream(3, xy(0, 0), 400));
+    void'(source.add_stream(1, HERE, 300));
+    step(150);
+
+    // reset under traffic
+    rrst_request = 12;
+    step(6);
+    axil.start(DO_READ, COORD, 0, 0, 1);
+    while (axil.busy)
+      step();
+    if (axil.accepted_t < rrst_high_t + 2)
+      fail($sformatf("read accepted at cycle %0d, inside the rclk reset", axil.accepted_t));
+    $display("read held across the rclk reset accepted %0d pclk cycles after the internal reset ended",
+             (axil.accepted_t - 1 - (rrst_high_t + 2)) / 2);
+
+    // configuration kept
+    axi_check(CTRL);
+    axi_check(COORD);
+    axi_check(BACKOFF);
+    axi_check(INJ_PIN);
+    axi_check(pin_address(4 * E + 3));
+    for (int k = 0; k < 4; k++)
+      axi_check(12'h140 + 12'(4 * k));
+    wait_links();
+    wait_quiet();
+    for (int a = 12'h100; a < 12'h150; a += 4)
+      axi_check(a);
+
+    // all lanes free at full rate
+    check_all_lanes(4'b1000, 1);
+    void'(source.add_stream(3, xy(1, 1), 50));
+    wait_quiet();
+  endtask
+
+  task automatic run_pclk_reset();
+    int streams [$];
+    bit [31:0] data;
+    bring_up(HERE);
+    sink.every[0] = 3;
+    neighbour[E].ready_pct = 30;
+    streams.push_back(neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 600));
+    streams.push_back(neighbour[S].add_stream(0, HERE, xy(2, 0), 600));
+    streams.push_back(source.add_stream(1, xy(2, 4), 600));
+    streams.push_back(neighbour[E].add_stream(2, xy(1, 2), xy(3, 2), 600));
+    step(200);
+
+    // reset under traffic
+    prst_request = 6;
+    step(8);
+    axil.start(DO_WRITE, BACKOFF, 33, 4'hF, 0);
+    while (axil.busy)
+      step();
+    if (axil.accepted_t < prst_high_t + 4)
+      fail($sformatf("write accepted at cycle %0d, inside the pclk reset", axil.accepted_t));
+    $display("write held across the pclk reset accepted %0d pclk cycles after the internal reset ended",
+             (axil.accepted_t - 1 - (prst_high_t + 4)) / 2);
+    axi_check(BACKOFF);
+    axi_check(CTRL);
+    axi_check(COORD);
+    axi_check(INJ_PIN);
+    for (int i = 0; i < 20; i += 3)
+      axi_check(pin_address(i));
+    step(20);
+    axi_read(STATUS, data, 0);
+    if (data[3:0] != 0)
+      fail($sformatf("STATUS %08x shows links up while ENABLE is clear", data));
+
+    // down until ENABLE
+    sink.every[0] = 1;
+    neighbour[E].ready_pct = 100;
+    wait_done(streams[1]);
+    step(60);
+    axi_read(STATUS, data, 0);
+    if (data[3:0] != 0)
+      fail($sformatf("STATUS %08x shows links up while ENABLE is clear", data));
+    for (int a = 12'h100; a < 12'h150; a += 4)
+      axi_check(a);
+    bring_up(HERE);
+    wait_quiet();
+    check_all_lanes();
+  endtask
+
+  task automatic run_srst_reset();
+    int streams [$];
+    bring_up(HERE);
+    for (int l = 0; l < 4; l++)
+      streams.push_back(neighbour[W].add_stream(l, xy(3 + l % 3, 2), xy(l % 2, 2), 500));
+    streams.push_back(source.add_stream(0, xy(2, 0), 500));
+    streams.push_back(neighbour[N].add_stream(0, HERE, xy(2, 4), 500));
+    step(150);
+    srst_request = 5;
+    step(40);
+    if (srst_low_t < 0)
+      fail("sclk reset was not applied");
+    foreach (streams[k])
+      wait_done(streams[k]);
+    print_figure("sample_bus_cycles", sb_lag_max);
+  endtask
+
+  task automatic run_link_down();
+    int pinned;
+    int a;
+    int b;
+    int c;
+    int d;
+    int e;
+    int f;
+    int g;
+    int h;
+    bring_up(HERE);
+
+    // input link falls
+    sink.every[0] = 3;
+    a = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 400);
+    b = neighbour[W].add_stream(1, HERE, xy(1, 2), 400);
+    c = neighbour[W].add_stream(2, xy(2, 4), xy(0, 2), 400);
+    wait_out(a, 30);
+    wait_out(b, 20);
+    wait_out(c, 30);
+    neighbour[W].up_drive = 0;
+    step(6);
+    neighbour[W].noise = 1;
+    step(40);
+    neighbour[W].noise = 0;
+    wait_done(a);
+    wait_done(c);
+    wait_done(b, 2000);
+    if (model.streams[a].fate != ABORTED || model.streams[c].fate != ABORTED || model.streams[b].fate != ABORTED)
+      fail("streams cut at the west link did not end with an abort marker");
+    sink.every[0] = 1;
+    neighbour[W].up_drive = 1;
+    wait_links();
+    wait_quiet();
+
+    // output link falls
+    axi_write(pin_address(4 * E + 3), pin_value(1, L, 3, 0));
+    axi_write(INJ_PIN, 4'b1000);
+    step(4);
+    pinned = source.add_stream(3, 0, 300);
+    for (int l = 0; l < 4; l++)
+      neighbour[E].stall[l] = 1;
+    d = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 60);
+    g = source.add_stream(1, xy(3, 1), 80);
+    wait_out(d, 8);
+    wait_out(g, 8);
+    neighbour[E].answer = ANSWER_HOLD;
+    e = neighbour[W].add_stream(1, xy(5, 2), xy(1, 2), 20);
+    f = source.add_stream(0, xy(3, 0), 50);
+    step(40);
+    if (neighbour[E].held.size() != 1)
+      fail($sformatf("%0d reserves held at E, expected 1 with lane 3 pinned", neighbour[E].held.size()));
+    neighbour[E].up_drive = 0;
+    for (int wait_cycles = 0; !neighbour[W].lane_idle(0) || !source.lane_idle(1); wait_cycles++) begin
+      if (wait_cycles > 400)
+        fail("streams into a fallen link were not discarded");
+      step();
+    end
+    step(20);
+    if (!neighbour[W].was_refused(e))
+      fail("reserve on a lane of a fallen link was not refused toward its source");
+    if (neighbour[W].lane_credits[0] != MESH_CREDITS)
+      fail("west lane 0 did not return every credit of its discarded stream");
+    for (int l = 0; l < 4; l++)
+      neighbour[E].stall[l] = 0;
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].up_drive = 1;
+    wait_links();
+    wait_done(f);
+    wait_done(pinned);
+    axi_write(pin_address(4 * E + 3), 0);
+    axi_write(INJ_PIN, 0);
+
+    // abort markers from upstream
+    a = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 30, 12);
+    b = neighbour[W].add_stream(1, xy(2, 5), xy(1, 2), 30, 0);
+    c = neighbour[N].add_stream(2, HERE, xy(2, 4), 30, 20);
+    wait_quiet();
+    if (model.streams[a].fate != ABORTED || model.streams[b].fate != ABORTED || model.streams[c].fate != ABORTED)
+      fail("abort markers from upstream did not end their streams");
+
+    // stale responses
+    neighbour[E].respond(1, 3);
+    neighbour[E].respond(0, 2);
+    step(20);
+
+    // acknowledgment in flight
+    neighbour[E].answer = ANSWER_HOLD;
+    h = neighbour[W].add_stream(3, xy(3, 2), xy(1, 2), 20);
+    step(30);
+    if (neighbour[E].held.size() != 1)
+      fail("reserve from west lane 3 did not reach E");
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].release_held(1);
+    neighbour[W].up_drive = 0;
+    step(40);
+    wait_done(h);
+    neighbour[W].up_drive = 1;
+    wait_links();
+    wait_quiet();
+
+    check_all_lanes();
+  endtask
+
+  task automatic run_registers();
+    bit [11:0] unmapped [7];
+    bit [31:0] data;
+    int stream;
+
+    // reset values
+    axi_check(ID);
+    axi_check(CTRL);
+    axi_check(COORD);
+    axi_check(BACKOFF);
+    axi_check(STATUS);
+    axi_check(INJ_PIN);
+    for (int i = 0; i < 20; i++)
+      axi_check(pin_address(i));
+    for (int a = 12'h100; a < 12'h150; a += 4)
+      axi_check(a);
+    unmapped = '{12'h018, 12'h03C, 12'h090, 12'h0FC, 12'h150, 12'h7F0, 12'hFFC};
+    foreach (unmapped[k]) begin
+      axi_write(unmapped[k], $urandom);
+      axi_check(unmapped[k]);
+    end
+    axi_write(ID, 32'h1234_5678);
+    axi_write(STATUS, 32'hFFFF_FFFF);
+    axi_write(12'h100, 32'h5555_5555);
+    axi_write(12'h14C, 32'h5555_5555);
+    axi_check(ID);
+    axi_check(STATUS);
+    axi_check(12'h100);
+    axi_check(12'h14C);
+
+    // writable fields
+    for (int round = 0; round < 3; round++) begin
+      axi_write(COORD, $urandom);
+      axi_check(COORD);
+      axi_write(BACKOFF, $urandom);
+      axi_check(BACKOFF);
+      axi_write(INJ_PIN, $urandom);
+      axi_check(INJ_PIN);
+      for (int i = 0; i < 20; i++) begin
+        axi_write(pin_address(i), $urandom & 32'hFFFF_FFFE);
+        axi_check(pin_address(i));
+      end
+    end
+    axi_write(BACKOFF, 32'h0000_00AB, 4'b0001);
+    axi_write(BACKOFF, 32'hFFFF_FF00, 4'b1110);
+    axi_check(BACKOFF);
+    axi_write(BACKOFF, 32'h0000_00CD, 4'b0010);
+    axi_check(BACKOFF);
+    axi_write(pin_address(5), 32'h0000_2A00, 4'b0010);
+    axi_check(pin_address(5));
+    axi_write(pin_address(5), 32'h0000_0034, 4'b0001);
+    axi_check(pin_address(5));
+    axi_write(pin_address(5), 32'hFFFF_FFFE, 4'b1100);
+    axi_check(pin_address(5));
+
+    // read with write
+    axil.start(DO_READ | DO_WRITE, COORD, 6'o13, 4'hF, 1);
+    while (axil.busy)
+      step();
+    $display("read of COORD accepted in cycle %0d, write in cycle %0d", axil.read_t, axil.write_t);
+    axi_check(COORD);
+    axil.w_lag = 3;
+    axil.start(DO_READ | DO_WRITE, BACKOFF, 77, 4'hF, 1);
+    while (axil.busy)
+      step();
+    axi_check(BACKOFF);
+
+    // B and R back-pressure
+    axil.bready_delay = 3;
+    axil.rready_delay = 4;
+    axi_write(COORD, 6'o45);
+    axi_check(COORD);
+    axi_write(12'h3FC, 1);
+    axi_check(12'h3FC);
+    axi_check(ID);
+    axil.bready_delay = 0;
+    axil.rready_delay = 0;
+
+    // counters
+    for (int i = 0; i < 20; i++)
+      axi_write(pin_address(i), 0);
+    axi_write(INJ_PIN, 0);
+    axi_write(BACKOFF, 16);
+    bring_up(HERE);
+    axi_check(STATUS);
+    neighbour[E].nacks_first = 2;
+    stream = source.add_stream(0, xy(4, 3), 37);
+    void'(source.add_stream(1, HERE, 25));
+    void'(neighbour[W].add_stream(0, HERE, xy(0, 2), 30, 10));
+    void'(neighbour[S].add_stream(2, HERE, xy(2, 1), 19));
+    wait_done(stream);
+    wait_quiet();
+    for (int a = 12'h100; a < 12'h150; a += 4)
+      axi_check(a);
+
+    // busy bits
+    neighbour[E].answer = ANSWER_HOLD;
+    sink.stall[0] = 1;
+    void'(source.add_stream(2, xy(5, 5), 5));
+    void'(neighbour[N].add_stream(0, HERE, xy(2, 4), 12));
+    step(60);
+    axi_check(STATUS);
+    axi_read(STATUS, data, 0);
+    if (data[6] !== 1 || data[8] !== 1)
+      fail($sformatf("STATUS %08x does not show the busy injection and ejection lanes", data));
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].release_held(1);
+    sink.stall[0] = 0;
+    wait_quiet();
+    axi_check(STATUS);
+  endtask
+
+  task automatic run_tid_reuse();
+    int a;
+    int b;
+    int a2;
+    bring_up(HERE);
+
+    // only ejection lane 0 dynamic
+    for (int m = 1; m < 4; m++)
+      axi_write(pin_address(16 + m), pin_value(1, 7, 0, 6'o77));
+    step(4);
+    sink.every[0] = 4;
+    a = neighbour[W].add_stream(0, HERE, xy(0, 2), 200);
+    a2 = neighbour[W].add_stream(0, HERE, xy(1, 2), 40);
+    wait_out(a, 1);
+    b = neighbour[S].add_stream(0, HERE, xy(2, 0), 50);
+    void'(source.add_stream(2, HERE, 30));
+    for (int round = 0; round < 200 && board.open_streams() > 0; round++) begin
+      b = resend_refused(S, 0, b, HERE, xy(2, 0), 50);
+      a2 = resend_refused(W, 0, a2, HERE, xy(1, 2), 40);
+      step(20);
+    end
+    wait_quiet();
+    sink.every[0] = 1;
+    for (int m = 1; m < 4; m++)
+      axi_write(pin_address(16 + m), 0);
+    step(8);
+
+    // stalled ejection lane
+    sink.stall[0] = 1;
+    a = neighbour[E].add_stream(3, HERE, xy(4, 2), 300);
+    step(500);
+    if (model.streams[a].words_out != 0)
+      fail("stalled ejection lane delivered a beat");
+    sink.stall[0] = 0;
+    wait_quiet();
+
+    // two lanes free
+    sink.every[0] = 5;
+    sink.every[1] = 3;
+    a = neighbour[E].add_stream(3, HERE, xy(4, 2), 60);
+    b = source.add_stream(0, HERE, 60);
+    wait_quiet();
+    sink.every[0] = 1;
+    sink.every[1] = 1;
+  endtask
+
+  task automatic run_lane_reuse();
+    int s1;
+    int s2;
+    int s3;
+    int r1;
+    int r2;
+    int r3;
+    bring_up(HERE);
+    axi_write(BACKOFF, 4);
+
+    // only E lane 0 dynamic
+    for (int m = 1; m < 4; m++)
+      axi_write(pin_address(4 * E + m), pin_value(1, 7, 0, 0));
+    step(4);
+
+    // back-to-back streams
+    neighbour[E].stall[0] = 1;
+    s1 = source.add_stream(0, xy(3, 2), 24);
+    s2 = source.add_stream(0, xy(4, 2), 24);
+    wait_out(s1, 8);
+    s3 = neighbour[W].add_stream(1, xy(5, 2), xy(0, 2), 16);
+    step(200);
+    if (model.streams[s2].words_in > 0)
+      fail("injection lane 0 took the next stream before its last word had left");
+    if (!neighbour[W].was_refused(s3))
+      fail("a reserve was granted the only dynamic lane of E while it was busy");
+    neighbour[E].stall[0] = 0;
+    for (int round = 0; round < 40 && board.open_streams() > 0; round++) begin
+      s3 = resend_refused(W, 1, s3, xy(5, 2), xy(0, 2), 16);
+      step(20);
+    end
+    wait_quiet();
+    for (int m = 1; m < 4; m++)
+      axi_write(pin_address(4 * E + m), 0);
+    step(8);
+
+    // lane reused
+    r1 = neighbour[W].add_stream(0, xy(2, 4), xy(0, 2), 10);
+    wait_done(r1);
+    wait_quiet();
+    r2 = neighbour[W].add_stream(0, xy(4, 2), xy(1, 2), 300);
+    wait_out(r2, 20);
+    r3 = neighbour[E].add_stream(0, xy(2, 5), xy(4, 2), 100);
+    void'(neighbour[S].add_stream(1, xy(2, 4), xy(2, 0), 60));
+    wait_done(r3);
+    wait_done(r2);
+
+    // draining mesh lane
+    neighbour[N].stall[0] = 1;
+    r1 = neighbour[S].add_stream(0, xy(2, 5), xy(2, 0), 6);
+    wait_out(r1, 6);
+    r2 = neighbour[E].add_stream(1, xy(2, 3), xy(3, 2), 20);
+    step(100);
+    neighbour[N].stall[0] = 0;
+    wait_quiet();
+  endtask
+
+  initial begin
+    step();
+    while (now < 24)
+      step();
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "collide": run_collide();
+      "loopback": run_loopback();
+      "pinned": run_pinned();
+      "rclk_reset": run_rclk_reset();
+      "pclk_reset": run_pclk_reset();
+      "srst_reset": run_srst_reset();
+      "link_down": run_link_down();
+      "registers": run_registers();
+      "tid_reuse": run_tid_reuse();
+      "lane_reuse": run_lane_reuse();
+      default: fail($sformatf("unknown run %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
