@@ -1,0 +1,70 @@
+export DESIGN_NAME = houndfish
+export DESIGN_NICKNAME = houndfish
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES ?= $(sort $(wildcard $(DESIGN_DIR)/../rtl/*.sv))
+export SDC_FILE = $(DESIGN_DIR)/../constraints/houndfish.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS = 925.926
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Units above this size in NAND2 equivalents keep their own netlist module, so
+# that cells and paths can be traced to them. Smaller wrappers are flattened.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 200
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+# The register file has one typical view, which serves both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The flow times capture and shift in one pass, see the SDC.
+export FREE_TEST_PINS = 1
+
+# Timing is reported by the flow's own scripts after placement.
+export SKIP_REPORT_METRICS = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_replace.tcl
+export CORE_UTILIZATION = 46
+
+# Height over width. The two SRAM rows take the west half of the north and
+# south edges, which sets the width.
+export CORE_ASPECT_RATIO = 0.85
+export CORE_MARGIN = 2
+
+# The floorplan repairs no timing. Without placement it would size against
+# wire-load models and swap cells to SLVT, and the scan enable is not
+# buffered yet.
+export REMOVE_ABC_BUFFERS = 1
+
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
+
+# Rows stop 2 um short of every macro. A 6 um pin channel keeps 2 um of rows
+# for the hold buffers that the SRAM inputs need.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_tie.tcl
+export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
+
+# The clock tree and routing stages repair to the same setup margin as
+# place_repair.tcl.
+export SETUP_SLACK_MARGIN = 45
