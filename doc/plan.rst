@@ -8,9 +8,8 @@ tiles on circuits, which are set up by a narrow packet network routed X then Y.
 The tile also carries one pipeline stage of the chip's fronthaul sample bus,
 which crosses it from north to south on its own clock.
 
-The design is one flat level with top module ``houndfish``. At about 50,000
-placed cells and twelve macros the flat flow is expected to run in under two
-hours, and a partition boundary would cut through the crossbar where its wires
+The design is one flat level with top module ``houndfish``. At about 75,000
+placed cells and twelve macros the flat flow runs in about two hours, and a partition boundary would cut through the crossbar where its wires
 converge.
 
 What is seen at the ports and registers, including the outcome of every
@@ -58,35 +57,61 @@ lanes.
 Units
 -----
 
-=========================  ===========================================================  =======
-Unit                       Contents                                                     Cells
-=========================  ===========================================================  =======
-lane table and allocator   state and owner of the 20 output lanes, grant loop, credit    2,500
-                           counters
-lane crossbar              20 output lanes selecting among their legal input lanes,     12,000
-                           X registers, select copies
-mesh lane buffers          16 input lanes of 8 words of 66 bits, with bypass            14,000
-mesh port registers        I and O registers at the four mesh edges                      2,500
-setup router               request and response channels, XY route, output               3,500
-                           arbitration
-local stream port          4 injection and 4 ejection lanes, 12 SRAM wrappers            5,500
-register block             AXI4-Lite slave, configuration, pins, status, counters        3,500
-sample stage               one ``sclk`` register on 260 bits                               400
-=========================  ===========================================================  =======
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 14 14
 
-The cell counts are the planned estimate for ``LANES`` = 4, to be replaced by
-the first synthesis. They add up to 43,900 synthesized cells. The clock tree,
-hold buffers and repair are expected to bring the placed count to about 50,000.
-With ``LANES`` = 2 the crossbar and the lane table halve (6,000 + 1,250 cells),
-which takes about 7,250 cells off and leaves about 37,000. The lane count whose
-placed count lies nearest 50,000 is kept, which is expected to be 4, and the
-decision is recorded with the first synthesis in the run records. The cell
-limit of 100,000 in the sign-off configuration is a ceiling of twice the
-estimate, because synthesis settings alone move the count by half. It does not
-hold the design to its planned size.
+   * - Unit
+     - Contents
+     - Planned cells
+     - Synthesized
+   * - lane table and allocator
+     - state and owner of the 20 output lanes, grant loop, credit counters
+     - 2,500
+     - 3,103
+   * - lane crossbar
+     - 20 output lanes selecting among their legal input lanes, X registers, select copies
+     - 12,000
+     - 22,857
+   * - mesh lane buffers
+     - 16 input lanes of 8 words of 66 bits
+     - 14,000
+     - 19,696
+   * - mesh port registers
+     - I and O registers at the four mesh edges
+     - 2,500
+     - 5,036
+   * - setup router
+     - request and response channels, XY route, output arbitration
+     - 3,500
+     - 4,838
+   * - local stream port
+     - 4 injection and 4 ejection lanes, 12 SRAM wrappers
+     - 5,500
+     - 6,808
+   * - register block
+     - AXI4-Lite slave, configuration, pins, status, counters
+     - 3,500
+     - 7,441
+   * - sample stage
+     - one ``sclk`` register on 260 bits
+     - 400
+     - 809
 
-The SRAM hold requirement of 50 ps at every corner (see SRAM paths) may add
-hold buffers that take the placed count toward 54,000.
+The planned column is the estimate made before any synthesis, which added up
+to 43,900 synthesized and about 50,000 placed cells. The first synthesis at
+``LANES`` = 4 gave 70,639 cells, and the trial placement 75,053 cells plus
+5,987 taps, so the planned size is now the measured one. Most of the excess is
+in the flops and the crossbar. The ASAP7 scan flop has only an inverted
+output, which puts an inverter behind most of the 17,617 flops, and the
+crossbar carries 1,088 select copies and 272 candidate inputs of 66 bits.
+``LANES`` = 2 gives 62,783 synthesized cells, but the local stream port would
+then fill only half of each 128-bit link lane, so ``LANES`` stays 4. The run
+records keep the counts and the decision. The cell limit of 100,000 in the
+sign-off configuration is a ceiling, not the planned size.
+
+The SRAM hold requirement of 50 ps at every corner (see SRAM paths) adds hold
+buffers after the clock tree.
 
 Pipeline
 --------
@@ -552,8 +577,8 @@ topology stay frozen. The changed share is measured against the base.
 
 The cut from 925.9 ps to 892.9 ps takes 33.0 ps from every path. A base
 repaired to +20 ps would leave each repaired path at −13 ps, and the crossbar
-alone has 1,320 X-register cones against a budget of 4% × 50,000 = 2,000
-changed instances. The base flow therefore repairs against a setup margin of
+alone has 1,320 X-register cones against a budget of 4% of about 81,000
+instances, or 3,200 changed instances. The base flow therefore repairs against a setup margin of
 45 ps, which leaves a repaired path at +12 ps at the revision's period, and the
 ECO handles what routing and extraction moved.
 

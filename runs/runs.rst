@@ -1,0 +1,65 @@
+Runs
+====
+
+One row per run that decided something. Slack is in ps at the slow corner
+(setup) and the fast corner (hold), both with scan flops, clock gates, 5% derates
+and the locked uncertainty. Areas are standard cells plus macros, in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+     - Record
+   * - first synthesis, LANES 4
+     - 0923953
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 78,008
+     - 14,584
+     - first_synthesis.rst
+   * - synthesis, LANES 4, one stream per ejection lane
+     - 6069271
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 70,639
+     - 13,771
+     - first_synthesis.rst
+   * - synthesis, LANES 2 (count only)
+     - 6069271
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 62,783
+     - 12,859
+     - first_synthesis.rst
+   * - trial placement
+     - 33616c4
+     - global and detailed placement with repair
+     - +48.2
+     - 0
+     - -12.3
+     - not routed
+     - not routed
+     - 75,053 + 5,987 taps
+     - 16,349
+     - trial_placement.rst
