@@ -56,8 +56,6 @@ package hf_mesh_pkg;
     bit up_drive;
     bit link;
     int both_high;
-    int down_t;
-    int link_ups;
 
     // sending side
     int lane_credits [4];
@@ -79,7 +77,6 @@ package hf_mesh_pkg;
     int rsp_due [$];
     int gap_pct;
     int refused [$];
-    int accepted [$];
 
     // receiving side
     int arrivals [4][$];
@@ -118,7 +115,6 @@ package hf_mesh_pkg;
       up_drive = 1;
       link = 0;
       both_high = 0;
-      down_t = 0;
       gap_pct = 0;
       ready_pct = 100;
       credit_lag = 3;
@@ -240,13 +236,6 @@ package hf_mesh_pkg;
           refused.delete(k);
           return;
         end
-    endfunction
-
-    function bit was_accepted(int stream);
-      foreach (accepted[k])
-        if (accepted[k] == stream)
-          return 1;
-      return 0;
     endfunction
 
     // drive phase
@@ -487,10 +476,9 @@ package hf_mesh_pkg;
       int lane = response[1:0];
       if (send_state[lane] != SEND_WAIT)
         return;
-      if (response[2]) begin
+      if (response[2])
         send_state[lane] = SEND_STREAM;
-        accepted.push_back(send_stream[lane]);
-      end else begin
+      else begin
         refused.push_back(send_stream[lane]);
         send_data[lane].delete();
         send_valid[lane].delete();
@@ -502,7 +490,6 @@ package hf_mesh_pkg;
     // link fell, drop everything held
     function void go_down();
       link = 0;
-      down_t = now;
       for (int l = 0; l < 4; l++) begin
         if (send_state[l] != SEND_IDLE && send_state[l] != SEND_DRAIN && model.streams[send_stream[l]].fate == OPEN &&
             model.streams[send_stream[l]].words_in == 0 && model.streams[send_stream[l]].reserve_in_t < 0)
@@ -525,7 +512,6 @@ package hf_mesh_pkg;
 
     function void go_up();
       link = 1;
-      link_ups++;
       clear_link_state();
       for (int l = 0; l < 4; l++)
         lane_credits[l] = MESH_CREDITS;
