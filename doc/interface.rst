@@ -333,7 +333,9 @@ ignored. If no pinned output lane selects it, its words wait.
 
 ``ls_in_tready`` is low while the ``rclk`` internal reset is active and while
 ENABLE is clear. While ENABLE is clear an injection lane accepts no beat but
-keeps its state and its buffered words.
+keeps its state and its buffered words. A circuit from an injection lane to an
+ejection lane of the same tile stays committed while ENABLE is clear and
+carries the words already accepted.
 
 Ejection lanes
 --------------
@@ -365,7 +367,9 @@ When the link of mesh port D goes down:
 * the input lanes and the request and response buffers of D are emptied, and
   packets bound for D are dropped;
 * pinned lanes keep their state, receive no abort marker, and stall until the
-  link is up again;
+  link is up again. Words of a pinned path in the input lanes of D are
+  discarded, and a word in the output register of a pinned lane toward D when
+  the link falls is sent after the link is up again;
 * an input lane that is discarding stops when its own link goes down, because
   its buffer is emptied.
 
@@ -450,11 +454,13 @@ Address    Name           Type  Reset    Fields
 =========  =============  ====  =======  =========================================================
 
 INJ_WORDS counts only words that entered an X register, not words discarded by a
-teardown. EJ_WORDS counts every beat, including the beat of an abort marker.
+teardown. INJ_NACKS includes the negative acknowledgments that the tile
+returns itself. EJ_WORDS counts every beat, including the beat of an abort marker.
 The counters are 32 bits, wrap, and belong to the ``rclk`` domain, so an ``rclk``
 reset clears them and a ``pclk`` reset does not. A busy injection lane has
 accepted the first beat of a stream whose last word has not yet entered the X
-register. A busy ejection lane is not free. A PIN register with an owner that
+register. A busy ejection lane is not free, so a pinned ejection lane reads
+busy. A PIN register with an owner that
 the routing rule does not allow for its output lane, or an owner port above 4,
 pins the lane with no data ever passing.
 
