@@ -4,7 +4,7 @@ SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
 .PHONY: ci bench mutants coverage early model signoff clean
 
-ci: bench mutants place check-flow early check-floorplan check-floorplan-bad
+ci: bench mutants check-reset-x check-reset-x-bad place check-flow early check-floorplan check-floorplan-bad
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -19,6 +19,7 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+include scripts/checks.mk
 
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early

@@ -51,7 +51,8 @@ and the flow figures are recorded in ``runs/``.
      - The select is cleared in the cycle of the release, and an X register
        loads only on a set select bit.
      - ``lane_reuse`` (a lane reused while its old owner streams elsewhere),
-       testbench assertion that no X register loads without a set select bit
+       the RTL assertion ``load_needs_select`` (no X register loads without a set
+       select bit), which every bench run evaluates
    * - R4
      - East lane 3 at (0,0) and (1,0) and ejection lane 3 at (2,0) are pinned
        for local lane 3. A stream on ``ls_in`` lane 3 still sends a reserve,

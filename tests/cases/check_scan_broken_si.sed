@@ -1,0 +1,1 @@
+/u_regs\/write_pending\$/,/;/s/\.SI([^)]*)/.SI(1'b0)/
