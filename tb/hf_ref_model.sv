@@ -608,7 +608,11 @@ package hf_ref_pkg;
         credits_out[index] = 0;
         case (lane_state[index])
           RESERVED: begin
-            refuse(owner, "link down");
+            if (owner_down[index]) begin
+              if (streams[lane_stream[index]].fate == OPEN)
+                streams[lane_stream[index]].fate = DROPPED;
+            end else
+              refuse(owner, "link down");
             lane_state[index] = FREE;
             lane_owner[index] = -1;
             lane_stream[index] = -1;
@@ -647,11 +651,9 @@ package hf_ref_pkg;
       // the link's own inputs
       for (int l = 0; l < 4; l++) begin
         index = 4 * port + l;
-        if (in_state[index] == PENDING) begin
+        if (in_state[index] == PENDING)
           streams[in_stream[index]].fate = DROPPED;
-          in_state[index] = IDLE;
-        end else if (in_state[index] != WAITING)
-          in_state[index] = IDLE;
+        in_state[index] = IDLE;
         foreach (streams[id])
           if (streams[id].src == index && streams[id].pinned && streams[id].fate == OPEN)
             streams[id].may_abort = 1;
@@ -792,9 +794,25 @@ package hf_ref_pkg;
     function void rsp_in(int port, bit [2:0] response);
       int index = 4 * port + response[1:0];
       int owner = lane_owner[index];
+      int stream;
       note($sformatf("response in on %s: %s", lane_name(index), response[2] ? "ack" : "nack"));
       if (lane_state[index] != RESERVED)
         return;
+
+      // late answer for a torn circuit, never forwarded
+      if (owner < 16 && owner_down[index]) begin
+        stream = lane_stream[index];
+        if (response[2]) begin
+          bind_lane(index, owner, stream);
+          owner_down[index] = 1;
+          streams[stream].may_abort = 1;
+        end else begin
+          if (streams[stream].fate == OPEN)
+            streams[stream].fate = REFUSED;
+          set_free(index, now + 1, now + 5);
+        end
+        return;
+      end
       if (owner >= 16) begin
         if (response[2]) begin
           bind_lane(index, owner, in_stream[owner]);

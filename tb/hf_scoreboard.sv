@@ -29,6 +29,7 @@ package hf_score_pkg;
     int rsp_out_t [4];
     int req_out_t [4];
     int req_times [4][$];
+    bit [13:0] req_packets [4][$];
     int reserves_out [4];
     int words_out [20];
     int checked_words;
@@ -83,6 +84,7 @@ package hf_score_pkg;
     function void got_reserve(int port, bit [13:0] packet);
       req_out_t[port] = now;
       req_times[port].push_back(now);
+      req_packets[port].push_back(packet);
       reserves_out[port]++;
       model.req_out(port, packet);
     endfunction

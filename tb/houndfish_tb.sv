@@ -721,6 +721,32 @@ module houndfish_tb;
     return stream;
   endfunction
 
+  function automatic int opposite(int port);
+    return (port + 2) % 4;
+  endfunction
+
+  // a tile beyond a mesh port of (2,2), chosen by lane
+  function automatic bit [5:0] far_tile(int port, int lane);
+    case (port)
+      N: return xy(2, 3 + lane % 3);
+      E: return xy(3 + lane % 3, 2);
+      S: return xy(2, lane % 2);
+      default: return xy(lane % 2, 2);
+    endcase
+  endfunction
+
+  task automatic stall_port(int port, bit on);
+    for (int l = 0; l < 4; l++)
+      neighbour[port].stall[l] = on;
+  endtask
+
+  task automatic link_bounce(int port, int cycles = 20);
+    neighbour[port].up_drive = 0;
+    step(cycles);
+    neighbour[port].up_drive = 1;
+    wait_links();
+  endtask
+
   // reserve every lane of every mesh output at once, then stream
   task automatic check_all_lanes(bit [3:0] pinned_east = 0, bit measure = 0);
     int feeder [4];
@@ -965,6 +991,40 @@ module houndfish_tb;
     neighbour[N].release_held(1);
     wait_quiet();
 
+    // each full port refuses its own reserves and passes the others
+    for (int q = 0; q < 4; q++) begin
+      int blocked [4];
+      int passed [4];
+      neighbour[q].answer = ANSWER_HOLD;
+      for (int l = 0; l < 2; l++)
+        void'(source.add_stream(l, far_tile(q, l), 12));
+      for (int l = 2; l < 4; l++)
+        void'(neighbour[opposite(q)].add_stream(l, far_tile(q, l), far_tile(opposite(q), l), 12));
+      step(60);
+      if (neighbour[q].held.size() != 4)
+        fail($sformatf("%0d reserves reached %s, expected 4", neighbour[q].held.size(), port_name(q)));
+      for (int p = 0; p < 4; p++) begin
+        blocked[p] = 0;
+        passed[p] = 0;
+        if (p == q || !legal(q, p))
+          continue;
+        neighbour[p].refused.delete();
+        blocked[p] = neighbour[p].add_stream(0, far_tile(q, 1), far_tile(p, 0), 10);
+        passed[p] = neighbour[p].add_stream(1, HERE, far_tile(p, 1), 10);
+      end
+      step(50);
+      for (int p = 0; p < 4; p++)
+        if (blocked[p] > 0) begin
+          if (!neighbour[p].was_refused(blocked[p]))
+            fail($sformatf("a reserve from %s into the full port %s was not refused", port_name(p), port_name(q)));
+          if (neighbour[p].was_refused(passed[p]))
+            fail($sformatf("a local reserve from %s was refused while %s was full", port_name(p), port_name(q)));
+        end
+      neighbour[q].answer = ANSWER_ACK;
+      neighbour[q].release_held(1);
+      wait_quiet();
+    end
+
     // thirteen reserves for N
     neighbour[N].answer = ANSWER_HOLD;
     for (int p = 1; p < 4; p++)
@@ -999,6 +1059,43 @@ module houndfish_tb;
     end
     wait_quiet();
 
+    // round-robin between W and L for E, with idle cycles between grants
+    axi_write(BACKOFF, 255);
+    neighbour[E].answer = ANSWER_NACK;
+    neighbour[E].req_stall = 1;
+    neighbour[W].refused.delete();
+    for (int l = 0; l < 4; l++)
+      west[l] = neighbour[W].add_stream(l, far_tile(E, l), far_tile(W, l), 10);
+    step(40);
+    for (int l = 0; l < 4; l++)
+      west[l] = resend_refused(W, l, west[l], far_tile(E, l), far_tile(W, l), 10);
+    inject[0] = source.add_stream(0, far_tile(E, 0), 10);
+    inject[1] = source.add_stream(1, far_tile(E, 1), 10);
+    step(30);
+    board.req_packets[E].delete();
+    for (int k = 0; k < 6; k++) begin
+      neighbour[E].req_stall = 0;
+      step();
+      neighbour[E].req_stall = 1;
+      step(15);
+    end
+    begin
+      string order = "";
+      foreach (board.req_packets[E][k])
+        order = {order, board.req_packets[E][k][7:2] == HERE ? "L" : "W"};
+      $display("reserves granted to E one credit at a time: %s", order);
+      if (order != "LWLWWW")
+        fail($sformatf("E granted its reserves in the order %s after W was served, expected LWLWWW", order));
+    end
+    neighbour[E].req_stall = 0;
+    neighbour[E].answer = ANSWER_ACK;
+    for (int round = 0; round < 40 && board.open_streams() > 0; round++) begin
+      for (int l = 0; l < 4; l++)
+        west[l] = resend_refused(W, l, west[l], far_tile(E, l), far_tile(W, l), 10);
+      step(25);
+    end
+    wait_quiet();
+
     // request credits exhausted
     axi_write(BACKOFF, 0);
     neighbour[E].answer = ANSWER_NACK;
@@ -1014,24 +1111,28 @@ module houndfish_tb;
     wait_done(inject[0]);
     wait_quiet();
 
-    // response credits exhausted
-    neighbour[E].answer = ANSWER_NACK;
-    neighbour[W].rsp_stall = 1;
-    neighbour[W].refused.delete();
-    responses = neighbour[W].rsp_received;
-    for (int l = 0; l < 4; l++)
-      west[l] = neighbour[W].add_stream(l, xy(3 + l % 3, 2), xy(l % 2, 2), 10);
-    step(40);
-    for (int l = 0; l < 4; l++)
-      west[l] = resend_refused(W, l, west[l], xy(3 + l % 3, 2), xy(l % 2, 2), 10);
-    step(60);
-    if (neighbour[W].rsp_received - responses != CHANNEL_CREDITS)
-      fail($sformatf("%0d responses sent into a response buffer of %0d", neighbour[W].rsp_received - responses,
-                     CHANNEL_CREDITS));
-    neighbour[W].rsp_stall = 0;
-    step(40);
-    neighbour[E].answer = ANSWER_ACK;
-    wait_quiet();
+    // response credits exhausted on every port
+    for (int p = 0; p < 4; p++) begin
+      int q = opposite(p);
+      int asked [4];
+      neighbour[q].answer = ANSWER_NACK;
+      neighbour[p].rsp_stall = 1;
+      neighbour[p].refused.delete();
+      responses = neighbour[p].rsp_received;
+      for (int l = 0; l < 4; l++)
+        asked[l] = neighbour[p].add_stream(l, far_tile(q, l), far_tile(p, l), 10);
+      step(40);
+      for (int l = 0; l < 4; l++)
+        asked[l] = resend_refused(p, l, asked[l], far_tile(q, l), far_tile(p, l), 10);
+      step(60);
+      if (neighbour[p].rsp_received - responses != CHANNEL_CREDITS)
+        fail($sformatf("%0d responses sent into a response buffer of %0d on %s",
+                       neighbour[p].rsp_received - responses, CHANNEL_CREDITS, port_name(p)));
+      neighbour[p].rsp_stall = 0;
+      step(40);
+      neighbour[q].answer = ANSWER_ACK;
+      wait_quiet();
+    end
     axi_write(BACKOFF, 16);
 
     // nothing leaked
@@ -1172,6 +1273,25 @@ module houndfish_tb;
     axi_write(INJ_PIN, 0);
     step(12);
     check_all_lanes();
+
+    // pin cleared while its owner still has words
+    axi_write(pin_address(4 * N + 1), pin_value(1, W, 1, 0));
+    step(4);
+    neighbour[N].stall[1] = 1;
+    pinned_west = neighbour[W].add_pinned(1, 40);
+    step(60);
+    axi_write(pin_address(4 * N + 1), pin_value(0, W, 1, 0));
+    step(10);
+    neighbour[N].stall[1] = 0;
+    step(60);
+    if (model.streams[pinned_west].words_out != MESH_CREDITS)
+      fail($sformatf("N1 carried %0d words of its former owner, expected %0d before the pin was cleared",
+                     model.streams[pinned_west].words_out, MESH_CREDITS));
+    axi_write(pin_address(4 * N + 1), pin_value(1, W, 1, 0));
+    wait_done(pinned_west);
+    wait_quiet();
+    axi_write(pin_address(4 * N + 1), 0);
+    step(12);
   endtask
 
   task automatic run_rclk_reset();
@@ -1387,7 +1507,94 @@ module houndfish_tb;
     wait_links();
     wait_quiet();
 
+    // reserved lanes of every port refused when their link falls
+    for (int q = 0; q < 4; q++) begin
+      int feeder = opposite(q);
+      int held [4];
+      neighbour[q].answer = ANSWER_HOLD;
+      neighbour[feeder].refused.delete();
+      for (int l = 0; l < 4; l++)
+        held[l] = neighbour[feeder].add_stream(l, far_tile(q, l), far_tile(feeder, l), 10);
+      step(40);
+      if (neighbour[q].held.size() != 4)
+        fail($sformatf("%0d reserves reached %s, expected 4", neighbour[q].held.size(), port_name(q)));
+      neighbour[q].up_drive = 0;
+      step(30);
+      for (int l = 0; l < 4; l++)
+        if (!neighbour[feeder].was_refused(held[l]))
+          fail($sformatf("reserve from %s lane %0d was not refused when %s fell", port_name(feeder), l,
+                         port_name(q)));
+      neighbour[q].answer = ANSWER_ACK;
+      neighbour[q].up_drive = 1;
+      wait_links();
+      wait_quiet();
+    end
+
+    // abort markers on every output lane
+    for (int q = 0; q < 5; q++) begin
+      int feeder = q == L ? W : opposite(q);
+      int cut [4];
+      for (int l = 0; l < 4; l++) begin
+        cut[l] = neighbour[feeder].add_stream(l, q == L ? HERE : far_tile(q, l), far_tile(feeder, l), 100);
+        wait_out(cut[l], 4);
+      end
+      link_bounce(feeder);
+      for (int l = 0; l < 4; l++) begin
+        wait_done(cut[l]);
+        if (model.streams[cut[l]].fate != ABORTED)
+          fail($sformatf("stream %0d cut at %s did not end with an abort marker", cut[l], port_name(feeder)));
+      end
+      wait_quiet();
+    end
+
+    // pending abort marker dropped when its own link falls too
+    stall_port(E, 1);
+    a = neighbour[W].add_stream(0, far_tile(E, 0), far_tile(W, 0), 40);
+    wait_out(a, 8);
+    step(10);
+    neighbour[W].up_drive = 0;
+    step(10);
+    neighbour[E].up_drive = 0;
+    step(20);
+    stall_port(E, 0);
+    neighbour[W].up_drive = 1;
+    neighbour[E].up_drive = 1;
+    wait_links();
+    step(40);
+    wait_quiet();
+
+    // late acknowledgment held behind used-up response credits
+    neighbour[W].rsp_stall = 1;
+    neighbour[E].nacks_first = 4;
+    neighbour[W].refused.delete();
+    for (int l = 0; l < 4; l++)
+      void'(neighbour[W].add_stream(l, far_tile(E, l), far_tile(W, l), 10));
+    step(40);
+    if (neighbour[W].refused.size() != 4)
+      fail($sformatf("%0d of 4 reserves from W refused", neighbour[W].refused.size()));
+    a = neighbour[W].rsp_received;
+    b = neighbour[W].add_stream(0, far_tile(E, 0), far_tile(W, 0), 10);
+    step(30);
+    if (neighbour[W].rsp_received != a)
+      fail("a response reached W with no response credit");
+    neighbour[W].up_drive = 0;
+    step(20);
+    neighbour[W].rsp_stall = 0;
+    neighbour[E].answer = ANSWER_HOLD;
+    neighbour[W].up_drive = 1;
+    wait_links();
+    c = neighbour[W].add_stream(0, far_tile(E, 1), far_tile(W, 0), 10);
+    step(40);
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].release_held(1);
+    wait_done(b);
+    wait_done(c);
+    if (model.streams[b].fate != ABORTED)
+      fail("a circuit committed by a late acknowledgment did not end with an abort marker");
+    wait_quiet();
+
     check_all_lanes();
+
   endtask
 
   task automatic run_registers();
@@ -1546,6 +1753,27 @@ module houndfish_tb;
     wait_quiet();
     sink.every[0] = 1;
     sink.every[1] = 1;
+
+    // full ejection buffers drain at one beat per cycle
+    begin
+      int full [4];
+      for (int l = 0; l < 4; l++) begin
+        sink.stall[l] = 1;
+        full[l] = neighbour[W].add_stream(l, HERE, far_tile(W, l), 250);
+      end
+      step(400);
+      for (int l = 0; l < 4; l++)
+        sink.stall[l] = 0;
+      for (int l = 0; l < 4; l++) begin
+        int span;
+        wait_done(full[l]);
+        span = model.streams[full[l]].last_out_t - model.streams[full[l]].first_out_t + 1;
+        if (span != 250)
+          fail($sformatf("stream %0d of 250 words left ejection lane %0d in %0d cycles with tready high",
+                         full[l], model.streams[full[l]].out - 16, span));
+      end
+      wait_quiet();
+    end
   endtask
 
   task automatic run_lane_reuse();
@@ -1603,6 +1831,57 @@ module houndfish_tb;
     step(100);
     neighbour[N].stall[0] = 0;
     wait_quiet();
+
+    // each reserve claims the next lane while the lower ones carry data
+    for (int q = 0; q < 5; q++) begin
+      int feeder = q == L ? E : opposite(q);
+      if (q != L)
+        stall_port(q, 1);
+      for (int l = 0; l < 4; l++) begin
+        r1 = neighbour[feeder].add_stream(l, q == L ? HERE : far_tile(q, l), far_tile(feeder, l), 40);
+        wait_out(r1, 1);
+        step(4);
+      end
+      if (q != L)
+        stall_port(q, 0);
+      wait_quiet();
+    end
+
+    // output lanes owned by input lanes of other numbers, with every lane busy
+    begin
+      int order [4] = '{1, 0, 3, 2};
+      for (int l = 0; l < 4; l++)
+        void'(source.add_stream(l, HERE, 150));
+      for (int k = 0; k < 4; k++) begin
+        int crossing [4];
+        for (int p = 0; p < 4; p++)
+          crossing[p] = neighbour[p].add_stream(order[k], far_tile(opposite(p), order[k]),
+                                                far_tile(p, order[k]), 150);
+        for (int p = 0; p < 4; p++)
+          wait_out(crossing[p], 1);
+      end
+      wait_quiet();
+    end
+
+    // every input lane buffer filled to its depth, then drained
+    for (int p = 0; p < 4; p++)
+      stall_port(p, 1);
+    for (int p = 0; p < 4; p++)
+      for (int l = 0; l < 4; l++)
+        void'(neighbour[p].add_stream(l, far_tile(opposite(p), l), far_tile(p, l), 30));
+    step(80);
+    for (int p = 0; p < 4; p++)
+      for (int l = 0; l < 4; l++)
+        if (neighbour[p].lane_credits[l] != 0)
+          fail($sformatf("input lane %s took %0d words with its output stalled, expected %0d", lane_name(4 * p + l),
+                         MESH_CREDITS - neighbour[p].lane_credits[l], MESH_CREDITS));
+    for (int p = 0; p < 4; p++) begin
+      neighbour[p].ready_pct = 40;
+      stall_port(p, 0);
+    end
+    wait_quiet();
+    for (int p = 0; p < 4; p++)
+      neighbour[p].ready_pct = 100;
   endtask
 
   initial begin
