@@ -24,8 +24,10 @@ include scripts/checks.mk
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
+# The whole sign-off, then the project's own checks, whatever the verdict.
 signoff:
-	$(SIGNOFF)
+	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
+	$(MAKE) checks checks-bad || status=1; exit $$status
 
 clean:
 	rm -rf build/*

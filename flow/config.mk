@@ -62,9 +62,31 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_tie.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
 # The clock tree and routing stages repair to the same setup margin as
 # place_repair.tcl.
 export SETUP_SLACK_MARGIN = 45
+
+# clock tree
+# Hold is repaired at the fast corner with 10 ps beyond the SDC's 8 ps of
+# uncertainty, which covers the gap between placement estimates and the
+# extracted parasitics.
+export HOLD_SLACK_MARGIN = 10
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_finish.tcl
+
+# The port budgets follow the tree, so timing is repaired in POST_CTS_TCL
+# after the SDC has been read again. ORFS unsets SDC_FILE before that.
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOUNDFISH_SDC = $(SDC_FILE)
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_prepare.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_layers.tcl
+export POST_FINAL_REPORT_TCL = $(DESIGN_DIR)/report_final.tcl

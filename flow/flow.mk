@@ -27,32 +27,87 @@ ORFS_CHECK = $(ORFS) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c"
 OPENROAD_BATCH = OMP_NUM_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 COUNT_CELLS = $(OPENROAD_BATCH) $(CURDIR)/flow/count_cells.tcl
 PLACED_EXISTS = test -f $(PLACED_ODB) || { echo "$(PLACED_ODB) is missing, run make place"; exit 1; }
+FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
+ECO_VARIANT := eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/houndfish/$(ECO_VARIANT)
 
-.PHONY: synth floorplan place images check-flow check-floorplan check-floorplan-bad
+# content stamps
+# The checkout is laid out afresh while build/ is kept, so file dates say
+# nothing. Each stage depends on a stamp that holds the hash of its inputs'
+# content and is rewritten only when that hash changes. A stage reads the
+# settings in config.mk up to the end of its own section.
+FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+settings_before = awk '/^\# $(1)$$/ {exit} {print}' flow/config.mk
+stamp = $(shell mkdir -p $(FLOW_STAMPS); \
+	hash=$$({ $(2); } | sha256sum | cut -c1-64); \
+	[ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] || echo $$hash > $(FLOW_STAMPS)/$(1); \
+	echo $(FLOW_STAMPS)/$(1))
+
+SYNTH_STAMP := $(call stamp,synth,cat $(FLOW_RTL); $(call settings_before,floorplan))
+FLOORPLAN_STAMP := $(call stamp,floorplan,cat constraints/houndfish.sdc flow/scan_replace.tcl flow/pins.tcl \
+	flow/macros.tcl flow/pdn.tcl; $(call settings_before,placement))
+PLACE_STAMP := $(call stamp,place,cat flow/scan_stitch.tcl flow/place_repair.tcl; $(call settings_before,clock tree))
+CTS_STAMP := $(call stamp,cts,cat flow/cts_prepare.tcl flow/cts_finish.tcl; $(call settings_before,routing))
+ROUTE_STAMP := $(call stamp,route,cat flow/route_prepare.tcl; $(call settings_before,finishing))
+FINAL_STAMP := $(call stamp,final,cat flow/final_layers.tcl flow/report_final.tcl flow/config.mk)
+ECO_STAMP := $(call stamp,eco,cat flow/eco.tcl)
+
+.PHONY: synth floorplan place cts grt route final eco images check-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(PLACED_ODB) $(FLOW_REPORTS)/3_place_summary.txt
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FINAL_GDS)
+eco: $(ECO_RESULTS)/6_final.gds
 
 # synthesis
-# It restarts on a change of the RTL. After a change to its settings in
-# config.mk, run make -B synth.
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL)
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_STAMP)
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	COUNT_DB=$@ COUNT_REPORT=$(FLOW_REPORTS)/1_synth_cells.txt $(COUNT_CELLS)
 
 # floorplan
 # The SDC is copied in again so that a change to it restarts here.
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb constraints/houndfish.sdc flow/config.mk \
-		flow/scan_replace.tcl flow/pins.tcl flow/macros.tcl flow/pdn.tcl
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOORPLAN_STAMP)
 	cp constraints/houndfish.sdc $(FLOW_RESULTS)/1_synth.sdc
 	$(ORFS) do-floorplan
 	COUNT_DB=$(FLOW_RESULTS)/2_1_floorplan.odb COUNT_REPORT=$(FLOW_REPORTS)/2_scan_cells.txt $(COUNT_CELLS)
 
-# global placement and repair
-$(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb flow/scan_tie.tcl flow/place_repair.tcl
+# global placement, scan chains and repair
+$(PLACED_ODB): $(FLOW_RESULTS)/2_floorplan.odb $(PLACE_STAMP)
 	$(ORFS) do-place
+
+# clock trees and timing repair
+$(FLOW_RESULTS)/4_cts.odb: $(PLACED_ODB) $(CTS_STAMP)
+	$(ORFS) do-cts
+
+# global route and repair
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_STAMP)
+	$(ORFS) do-5_1_grt
+
+# detailed route and fill cells
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# extraction, final report and GDS
+$(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb $(FINAL_STAMP)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+
+# ECO on the routed database
+# flow/eco.tcl repairs the routed base and writes the fill stage of its own
+# variant, which the stock final report and GDS steps then finish.
+$(ECO_RESULTS)/6_final.gds: $(FINAL_GDS) $(ECO_STAMP)
+	$(ORFS_CHECK) run FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=$(FLOW_VARIANT) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# sign-off reads the routed databases and GDS, so it builds them first
+signoff: final eco
 
 # timing at both corners, threshold voltage mix and cell counts
 $(FLOW_REPORTS)/3_place_summary.txt: $(PLACED_ODB) flow/report_place.tcl flow/count_cells.tcl

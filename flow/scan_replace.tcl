@@ -17,7 +17,7 @@ if {$scan_enable eq "NULL"} {
 # swap every flop for its scan twin
 # SDFH and SDFL have the pins of DFFHQN and DFFLQN plus SE and SI, so the
 # flop is rebuilt under its own name with CLK, D and QN on their nets. SI is
-# tied after global placement, in scan_tie.tcl, until the chains are stitched.
+# connected after global placement, in scan_stitch.tcl, by location.
 set swapped 0
 set flops {}
 foreach inst [$block getInsts] {

@@ -7,6 +7,41 @@ synth = "build/flow/results/asap7/houndfish/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/houndfish/base/6_final.odb"
 gds = "build/flow/results/asap7/houndfish/base/6_final.gds"
 
+# Feed points stand for the supply bumps, one net's bumps on a 50 um pitch and
+# the other's offset by half a pitch in both directions. A bump is a 16 um pad,
+# so it feeds every strap of its net within 8 um of its centre, at three points
+# along each strap.
+[power]
+sources.VDD = [
+    ["M9", 28.752, 19.0], ["M9", 28.752, 25.0], ["M9", 28.752, 31.0], ["M9", 17.952, 19.0],
+    ["M9", 17.952, 25.0], ["M9", 17.952, 31.0], ["M9", 28.752, 69.0], ["M9", 28.752, 75.0],
+    ["M9", 28.752, 81.0], ["M9", 17.952, 69.0], ["M9", 17.952, 75.0], ["M9", 17.952, 81.0],
+    ["M9", 28.752, 119.0], ["M9", 28.752, 125.0], ["M9", 28.752, 131.0], ["M9", 17.952, 119.0],
+    ["M9", 17.952, 125.0], ["M9", 17.952, 131.0], ["M9", 82.752, 19.0], ["M9", 82.752, 25.0],
+    ["M9", 82.752, 31.0], ["M9", 71.952, 19.0], ["M9", 71.952, 25.0], ["M9", 71.952, 31.0],
+    ["M9", 82.752, 69.0], ["M9", 82.752, 75.0], ["M9", 82.752, 81.0], ["M9", 71.952, 69.0],
+    ["M9", 71.952, 75.0], ["M9", 71.952, 81.0], ["M9", 82.752, 119.0], ["M9", 82.752, 125.0],
+    ["M9", 82.752, 131.0], ["M9", 71.952, 119.0], ["M9", 71.952, 125.0], ["M9", 71.952, 131.0],
+    ["M9", 125.952, 19.0], ["M9", 125.952, 25.0], ["M9", 125.952, 31.0], ["M9", 125.952, 69.0],
+    ["M9", 125.952, 75.0], ["M9", 125.952, 81.0], ["M9", 125.952, 119.0], ["M9", 125.952, 125.0],
+    ["M9", 125.952, 131.0], ["M9", 179.952, 19.0], ["M9", 179.952, 25.0], ["M9", 179.952, 31.0],
+    ["M9", 169.152, 19.0], ["M9", 169.152, 25.0], ["M9", 169.152, 31.0], ["M9", 179.952, 69.0],
+    ["M9", 179.952, 75.0], ["M9", 179.952, 81.0], ["M9", 169.152, 69.0], ["M9", 169.152, 75.0],
+    ["M9", 169.152, 81.0], ["M9", 179.952, 119.0], ["M9", 179.952, 125.0], ["M9", 179.952, 131.0],
+    ["M9", 169.152, 119.0], ["M9", 169.152, 125.0], ["M9", 169.152, 131.0],
+]
+sources.VSS = [
+    ["M9", 47.952, 44.0], ["M9", 47.952, 50.0], ["M9", 47.952, 56.0], ["M9", 47.952, 94.0],
+    ["M9", 47.952, 100.0], ["M9", 47.952, 106.0], ["M9", 47.952, 144.0], ["M9", 47.952, 150.0],
+    ["M9", 47.952, 156.0], ["M9", 101.952, 44.0], ["M9", 101.952, 50.0], ["M9", 101.952, 56.0],
+    ["M9", 101.952, 94.0], ["M9", 101.952, 100.0], ["M9", 101.952, 106.0], ["M9", 101.952, 144.0],
+    ["M9", 101.952, 150.0], ["M9", 101.952, 156.0], ["M9", 155.952, 44.0], ["M9", 155.952, 50.0],
+    ["M9", 155.952, 56.0], ["M9", 145.152, 44.0], ["M9", 145.152, 50.0], ["M9", 145.152, 56.0],
+    ["M9", 155.952, 94.0], ["M9", 155.952, 100.0], ["M9", 155.952, 106.0], ["M9", 145.152, 94.0],
+    ["M9", 145.152, 100.0], ["M9", 145.152, 106.0], ["M9", 155.952, 144.0], ["M9", 155.952, 150.0],
+    ["M9", 155.952, 156.0], ["M9", 145.152, 144.0], ["M9", 145.152, 150.0], ["M9", 145.152, 156.0],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/houndfish.sdc"]

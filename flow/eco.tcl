@@ -1,0 +1,72 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../$::env(ECO_BASE)/6_final.odb ../$::env(ECO_BASE)/6_final.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set spef $::env(RESULTS_DIR)/../$::env(ECO_BASE)/6_final.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set_dont_use $::env(DONT_USE_CELLS)
+
+# repair
+# Only sizing, buffering and threshold voltage swaps, so the netlist keeps
+# its gates and flops. Fillers come out first to make room.
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
+repair_design -verbose
+repair_timing -setup -setup_margin 0 {*}$moves
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+repair_timing -hold -hold_margin 5 {*}$moves
+
+# changed cells
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        dict set changed $name $inst
+    }
+}
+utl::info FLW 951 "ECO: [dict size $changed] cells added or resized."
+
+# legalize and reroute
+# Unchanged cells are locked, so only new and resized cells move, and the
+# nets on their pins lose their wires and are routed again.
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set rerouted {}
+dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set rerouted [$net getName] 1
+    }
+}
+global_route -end_incremental
+if {[dict size $rerouted]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+}
+utl::info FLW 952 "ECO: [dict size $rerouted] nets rerouted."
+
+# fill and write
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
