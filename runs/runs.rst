@@ -63,3 +63,14 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - 75,053 + 5,987 taps
      - 16,349
      - trial_placement.rst
+   * - first clock tree
+     - 46b39da
+     - clock trees, setup and hold repair
+     - +5.1
+     - 0
+     - -98.9
+     - not routed
+     - not routed
+     - 93,178 with taps
+     - n/a
+     - clock_tree.rst
