@@ -30,6 +30,10 @@ north and south edges.
 | outline aspect | within 1.2 | 1.18 (core 192.9 x 163.9 um) | runs/trial_placement.rst | 33616c4 |
 | SLVT share | at most 32% (base 28%) | 19.6% placed | runs/trial_placement.rst | 33616c4 |
 | cells | about 50,000 placed (estimate) | 75,053 placed + 5,987 taps | runs/first_synthesis.rst | 33616c4 |
+| setup at SS after the clock tree | met, 45 ps margin (R8) | +5.1 ps | runs/clock_tree.rst | 46b39da |
+| hold at FF after the clock tree | met | -98.9 ps (register-file inputs) | runs/clock_tree.rst | 46b39da |
+| mutants | 26 of 30 and 14 of 20 | met, three survivors | `make mutants` in CI | c285e91 |
+| coverage | 90% of lines and branches | passes | `make coverage` | 7f276eb |
 
 The bench figures come from `signoff run signoff/houndfish.toml --only
 lock,design,bench`, which passes all twelve runs.
@@ -38,24 +42,32 @@ lock,design,bench`, which passes all twelve runs.
 
 Closed: the interface specification and the plan, the design review table, the
 protocol model (`make model`, three sizes pass), the full RTL at `LANES` = 4, the
-reference model and self-checking testbench (twelve runs pass), constraints for
-`func` and `shift`, the flow through placement with its floorplan, pin, macro
-and grid scripts, and the placed timing target of the trial netlist.
+reference model and self-checking testbench (twelve runs pass, mutant and
+coverage bars met), constraints for `func` and `shift`, the flow through
+placement with its floorplan, pin, macro and grid scripts, the placed timing
+target of the trial netlist, the 18 scan chains stitched by location (check-scan
+shifts through all of them on the placed database), and the project's own
+checks with their failing cases.
 
 Open:
 
-- mutants: the first draw caught 25 of 30 over all modules and 12 of 20 in
-  control logic, under the bars of 26 and 14.
 - the design is about 50% above the planned cell count; the lane count stays 4
   (runs/first_synthesis.rst).
-- clock tree, routing, GDS and the complete sign-off run, the ECO to 1.12 GHz,
-  and the hand-off views are not done yet. Nothing is signed off.
+- hold at the register-file inputs after the clock tree (-98.9 ps at FF after
+  14,867 hold buffers, runs/clock_tree.rst).
+- routing, GDS, the ECO stage run and the complete sign-off run (`make
+  signoff`) have not finished yet, so there is no routed figure and no
+  sign-off verdict. The ECO to 1.12 GHz and the hand-off views are not done.
+  Nothing is signed off.
+- RTL freeze is not declared, and the outline is not yet among the locked
+  limits. The trial outline at 46% starting utilization is a core of
+  192.9 x 163.9 um (die 197.0 x 168.1 um, aspect 1.18).
 
 ## Use
 
 The test command is `make ci`, which CI runs from `.ci/run`. It runs the bench
-and mutants through `signoff`, synthesis, floorplan and placement, the flow's
-own checks (`check-flow`, `check-floorplan` and its failing case
+and mutants through `signoff`, the four-state reset check and its failing
+case, synthesis, floorplan and placement, the flow's own checks (`check-flow`, `check-floorplan` and its failing case
 `check-floorplan-bad`) and `signoff run --early` on the placed database.
 
 | Target | What it does |
@@ -65,7 +77,9 @@ own checks (`check-flow`, `check-floorplan` and its failing case
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make model` | the Murphi protocol model with rumur (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results in build/flow |
-| `make signoff` | the whole sign-off |
+| `make cts`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database |
+| `make checks`, `make checks-bad` | own checks: four-state reset, scan shift, measurements, and their failing cases |
+| `make signoff` | builds to GDS, runs the whole sign-off and the own checks |
 
 Tools the project needs: `signoff` (the machine's sign-off command, which
 judges every result), OpenROAD-flow-scripts with OpenROAD and Yosys (with
@@ -85,4 +99,5 @@ as installed in `$FLOW_HOME/platforms/asap7`.
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | interface specification, plan, design review, integration notes |
 | runs/ | run table and run records |
+| scripts/ | the project's own checks |
 | tests/cases/ | inputs written for the project's own checks |
