@@ -121,6 +121,5 @@ module hf_crossbar_lane #(
   end
 
   load_needs_select: assert property (@(posedge clk) disable iff (rst) !(load && select == '0));
-  abort_needs_select: assert property (@(posedge clk) disable iff (rst) !(abort_go && select == '0));
 
 endmodule

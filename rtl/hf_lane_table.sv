@@ -17,6 +17,7 @@ module hf_lane_table #(
   output logic [4*LANES+3:0]            allocatable,
   output logic [4*LANES+3:0]            reserved,
   output logic [4*LANES+3:0]            cancel,
+  output logic [4*LANES+3:0]            orphan,
   output logic [4*LANES+3:0][2:0]       owner_port,
   output logic [4*LANES+3:0][1:0]       owner_lane,
 
@@ -57,6 +58,8 @@ module hf_lane_table #(
     lane_state_t              state_next;
     logic                     committing;
     logic                     cancel_state;
+    logic                     orphan_state;
+    logic                     orphan_release;
     logic [2:0]               owner_port_q;
     logic [1:0]               owner_lane_q;
     logic [COUNTER_WIDTH-1:0] count;
@@ -65,23 +68,31 @@ module hf_lane_table #(
     logic                     abort_state;
     logic                     up;
     logic                     up_next;
+    logic                     owner_down;
     logic                     owner_down_next;
     logic                     select_on;
     logic                     pin;
     logic                     full;
     logic                     returned;
     logic                     holding_next;
+    logic                     owner_held;
+    logic                     state_held;
 
     assign up = EJECTION || link_up[PORT % 4];
     assign up_next = EJECTION || link_up_next[PORT % 4];
+    assign owner_down = (owner_port_q < 3'd4) && !link_up[owner_port_q[1:0]];
     assign owner_down_next = (owner_port_q < 3'd4) && !link_up_next[owner_port_q[1:0]];
     assign pin = cfg_pin_enable[PIN];
     assign full = count == FULL;
+    assign owner_held = (state_next == RESERVED) || (state_next == COMMITTED);
+    assign state_held = (state == RESERVED) || (state == COMMITTED);
     assign select_on = (state == COMMITTED) && !committing;
 
     assign allocatable[j] = (state == FREE) && up && !pin;
     assign reserved[j] = (state == RESERVED) && !cancel_state;
-    assign cancel[j] = cancel_state;
+    assign cancel[j] = cancel_state && !orphan_state;
+    assign orphan[j] = orphan_state;
+    assign orphan_release = orphan_state && (cancel_state || !up);
     assign owner_port[j] = owner_port_q;
     assign owner_lane[j] = owner_lane_q;
     assign pinned[j] = state == PINNED;
@@ -90,7 +101,7 @@ module hf_lane_table #(
     assign select_set[j] = committing || (state == PINNED);
     assign select_port[j] = (state == PINNED) ? cfg_pin_port[PIN] : owner_port_q;
     assign select_lane[j] = (state == PINNED) ? cfg_pin_lane[PIN] : owner_lane_q;
-    assign select_clear[j] = teardown[j] || ((state == PINNED) && !pin);
+    assign select_clear[j] = teardown[j] || abort_state || ((state == PINNED) && !pin);
     assign credit_ok[j] = credit_state;
 
     always_comb begin
@@ -107,9 +118,9 @@ module hf_lane_table #(
         RESERVED: begin
           if (commit[j])
             state_next = COMMITTED;
-          else if (free[j] && pin)
+          else if ((free[j] || orphan_release) && pin)
             state_next = PINNED;
-          else if (free[j])
+          else if (free[j] || orphan_release)
             state_next = FREE;
         end
         COMMITTED: begin
@@ -135,12 +146,15 @@ module hf_lane_table #(
         state <= FREE;
         committing <= 1'b0;
         cancel_state <= 1'b0;
+        orphan_state <= 1'b0;
         owner_port_q <= '0;
         owner_lane_q <= '0;
       end else begin
         state <= state_next;
         committing <= (state_next == COMMITTED) && (state != COMMITTED);
         cancel_state <= (state_next == RESERVED) && (cancel_state || !up);
+        // a lane whose owner's link went down answers nothing more toward it, even once the link is up again
+        orphan_state <= owner_held && (orphan_state || (state_held && owner_down));
         if (grant[j]) begin
           owner_port_q <= grant_port[PORT];
           owner_lane_q <= grant_lane[PORT];
@@ -196,7 +210,8 @@ module hf_lane_table #(
         abort_state <= 1'b0;
       end else begin
         credit_state <= up_next && (!up || count_next != '0) && !holding_next;
-        abort_state <= (state_next == COMMITTED) && (state == COMMITTED) && up_next && owner_down_next;
+        // the abort flag holds until its marker enters X, because the owner's link may come back first
+        abort_state <= (state_next == COMMITTED) && (state == COMMITTED) && up_next && (abort_state || orphan_state || owner_down_next);
       end
     end
 

@@ -31,6 +31,7 @@ module hf_setup_router #(
   input  logic [4*LANES+3:0]            allocatable,
   input  logic [4*LANES+3:0]            reserved,
   input  logic [4*LANES+3:0]            cancel,
+  input  logic [4*LANES+3:0]            orphan,
   input  logic [4*LANES+3:0][2:0]       owner_port,
   input  logic [4*LANES+3:0][1:0]       owner_lane,
   output logic [4*LANES+3:0]            grant,
@@ -113,6 +114,8 @@ module hf_setup_router #(
   logic [8:0]            rsp_head [4];
   logic [3:0]            rsp_pop;
   logic [3:0]            rsp_forwarded;
+  logic [3:0]            rsp_orphan;
+  logic [3:0]            rsp_used;
   logic [MESH-1:0]       waiting [5];
   logic [MESH-1:0]       cancel_first [5];
   logic [4:0]            cancel_any;
@@ -346,7 +349,17 @@ module hf_setup_router #(
       .head_data  (rsp_head[q])
     );
 
-    assign rsp_pop[q] = rsp_head_valid[q] & (rsp_head[q][8] | rsp_forwarded[q]);
+    // a response for a lane whose owner went down is used here and not forwarded
+    always_comb begin
+      rsp_orphan[q] = 1'b0;
+      for (int m = 0; m < LANES; m++) begin
+        if (rsp_head[q][1:0] == 2'(m))
+          rsp_orphan[q] = orphan[q * LANES + m];
+      end
+    end
+
+    assign rsp_used[q] = rsp_forwarded[q] | (rsp_head_valid[q] & !rsp_head[q][8] & rsp_orphan[q]);
+    assign rsp_pop[q] = rsp_head_valid[q] & (rsp_head[q][8] | rsp_used[q]);
   end
 
   // reserved lanes of a down link, answered with a negative acknowledgment
@@ -370,7 +383,7 @@ module hf_setup_router #(
   for (genvar p = 0; p < 5; p++) begin : g_responder
     always_comb begin
       for (int s = 0; s < 4; s++)
-        source[p][s] = legal(s, p) && rsp_head_valid[s] && !rsp_head[s][8] && (rsp_head[s][7:5] == 3'(p));
+        source[p][s] = legal(s, p) && rsp_head_valid[s] && !rsp_head[s][8] && !rsp_orphan[s] && (rsp_head[s][7:5] == 3'(p));
       source[p][4] = answer_valid[p];
       source[p][5] = cancel_any[p];
       if (p < 4 && link_up[p % 4] && !response_ok[p % 4])
@@ -421,8 +434,8 @@ module hf_setup_router #(
           cancelled = cancelled | (cancel_first[p][s * LANES + m] & rsp_winner[p][5]);
       end
 
-      assign commit[s * LANES + m] = rsp_forwarded[s] & (rsp_head[s][1:0] == 2'(m)) & rsp_head[s][2];
-      assign free[s * LANES + m] = (rsp_forwarded[s] & (rsp_head[s][1:0] == 2'(m)) & !rsp_head[s][2]) | cancelled;
+      assign commit[s * LANES + m] = rsp_used[s] & (rsp_head[s][1:0] == 2'(m)) & rsp_head[s][2];
+      assign free[s * LANES + m] = (rsp_used[s] & (rsp_head[s][1:0] == 2'(m)) & !rsp_head[s][2]) | cancelled;
     end
   end
 

@@ -189,6 +189,7 @@ module houndfish #(
   logic [COUNT-1:0]                    allocatable;
   logic [COUNT-1:0]                    reserved;
   logic [COUNT-1:0]                    cancel;
+  logic [COUNT-1:0]                    orphan;
   logic [COUNT-1:0][2:0]               owner_port;
   logic [COUNT-1:0][1:0]               owner_lane;
   logic [COUNT-1:0]                    grant;
@@ -571,6 +572,7 @@ module houndfish #(
     .allocatable    (allocatable),
     .reserved       (reserved),
     .cancel         (cancel),
+    .orphan         (orphan),
     .owner_port     (owner_port),
     .owner_lane     (owner_lane),
     .entered        (entered),
@@ -617,6 +619,7 @@ module houndfish #(
     .allocatable   (allocatable),
     .reserved      (reserved),
     .cancel        (cancel),
+    .orphan        (orphan),
     .owner_port    (owner_port),
     .owner_lane    (owner_lane),
     .grant         (grant),

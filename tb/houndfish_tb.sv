@@ -1595,6 +1595,49 @@ module houndfish_tb;
 
     check_all_lanes();
 
+    // negative acknowledgment for a torn reserve
+    neighbour[E].answer = ANSWER_HOLD;
+    a = neighbour[W].add_stream(0, far_tile(E, 0), far_tile(W, 0), 10);
+    step(30);
+    link_bounce(W);
+    neighbour[W].refused.delete();
+    b = neighbour[W].add_stream(0, far_tile(E, 1), far_tile(W, 0), 10);
+    step(30);
+    if (neighbour[E].held.size() != 2)
+      fail($sformatf("%0d reserves held at E, expected 2", neighbour[E].held.size()));
+    neighbour[E].up_drive = 0;
+    step(30);
+    if (!neighbour[W].was_refused(b))
+      fail("the retried reserve was not refused when E fell");
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].up_drive = 1;
+    wait_links();
+    wait_quiet();
+
+    // abort markers still waiting for credits when the cut link is up again,
+    // while new streams pass through the same input lanes
+    begin
+      int cut [4];
+      int fresh [4];
+      stall_port(N, 1);
+      for (int l = 0; l < 4; l++)
+        cut[l] = neighbour[S].add_stream(l, far_tile(N, l), far_tile(S, l), 100);
+      for (int l = 0; l < 4; l++)
+        wait_out(cut[l], MESH_CREDITS);
+      step(20);
+      link_bounce(S);
+      for (int l = 0; l < 4; l++)
+        fresh[l] = neighbour[S].add_stream(l, HERE, far_tile(S, l), 120);
+      for (int l = 0; l < 4; l++)
+        wait_out(fresh[l], 4);
+      stall_port(N, 0);
+      for (int l = 0; l < 4; l++) begin
+        wait_done(cut[l]);
+        if (model.streams[cut[l]].fate != ABORTED)
+          fail($sformatf("stream %0d cut at S did not end with an abort marker", cut[l]));
+      end
+      wait_quiet();
+    end
   endtask
 
   task automatic run_registers();
