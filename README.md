@@ -32,7 +32,7 @@ north and south edges.
 | cells | about 50,000 placed (estimate) | 75,053 placed + 5,987 taps | runs/first_synthesis.rst | 33616c4 |
 | setup at SS after the clock tree | met, 45 ps margin (R8) | +5.1 ps | runs/clock_tree.rst | 46b39da |
 | hold at FF after the clock tree | met | -98.9 ps (register-file inputs) | runs/clock_tree.rst | 46b39da |
-| mutants | 26 of 30 and 14 of 20 | met, three survivors | `make mutants` in CI | c285e91 |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 7a3650c |
 | coverage | 90% of lines and branches | passes | `make coverage` | 7f276eb |
 
 The bench figures come from `signoff run signoff/houndfish.toml --only
@@ -50,6 +50,13 @@ shifts through all of them on the placed database), and the project's own
 checks with their failing cases.
 
 Open:
+
+- four mutants survive the bench: a clock inversion at one buffer slot's clock
+  gate and the reset term of one slot's gate enable (both only load data that
+  nothing reads before it is written again), bit 25 of a 32-bit counter, and
+  the gate that stops an orphaned lane's negative acknowledgment when its own
+  link falls after its owner's link has come back, for which the bench has no
+  scenario yet.
 
 - the design is about 50% above the planned cell count; the lane count stays 4
   (runs/first_synthesis.rst).
