@@ -74,3 +74,25 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - 93,178 with taps
      - n/a
      - clock_tree.rst
+   * - placement with stitched scan chains (clean-checkout CI run)
+     - c285e91
+     - global and detailed placement with repair
+     - +44.6
+     - 0
+     - -9.8
+     - not routed
+     - not routed
+     - 72,998 (SLVT 19.6%)
+     - n/a
+     - trial_placement.rst
+   * - synthesis after the teardown fix (clean checkout)
+     - 7a3650c
+     - synthesis and floorplan
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 71,125
+     - 13,832
+     - first_synthesis.rst

@@ -26,6 +26,7 @@ north and south edges.
 | sample bus | exactly 1 `sclk` cycle | 1 | bench `srst_reset`, `workload` | 7f276eb |
 | `rclk` 1.08 GHz at SS, placed | WNS no worse than -46 ps (trial) | +48.2 ps | runs/trial_placement.rst | 33616c4 |
 | hold at FF, placed | repaired after the tree | -12.3 ps (117 register-file inputs) | runs/trial_placement.rst | 33616c4 |
+| `rclk` 1.08 GHz at SS, placed with scan chains | as above | +44.6 ps | runs/runs.rst (CI run) | c285e91 |
 | starting utilization | 46% | 46.1% | runs/trial_placement.rst | 33616c4 |
 | outline aspect | within 1.2 | 1.18 (core 192.9 x 163.9 um) | runs/trial_placement.rst | 33616c4 |
 | SLVT share | at most 32% (base 28%) | 19.6% placed | runs/trial_placement.rst | 33616c4 |
