@@ -2,9 +2,20 @@ CONFIG  := signoff/houndfish.toml
 JOBS    ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
-.PHONY: ci bench mutants coverage early model signoff clean
+.PHONY: ci ci-function ci-flow bench mutants coverage early model signoff clean
 
-ci: bench mutants check-reset-x check-reset-x-bad place check-flow early check-floorplan check-floorplan-bad
+# The function checks and the flow run side by side. The four-state check
+# follows the flow, so that it always finds the synthesized netlist.
+ci:
+	status=0; \
+	$(MAKE) ci-flow & flow=$$!; \
+	$(MAKE) ci-function || status=1; \
+	wait $$flow || status=1; \
+	exit $$status
+
+ci-function: bench mutants coverage
+
+ci-flow: place check-reset-x check-reset-x-bad check-flow early check-floorplan check-floorplan-bad
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench

@@ -47,7 +47,7 @@ SYNTH_STAMP := $(call stamp,synth,cat $(FLOW_RTL); $(call settings_before,floorp
 FLOORPLAN_STAMP := $(call stamp,floorplan,cat constraints/houndfish.sdc flow/scan_replace.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl; $(call settings_before,placement))
 PLACE_STAMP := $(call stamp,place,cat flow/scan_stitch.tcl flow/place_repair.tcl; $(call settings_before,clock tree))
-CTS_STAMP := $(call stamp,cts,cat flow/cts_prepare.tcl flow/cts_finish.tcl; $(call settings_before,routing))
+CTS_STAMP := $(call stamp,cts,cat flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl; $(call settings_before,routing))
 ROUTE_STAMP := $(call stamp,route,cat flow/route_prepare.tcl; $(call settings_before,finishing))
 FINAL_STAMP := $(call stamp,final,cat flow/final_layers.tcl flow/report_final.tcl flow/config.mk)
 ECO_STAMP := $(call stamp,eco,cat flow/eco.tcl)
@@ -130,12 +130,16 @@ images:
 
 # checks
 # They read the placed database as it stands and fail when there is none.
+CHECK_FLOW = $(ORFS_CHECK) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl \
+	CHECK_DB=$(PLACED_ODB) CHECK_SDC=$(CURDIR)/constraints/houndfish.sdc FREE_TEST_PINS=0
+
 check-flow:
 	$(PLACED_EXISTS)
-	$(ORFS_CHECK) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_func \
-		CHECK_DB=$(PLACED_ODB) CHECK_SDC=$(CURDIR)/constraints/houndfish.sdc SIGNOFF_MODE=func FREE_TEST_PINS=0
-	$(ORFS_CHECK) run RUN_SCRIPT=$(CURDIR)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_shift \
-		CHECK_DB=$(PLACED_ODB) CHECK_SDC=$(CURDIR)/constraints/houndfish.sdc SIGNOFF_MODE=shift FREE_TEST_PINS=0
+	status=0; \
+	$(CHECK_FLOW) RUN_LOG_NAME_STEM=check_flow_func SIGNOFF_MODE=func & func=$$!; \
+	$(CHECK_FLOW) RUN_LOG_NAME_STEM=check_flow_shift SIGNOFF_MODE=shift || status=1; \
+	wait $$func || status=1; \
+	exit $$status
 
 CHECK_FLOORPLAN = CHECK_DB=$(PLACED_ODB) CHECK_FLOORPLAN_DB=$(FLOW_RESULTS)/2_1_floorplan.odb \
 	CHECK_SETTINGS=$(CURDIR)/flow/config.mk $(OPENROAD_BATCH) $(CURDIR)/flow/check_floorplan.tcl
