@@ -1416,6 +1416,7 @@ module houndfish_tb;
     int f;
     int g;
     int h;
+    int responses;
     bring_up(HERE);
 
     // input link falls
@@ -1638,6 +1639,67 @@ module houndfish_tb;
       end
       wait_quiet();
     end
+
+    // orphaned reserve freed by its own link
+    // the reserve from S takes N0 first, so the orphan sits on N1 beside a lane that must be refused
+    neighbour[N].answer = ANSWER_HOLD;
+    neighbour[S].refused.delete();
+    a = neighbour[S].add_stream(0, far_tile(N, 0), far_tile(S, 0), 10);
+    step(20);
+    b = neighbour[W].add_stream(1, far_tile(N, 1), far_tile(W, 1), 10);
+    step(30);
+    if (neighbour[N].held.size() != 2)
+      fail($sformatf("%0d reserves held at N, expected 2", neighbour[N].held.size()));
+    link_bounce(W);
+    neighbour[N].up_drive = 0;
+    step(30);
+    if (!neighbour[S].was_refused(a))
+      fail("the reserve from S was not refused when N fell");
+    if (model.streams[b].fate != DROPPED)
+      fail("the orphaned reserve from W was not dropped when N fell");
+    neighbour[N].answer = ANSWER_ACK;
+    neighbour[N].up_drive = 1;
+    wait_links();
+    step(40);
+    wait_quiet();
+
+    // refusals waiting for response credits when the owner's link falls too
+    neighbour[N].answer = ANSWER_HOLD;
+    a = neighbour[W].add_stream(0, far_tile(N, 0), far_tile(W, 0), 10);
+    b = neighbour[W].add_stream(1, far_tile(N, 1), far_tile(W, 1), 10);
+    step(30);
+    if (neighbour[N].held.size() != 2)
+      fail($sformatf("%0d reserves held at N, expected 2", neighbour[N].held.size()));
+    neighbour[W].rsp_stall = 1;
+    neighbour[E].answer = ANSWER_NACK;
+    neighbour[W].refused.delete();
+    responses = neighbour[W].rsp_received;
+    c = neighbour[W].add_stream(2, far_tile(E, 2), far_tile(W, 2), 10);
+    d = neighbour[W].add_stream(3, far_tile(E, 3), far_tile(W, 3), 10);
+    step(40);
+    c = resend_refused(W, 2, c, far_tile(E, 2), far_tile(W, 2), 10);
+    d = resend_refused(W, 3, d, far_tile(E, 3), far_tile(W, 3), 10);
+    step(40);
+    if (neighbour[W].rsp_received - responses != CHANNEL_CREDITS)
+      fail($sformatf("%0d responses sent into a response buffer of %0d on W", neighbour[W].rsp_received - responses,
+                     CHANNEL_CREDITS));
+    neighbour[N].up_drive = 0;
+    step(10);
+    neighbour[W].up_drive = 0;
+    step(30);
+    neighbour[W].rsp_stall = 0;
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[N].answer = ANSWER_ACK;
+    neighbour[W].up_drive = 1;
+    neighbour[N].up_drive = 1;
+    wait_links();
+    step(40);
+    wait_quiet();
+
+    // every lane of N free again
+    for (int l = 0; l < 4; l++)
+      void'(neighbour[S].add_stream(l, far_tile(N, l), far_tile(S, l), 20));
+    wait_quiet();
   endtask
 
   task automatic run_registers();
