@@ -84,6 +84,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOUNDFISH_SDC = $(SDC_FILE)
 
 # routing
+# Timing is repaired before global routing, in route_prepare.tcl, so the
+# stage's own repair is skipped.
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/route_prepare.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 

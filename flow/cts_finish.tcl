@@ -2,14 +2,17 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 
 # register file clocks onto the register tree
-# Each macro's clock pins join the leaf net of the nearest ungated rclk
-# register to its pin edge, so the macro and its interface registers share
-# a leaf buffer.
+# Hung straight on the nearest leaf net, a macro's clock pins sat 30 to 40 um
+# from the leaf buffer and were clocked 130 ps after the registers at FF.
+# Each macro gets its own copy of the nearest leaf buffer instead, beside its
+# clock pins and driven from the same net as that leaf buffer.
 set leaves {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm CLK] getNet]
-    set leaf $net
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[dict exists $leaves [$leaf getName]]} continue
+    set net $leaf
+    set driver NULL
     while {$net ne "NULL" && ![llength [$net getBTerms]]} {
         set driver NULL
         foreach pin [$net getITerms] {
@@ -24,27 +27,59 @@ foreach inst [$block getInsts] {
         set net [[$driver findITerm A] getNet]
     }
     if {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "rclk"} {
-        lassign [$inst getLocation] x y
-        lappend leaves [list $x $y $leaf]
+        set buffer [lindex [lmap pin [$leaf getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+        lassign [$buffer getLocation] x y
+        dict set leaves [$leaf getName] [list $x $y $buffer]
     }
 }
 
+set macro_clocks {}
 foreach entry $::register_file_clocks {
     lassign $entry macro pin
-    set box [$macro getBBox]
-    set pin_x [$box xMin]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend macro_clocks [$macro getName] $pin
+}
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set micron [$block getDbUnitsPerMicron]
+dict for {name pins} $macro_clocks {
+    set macro [$block findInst $name]
+    set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     set best {}
-    foreach leaf $leaves {
-        lassign $leaf x y net
+    dict for {leaf_name leaf} $leaves {
+        lassign $leaf x y buffer
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
+            set best [list $distance $buffer]
         }
     }
-    [$macro findITerm $pin] connect [lindex $best 1]
+    set leaf_buffer [lindex $best 1]
+
+    set clock_name "${name}_clock"
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $clock_name]
+    set net [odb::dbNet_create $block $clock_name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+        [$macro findITerm $pin] connect $net
+    }
+
+    # The buffer is centred in the 2 um of rows in the pin channel, 3 um
+    # out from the macro's pin edge.
+    set box [$macro getBBox]
+    set half_width [expr {[[$buffer getMaster] getWidth] / 2}]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - 3 * $micron - $half_width}]
+    } else {
+        set x [expr {[$box xMax] + 3 * $micron - $half_width}]
+    }
+    $buffer setLocation [expr {$x / $site_width * $site_width}] $pin_y
+    $buffer setPlacementStatus PLACED
 }
-utl::info FLW 932 "Register file clock pins hung on the register tree: [llength $::register_file_clocks]."
+utl::info FLW 932 "Register file clock pins hung on the register tree: [llength $::register_file_clocks], on [dict size $macro_clocks] buffers."
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # clock arrivals
 set ::clock_tree_built 1
@@ -82,17 +117,18 @@ proc add_pclk_delay {count} {
     estimate_parasitics -placement
 }
 
-# Each measurement times the whole design, so buffers go in by rounds, each
-# sized by the delay per buffer of the round before.
+# Each measurement times the whole design, so buffers go in by rounds. The
+# first round is one buffer, which gives the delay of a buffer, and each
+# later round is rounded down, so that pclk does not overtake rclk.
 set rclk_arrival [mean_clock_arrival rclk slow]
 set pclk_arrival [mean_clock_arrival pclk slow]
-set step_delay 20.0
-for {set round 0} {$round < 4 && $rclk_arrival - $pclk_arrival > 10} {incr round} {
-    set count [expr {max(1, round(($rclk_arrival - $pclk_arrival) / $step_delay))}]
+set count [expr {$rclk_arrival - $pclk_arrival > 10 ? 1 : 0}]
+for {set round 0} {$round < 4 && $count > 0} {incr round} {
     add_pclk_delay $count
     set previous $pclk_arrival
     set pclk_arrival [mean_clock_arrival pclk slow]
     set step_delay [expr {max(5.0, ($pclk_arrival - $previous) / $count)}]
+    set count [expr {int(($rclk_arrival - $pclk_arrival) / $step_delay)}]
 }
 utl::info FLW 933 [format "pclk root delay: %d buffers, pclk %.1f ps after rclk at the slow corner." \
     $::pclk_delays [expr {$pclk_arrival - $rclk_arrival}]]
@@ -110,7 +146,13 @@ estimate_parasitics -placement
 # Setup is repaired to the 45 ps margin that the 1.12 GHz revision needs.
 # Hold buffers stay out of SLVT, whose share of the cells is capped.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+report_checks -path_delay min -corner fast -group_path_count 100000 -slack_max 0 -format end \
+    > $::env(REPORTS_DIR)/4_hold_before_repair.rpt
+
+# The hold buffers HB1 to HB4 give two to three times the delay of BUFx2 for
+# their area. The platform bars every xp cell, so they are freed here.
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_connect
 detailed_placement
@@ -128,6 +170,16 @@ foreach clock {rclk pclk sclk} {
     }
 }
 puts $summary "pclk root delay buffers $::pclk_delays"
+set means [dict create slow [mean_clock_arrival rclk slow] fast [mean_clock_arrival rclk fast]]
+dict for {name pins} $macro_clocks {
+    set arrival [::clock_arrival::at_vertex [lindex [[get_pins $name/[lindex $pins 0]] vertices] 0] rise 1]
+    set line "$name clock from rclk mean"
+    foreach corner {slow fast} {
+        set time [sta::time_sta_ui [dict get $arrival rclk $corner]]
+        append line [format " %s %+.1f ps" $corner [expr {$time - [dict get $means $corner]}]]
+    }
+    puts $summary $line
+}
 puts $summary [format "setup WNS slow %.1f ps" [worst_slack -corner slow -max]]
 puts $summary [format "setup TNS slow %.1f ps" [total_negative_slack -corner slow -max]]
 puts $summary [format "hold WNS fast %.1f ps" [worst_slack -corner fast -min]]

@@ -20,6 +20,7 @@ set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
 repair_design -verbose
 repair_timing -setup -setup_margin 0 {*}$moves
 set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 {*}$moves
 
 # changed cells

@@ -89,8 +89,12 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_STAMP)
 	$(ORFS) do-5_1_grt
 
 # detailed route and fill cells
+# Detailed routing takes half of the flow's time, so it gets more threads.
+# Its result depends on the thread count, which is pinned here.
+ROUTE_THREADS ?= 12
+
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # extraction, final report and GDS
 $(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb $(FINAL_STAMP)
