@@ -16,6 +16,42 @@ foreach inst [$block getInsts] {
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
+
+# hold cells on setup paths
+# Hold repair before routing estimated the clock skew of some mesh input
+# registers at FF higher than it came out, so a few setup paths carry more
+# hold cells than hold needs. Each HB cell on a failing setup path steps down
+# one size at a time while hold after it keeps 5 ps.
+# The paths are read first, since a swap invalidates them.
+set hold_cells {}
+foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+        -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        set pin_name [get_full_name $pin]
+        if {![string match */Y $pin_name]} continue
+        set cell [get_cells -of_objects $pin]
+        if {[regexp {^HB[2-4]xp67_} [get_property $cell ref_name]]} {
+            dict set hold_cells [get_full_name $cell] $pin_name
+        }
+    }
+}
+set smaller 0
+dict for {cell_name pin_name} $hold_cells {
+    set cell [get_cells $cell_name]
+    regexp {^HB([2-4])xp67_(ASAP7_75t_[RL])$} [get_property $cell ref_name] -> size flavor
+    while {$size > 1} {
+        set master [get_property $cell ref_name]
+        incr size -1
+        replace_cell $cell HB${size}xp67_$flavor
+        if {[get_property [get_pins $pin_name] slack_min] < 5} {
+            replace_cell $cell $master
+            break
+        }
+        incr smaller
+    }
+}
+utl::info FLW 953 "ECO: $smaller steps down in hold cell size on failing setup paths."
+
 set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
 repair_design -verbose
 repair_timing -setup -setup_margin 0 {*}$moves
