@@ -31,10 +31,11 @@ north and south edges.
 | outline aspect | within 1.2 | 1.18 (core 192.9 x 163.9 um) | runs/trial_placement.rst | 33616c4 |
 | SLVT share | at most 32% (base 28%) | 19.6% placed | runs/trial_placement.rst | 33616c4 |
 | cells | about 50,000 placed (estimate) | 75,053 placed + 5,987 taps | runs/first_synthesis.rst | 33616c4 |
-| setup at SS after the clock tree | met, 45 ps margin (R8) | +5.1 ps | runs/clock_tree.rst | 46b39da |
-| hold at FF after the clock tree | met | -98.9 ps (register-file inputs) | runs/clock_tree.rst | 46b39da |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 7a3650c |
-| coverage | 90% of lines and branches | passes | `make coverage` | 7f276eb |
+| setup at SS after the clock tree | met, 45 ps margin (R8) | -2.5 ps | runs/clock_tree.rst (second tree) | 4b9aec1 |
+| hold at FF after the clock tree | met | -4.9 ps (four north mesh input bits) | runs/clock_tree.rst (second tree) | 4b9aec1 |
+| global route overflow | none | 0 (33% of the M2 to M7 resources used) | runs/clock_tree.rst | 4b9aec1 |
+| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 826a1df |
+| coverage | 90% of lines and branches | 99.5% and 98.5% | `make coverage` | 826a1df |
 
 The bench figures come from `signoff run signoff/houndfish.toml --only
 lock,design,bench`, which passes all twelve runs.
@@ -52,31 +53,39 @@ checks with their failing cases.
 
 Open:
 
-- four mutants survive the bench: a clock inversion at one buffer slot's clock
-  gate and the reset term of one slot's gate enable (both only load data that
-  nothing reads before it is written again), bit 25 of a 32-bit counter, and
-  the gate that stops an orphaned lane's negative acknowledgment when its own
-  link falls after its owner's link has come back, for which the bench has no
-  scenario yet.
-
+- four mutants survive the bench, none of which a legal stimulus within a short
+  run can expose: an inverted clock at one buffer slot's clock gate (the slot
+  captures the same word half a cycle early, because its input register holds
+  for the whole cycle), the reset term of one slot's gate enable (the slot has
+  no reset and is always written before it is read, which only a four-state
+  simulation could see), bit 25 of the `EJ_STREAMS` counter (33.5 million
+  streams), and the `!orphan_state` term of the lane table, which never acts
+  because an orphan's own link frees the lane through the release term first.
+  `link_down` drives that sequence and passes.
 - the design is about 50% above the planned cell count; the lane count stays 4
   (runs/first_synthesis.rst).
-- hold at the register-file inputs after the clock tree (-98.9 ps at FF after
-  14,867 hold buffers, runs/clock_tree.rst).
-- routing, GDS, the ECO stage run and the complete sign-off run (`make
-  signoff`) have not finished yet, so there is no routed figure and no
+- hold and setup on the north mesh input bits after the clock tree (-4.9 ps
+  hold at FF, -2.5 ps setup at SS, runs/clock_tree.rst); the rest of the
+  design meets both.
+- detailed routing, GDS, the ECO stage run and the complete sign-off run
+  (`make signoff`) have not finished yet, so there is no routed figure and no
   sign-off verdict. The ECO to 1.12 GHz and the hand-off views are not done.
   Nothing is signed off.
-- RTL freeze is not declared, and the outline is not yet among the locked
-  limits. The trial outline at 46% starting utilization is a core of
-  192.9 x 163.9 um (die 197.0 x 168.1 um, aspect 1.18).
+- the outline is not yet among the locked limits. For the frozen RTL, the
+  outline at 46% starting utilization is a die of 197.3 x 168.3 um (33,215
+  um2, width over height 1.17) around a core of 193.3 x 164.2 um, from the
+  floorplan of the run at 4b9aec1.
+
+The RTL is frozen at 7a3650c (runs/rtl_freeze.rst). An RTL change from here on
+needs a reason from a report, a review row or a failing test.
 
 ## Use
 
-The test command is `make ci`, which CI runs from `.ci/run`. It runs the bench
-and mutants through `signoff`, the four-state reset check and its failing
-case, synthesis, floorplan and placement, the flow's own checks (`check-flow`, `check-floorplan` and its failing case
-`check-floorplan-bad`) and `signoff run --early` on the placed database.
+The test command is `make ci`, which CI runs from `.ci/run`. It runs two
+sets side by side: the bench, mutants and coverage through `signoff`, and the
+flow through placement followed by the four-state reset check and its failing
+case, the flow's own checks (`check-flow`, `check-floorplan` and its failing
+case `check-floorplan-bad`) and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
