@@ -36,8 +36,12 @@ early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
 # The whole sign-off, then the project's own checks, whatever the verdict.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures.
+SIGNOFF_ARGS ?=
+
 signoff:
-	status=0; $(SIGNOFF) --out build/signoff/full || status=1; \
+	status=0; $(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
 	$(MAKE) checks checks-bad || status=1; exit $$status
 
 clean:

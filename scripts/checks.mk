@@ -44,9 +44,10 @@ check-reset-x-bad:
 	echo "PASS check-reset-x-bad: the register without reset was found"
 
 # scan shift
-# SCAN_DB names a database. Without it the latest stage with stitched
-# chains is taken.
-SCAN_DB ?=
+# SCAN_DB names a database. Without it the ECO stage's final database is
+# taken once it is built, or else the latest stage with stitched chains.
+SIGNED_ODB = $(ECO_RESULTS)/6_final.odb
+SCAN_DB ?= $(wildcard $(SIGNED_ODB))
 SCAN_TRACE = SCAN_RESULTS=$(FLOW_RESULTS) SCAN_DB=$(SCAN_DB) $(CHECKS_OPENROAD) $(CURDIR)/scripts/scan_chains.tcl
 
 check-scan: $(CELL_MODELS)
@@ -73,9 +74,9 @@ check-scan-bad: $(CELL_MODELS)
 	echo "PASS check-scan-bad: the broken chain was found"
 
 # utilization, threshold voltage mix, clock trees and port pairs
-# MEASURE_DB names a database. Without it the routed database is taken, or
-# else the latest placed one.
-MEASURE_DB ?=
+# MEASURE_DB names a database. Without it the ECO stage's final database is
+# taken once it is built, or else the latest routed or placed one.
+MEASURE_DB ?= $(wildcard $(SIGNED_ODB))
 MEASURE_RUN = $(ORFS_CHECK) run RUN_SCRIPT=$(CURDIR)/scripts/measure.tcl \
 	MEASURE_RESULTS=$(FLOW_RESULTS) MEASURE_DB=$(MEASURE_DB) MEASURE_SDC=$(CURDIR)/constraints/houndfish.sdc
 

@@ -2,10 +2,12 @@ include = "signoff/houndfish.limits.toml"
 design = "design.json"
 patience = 4
 
+# The routed base goes through one ECO stage, which repairs the last timing
+# misses on the routed database, and its result is what is signed off.
 [files]
 synth = "build/flow/results/asap7/houndfish/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/houndfish/base/6_final.odb"
-gds = "build/flow/results/asap7/houndfish/base/6_final.gds"
+odb = "build/flow/results/asap7/houndfish/eco/6_final.odb"
+gds = "build/flow/results/asap7/houndfish/eco/6_final.gds"
 
 # Feed points stand for the supply bumps, one net's bumps on a 50 um pitch and
 # the other's offset by half a pitch in both directions. A bump is a 16 um pad,
