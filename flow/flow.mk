@@ -52,7 +52,7 @@ ROUTE_STAMP := $(call stamp,route,cat flow/route_prepare.tcl; $(call settings_be
 FINAL_STAMP := $(call stamp,final,cat flow/final_layers.tcl flow/report_final.tcl flow/config.mk)
 ECO_STAMP := $(call stamp,eco,cat flow/eco.tcl)
 
-.PHONY: synth floorplan place cts grt route final eco images check-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts grt route final eco handoff images layout-image check-flow check-floorplan check-floorplan-bad
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -105,10 +105,21 @@ $(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb $(FINAL_STAMP)
 # flow/eco.tcl repairs the routed base and writes the fill stage of its own
 # variant, which the stock final report and GDS steps then finish.
 $(ECO_RESULTS)/6_final.gds: $(FINAL_GDS) $(ECO_STAMP)
-	$(ORFS_CHECK) run FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=$(FLOW_VARIANT) \
+	$(ORFS_CHECK) run FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=$(FLOW_VARIANT) NUM_CORES=$(ROUTE_THREADS) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# hand-off views of the routed and repaired block
+# Each corner's timing view is written in a session of its own.
+HANDOFF_DIR := $(CURDIR)/build/handoff
+HANDOFF_RUN = $(ORFS_CHECK) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(CURDIR)/constraints/houndfish.sdc FREE_TEST_PINS=0
+
+handoff: $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_RUN) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
+	$(HANDOFF_RUN) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
 
 # sign-off reads the routed databases and GDS, so it builds them first
 signoff: final eco
@@ -131,6 +142,12 @@ images:
 	convert $(FLOW_REPORTS)/3_place_units.ppm -filter point -resize 200% $(FLOW_REPORTS)/3_place_units.png
 	convert $(FLOW_REPORTS)/3_place_density.pgm -filter point -resize 800% $(MAP_COLOURS) -clut $(FLOW_REPORTS)/3_place_density.png
 	convert $(FLOW_REPORTS)/3_place_rudy.pgm -filter point -resize 800% $(MAP_COLOURS) -clut $(FLOW_REPORTS)/3_place_rudy.png
+
+# picture of the layout
+# M4 to M7 and the M9 straps of the signed-off GDS, drawn by KLayout.
+layout-image: $(ECO_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		$(FLOW_WORK)/reports/asap7/houndfish/$(ECO_VARIANT)/6_final_layout.png
 
 # checks
 # They read the placed database as it stands and fail when there is none.

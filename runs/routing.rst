@@ -1,0 +1,65 @@
+Routing
+=======
+
+The second clock tree (4b9aec1) was taken through global and detailed
+routing, fill and the final report. Timing is repaired once more before
+global routing (setup to the 45 ps margin, hold at FF with a 10 ps margin,
+with placement parasitics), and the global router then found no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              725254        331032           45.64%             0 /  0 /  0
+    M3             1029449        438459           42.59%             0 /  0 /  0
+    M4              793611        307546           38.75%             0 /  0 /  0
+    M5              797250        205726           25.80%             0 /  0 /  0
+    M6              540624        146185           27.04%             0 /  0 /  0
+    M7              591945         55324            9.35%             0 /  0 /  0
+    Total          4478133       1484272           33.14%             0 /  0 /  0
+
+Timed with global-route parasitics, the block missed setup by 13.9 ps and
+hold by 11.6 ps, both on north mesh input bits (``n_data_in`` to
+``u_n_port/rx_data``). The setup misses carried two HB4 hold cells where one
+was enough (hold slack +43.6 ps at FF on ``rx_data[88]``). These registers
+are clocked up to 43 ps before the port's reference register at SS and up to
+37 ps after it at FF, because their leaves have long wires, whose delay does
+not scale with the corner. So the same path has a narrow hold window at FF
+and a narrow setup window at SS, and the placement estimate of the clock tree
+put the hold cells on the wrong side of it. The ECO stage therefore starts by
+stepping HB cells on failing setup paths down in size while hold after them
+keeps 5 ps (tried on the global-route database: 29 steps, setup -13.9 to
+-9.4 ps, the rest being ``scan_en`` paths that only the flow's combined
+timing of both modes sees).
+
+Detailed routing ran on 12 threads for 1 h 48 min (36 GB) and ended with no
+violation after eight iterations (42,782, 9,634, 7,927, 383, 18, 1, 1, 0),
+with 862 mm of wire and 1.06 million vias.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Global route (4b9aec1)
+     - Routed base (4b9aec1)
+   * - setup WNS / TNS at SS
+     - -13.9 / -105.8 ps (estimate)
+     - -3.2 / -3.2 ps, 2 endpoints
+   * - hold WNS / TNS at FF
+     - -11.6 / -139.3 ps (estimate)
+     - -7.1 / -70.9 ps, 16 endpoints
+   * - max slew violations
+     - 13
+     - 78 (worst 449 ps against 320)
+   * - cells (without taps and fill)
+     - n/a
+     - 82,042 (SLVT 18.8%, RVT 43.9%, LVT 37.3%)
+   * - utilization
+     - n/a
+     - 52.3% (46.1% at the floorplan)
+   * - rclk mean arrival SS / FF
+     - n/a
+     - 364.5 / 216.8 ps
+
+The routed base figures are the flow's final report (6_final_summary.txt),
+with the extracted SPEF read for both corners and the flow's constraints,
+which time capture and shift together. Every remaining setup and hold miss is
+on a north mesh input bit. The slew misses are long nets in the crossbar
+lanes and a few scan inputs, which the ECO stage's repair_design addresses.
