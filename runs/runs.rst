@@ -96,3 +96,36 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - 71,125
      - 13,832
      - first_synthesis.rst
+   * - second clock tree
+     - 4b9aec1
+     - clock trees, setup and hold repair
+     - -2.5
+     - -4.2
+     - -4.9
+     - not routed
+     - not routed
+     - 83,718 with taps (area +2.7% from hold repair)
+     - n/a
+     - clock_tree.rst
+   * - global route of the second tree
+     - 4b9aec1
+     - repair before global routing, global route
+     - -13.9 (estimate)
+     - -105.8
+     - -11.6
+     - 0
+     - not routed
+     - n/a
+     - n/a
+     - routing.rst
+   * - routed base
+     - 4b9aec1
+     - detailed route, fill, final report, GDS
+     - -3.2
+     - -3.2
+     - -7.1
+     - 0
+     - 0 (router)
+     - 82,042 (SLVT 18.8%)
+     - utilization 52.3%
+     - routing.rst
