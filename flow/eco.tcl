@@ -101,6 +101,23 @@ if {[dict size $rerouted]} {
 }
 utl::info FLW 952 "ECO: [dict size $rerouted] nets rerouted."
 
+# net names
+# The clock tree stage gave its own buffers and their output nets the same
+# names (pclk_delay_*, *_clock). A Verilog netlist cannot declare a net and an
+# instance of one name, so each such net is renamed.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+        append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+}
+utl::info FLW 954 "ECO: $renamed nets renamed that shared an instance's name."
+
 # fill and write
 filler_placement $::env(FILL_CELLS)
 global_connect
