@@ -33,7 +33,13 @@ north and south edges.
 | cells | about 50,000 placed (estimate) | 75,053 placed + 5,987 taps | runs/first_synthesis.rst | 33616c4 |
 | setup at SS after the clock tree | met, 45 ps margin (R8) | -2.5 ps | runs/clock_tree.rst (second tree) | 4b9aec1 |
 | hold at FF after the clock tree | met | -4.9 ps (four north mesh input bits) | runs/clock_tree.rst (second tree) | 4b9aec1 |
-| global route overflow | none | 0 (33% of the M2 to M7 resources used) | runs/clock_tree.rst | 4b9aec1 |
+| global route overflow | none | 0 (33% of the M2 to M7 resources used) | runs/routing.rst | 4b9aec1 |
+| detailed route violations | none | 0 after eight iterations | runs/routing.rst | 4b9aec1 |
+| setup at SS, routed base (flow's report) | met | -3.2 ps (two north mesh input bits) | runs/routing.rst | 4b9aec1 |
+| hold at FF, routed base (flow's report) | met | -7.1 ps (16 north mesh input bits) | runs/routing.rst | 4b9aec1 |
+| utilization, routed base | 46% at the start | 51.9% (`make measure`) | runs/routing.rst | 4b9aec1 |
+| SLVT share, routed base | at most 32% (base 28%) | 18.6% (`make measure`) | runs/routing.rst | 4b9aec1 |
+| port pairs of two abutting copies (R9) | within one period | worst pair S->N, 458.4 of 898.1 ps | `make measure` on the routed base | 4b9aec1 |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 826a1df |
 | coverage | 90% of lines and branches | 99.5% and 98.5% | `make coverage` | 826a1df |
 
