@@ -28,7 +28,11 @@ OPENROAD_BATCH = OMP_NUM_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -t
 COUNT_CELLS = $(OPENROAD_BATCH) $(CURDIR)/flow/count_cells.tcl
 PLACED_EXISTS = test -f $(PLACED_ODB) || { echo "$(PLACED_ODB) is missing, run make place"; exit 1; }
 FINAL_GDS := $(FLOW_RESULTS)/6_final.gds
-ECO_VARIANT := eco
+ECO_VARIANT ?= eco
+
+# ECO_REPAIR=0 writes the routed base with its nets renamed and nothing
+# repaired, for a sign-off run of the base as it was routed.
+ECO_REPAIR ?= 1
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/houndfish/$(ECO_VARIANT)
 
 # content stamps
@@ -50,7 +54,7 @@ PLACE_STAMP := $(call stamp,place,cat flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_STAMP := $(call stamp,cts,cat flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl; $(call settings_before,routing))
 ROUTE_STAMP := $(call stamp,route,cat flow/route_prepare.tcl; $(call settings_before,finishing))
 FINAL_STAMP := $(call stamp,final,cat flow/final_layers.tcl flow/report_final.tcl flow/config.mk)
-ECO_STAMP := $(call stamp,eco,cat flow/eco.tcl)
+ECO_STAMP = $(call stamp,$(ECO_VARIANT),cat flow/eco.tcl; echo $(ECO_REPAIR))
 
 .PHONY: synth floorplan place cts grt route final eco handoff images layout-image check-flow check-floorplan check-floorplan-bad
 
@@ -105,7 +109,7 @@ $(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb $(FINAL_STAMP)
 # flow/eco.tcl repairs the routed base and writes the fill stage of its own
 # variant, which the stock final report and GDS steps then finish.
 $(ECO_RESULTS)/6_final.gds: $(FINAL_GDS) $(ECO_STAMP)
-	$(ORFS_CHECK) run FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=$(FLOW_VARIANT) NUM_CORES=$(ROUTE_THREADS) \
+	$(ORFS_CHECK) run FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=$(FLOW_VARIANT) ECO_REPAIR=$(ECO_REPAIR) NUM_CORES=$(ROUTE_THREADS) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
