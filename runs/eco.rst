@@ -1,0 +1,50 @@
+ECO on the routed base
+======================
+
+The ECO stage (flow/eco.tcl) loads the routed base with its extracted SPEF
+at both corners, steps HB cells down on failing setup paths, runs
+repair_design, setup repair to 0 ps and hold repair at FF with a 5 ps margin,
+legalizes only the new and resized cells, and routes their nets again.
+
+First attempt
+-------------
+
+On the routed base of 4b9aec1 the repair went as planned::
+
+    [INFO FLW-0953] ECO: 7 steps down in hold cell size on failing setup paths.
+    [INFO RSZ-0034] Found 10 slew violations.
+    [INFO RSZ-0038] Inserted 12 buffers in 10 nets.
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0046] Found 127 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    [INFO FLW-0951] ECO: 100 cells added or resized.
+
+Its detailed route then swept the whole block at every iteration (about 20
+minutes each on 12 threads), went from 2,039 to 1,590 violations, and
+stopped in the third iteration::
+
+    [ERROR DRT-1231] Pin u_local_port.g_lane\[0\].u_inject/s_data\[41\]$_DFF_P_/SE does not have access point
+
+The flop was not changed, and its scan enable net was not routed again. A
+resized neighbour, legalized beside it, had changed the flop's pin access.
+The fix in 056e6cb routes again the nets of every cell within 0.5 um of a
+changed cell, not only those of the changed cells.
+
+The same run showed a second fault, which stopped the own scan check on the
+routed base in Icarus::
+
+    houndfish_scan.v:304951: error: 'pclk_delay_6' has already been declared in this scope.
+
+The clock tree stage names its pclk root delay buffers and the register
+files' clock buffers after their output nets, which a Verilog netlist cannot
+hold. The ECO stage now renames those 21 nets before anything else.
+
+Routed base for sign-off
+------------------------
+
+Because every repair attempt costs over an hour of detailed routing, the
+routed base itself was written through the ECO stage with ECO_REPAIR=0
+(nets renamed, nothing else changed) and signed off as it stands, so that
+every class of miss is known. Its timing misses are those of the routed base
+(runs/routing.rst): setup -3.2 ps, hold -7.1 ps and 78 pins over the slew
+limit at the flow's report.
