@@ -2,6 +2,10 @@ include = "signoff/houndfish.limits.toml"
 design = "design.json"
 patience = 4
 
+# pclk is rclk divided by two outside the block, with aligned rising edges, so
+# paths between the two are timed as synchronous.
+related_clocks = [["rclk", "pclk"]]
+
 # The routed base goes through one ECO stage, which repairs the last timing
 # misses on the routed database, and its result is what is signed off.
 [files]
@@ -61,3 +65,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the register port answers only OKAY (00) and SLVERR (10), so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are word aligned and address bits 1:0 are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]",
+    "axil_wdata[19]", "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]",
+    "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]",
+    "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "no writable register field lies above bit 13 (PIN tid, bits 13:8), and unlisted bits ignore writes, so bytes 2 and 3 of a write are never stored"
