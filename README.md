@@ -10,11 +10,12 @@ port (four injection and four ejection AXI4-Stream lanes behind twelve
 `fakeregfile_128x64` register files), an AXI4-Lite register block and one
 pipeline stage of the 260-bit fronthaul sample bus on its own clock.
 
-<img src="runs/images/place_units.png" width="320" alt="placed tile, cells coloured by unit">
+<img src="runs/images/route_layout.png" width="360" alt="routed tile, M4 to M7 and the M9 straps">
 
-Trial placement, cells coloured by unit: crossbar (green) in the centre, lane
-buffers (yellow) in the four arms, register files (grey) in two rows on the
-north and south edges.
+The routed tile (run at 4b9aec1): M4 in blue, M5 in green, M6 in orange, M7
+in red and the M9 supply straps in grey. The crossbar's vertical M7 bundles
+fill the centre. runs/images/place_units.png shows the placement by unit,
+with the register files in two rows on the north and south edges.
 
 ## Targets and results
 
@@ -40,6 +41,13 @@ north and south edges.
 | utilization, routed base | 46% at the start | 51.9% (`make measure`) | runs/routing.rst | 4b9aec1 |
 | SLVT share, routed base | at most 32% (base 28%) | 18.6% (`make measure`) | runs/routing.rst | 4b9aec1 |
 | port pairs of two abutting copies (R9) | within one period | worst pair S->N, 458.4 of 898.1 ps | `make measure` on the routed base | 4b9aec1 |
+| setup at SS, sign-off | met | -8.8 ps (9 north mesh input bits) | runs/signoff.rst | 076f25d |
+| hold at FF, sign-off | met | -5.7 ps (16 north mesh input bits) | runs/signoff.rst | 076f25d |
+| port register skew, rclk | at most 46.3 ps | 52.1 ps (64 of 3,033 registers) | runs/signoff.rst | 076f25d |
+| clock insertion rclk, SS / FF | none given | 287.6 to 435.2 / 174.4 to 262.0 ps (`make measure`) | runs/signoff.rst | 076f25d |
+| DRC | no class beyond a stock block's | 271 markers of M7.W.2 | runs/signoff.rst | 076f25d |
+| LVS and routing | clean | one VDD to VSS short on M8 | runs/signoff.rst | 076f25d |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed | runs/signoff.rst | 076f25d |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 826a1df |
 | coverage | 90% of lines and branches | 99.5% and 98.5% | `make coverage` | 826a1df |
 
@@ -48,17 +56,40 @@ lock,design,bench`, which passes all twelve runs.
 
 ## Closed and open
 
+Nothing is signed off. The first complete sign-off run (runs/signoff.rst) gave
+SIGNOFF FAIL on the routed base, and every miss stands in signoff/pending
+with its figure.
+
 Closed: the interface specification and the plan, the design review table, the
-protocol model (`make model`, three sizes pass), the full RTL at `LANES` = 4, the
-reference model and self-checking testbench (twelve runs pass, mutant and
-coverage bars met), constraints for `func` and `shift`, the flow through
-placement with its floorplan, pin, macro and grid scripts, the placed timing
-target of the trial netlist, the 18 scan chains stitched by location (check-scan
-shifts through all of them on the placed database), and the project's own
-checks with their failing cases.
+protocol model (`make model`, three sizes pass), the full RTL at `LANES` = 4,
+frozen at 7a3650c (runs/rtl_freeze.rst), the reference model and
+self-checking testbench (twelve runs pass, mutant and coverage bars met,
+coverage in CI), constraints for `func` and `shift`, the flow from synthesis
+through detailed routing, fill and GDS with 18 scan chains, three clock trees
+and the power grid to M9, and the project's own checks with their failing
+cases. In the sign-off run, lock, design, bench, coverage, mutants, size,
+equiv, rtl, placement, macros, grid, parasitics, corners, exceptions,
+constrained, sdc and goals pass, and crossings and structure pass since
+bc466e7. The own checks pass on the signed-off database: four-state reset
+(RTL and synthesized netlist), scan shift through all 18 chains of the final
+netlist, and the measurements (starting utilization 46.2%, final 51.9%, SLVT
+18.6%, R9 port pairs within one period with 396 ps or more to spare).
 
 Open:
 
+- `scan_out` follows the last flop of each chain in functional mode, where the
+  interface specification drives it 0, so the bench fails on the final
+  netlist (gatesim) and the workload gives no power or IR drop figure. The 18
+  scan ports also lack port buffers. Both need a change to the scan stitch at
+  placement.
+- the power grid has one VDD to VSS short on M8 (routing and LVS) and 271
+  M7.W.2 markers from its M6 to M9 via stacks (DRC). Both need a change to the
+  grid at the floorplan.
+- timing of the routed base at sign-off: setup -8.8 ps, hold -5.7 ps on north
+  mesh input bits, 78 pins over the slew limit, and rclk port register skew of
+  52.1 ps against 46.3 ps. The repair ECO (runs/eco.rst) stopped with
+  DRT-1231 on its first attempt. A second attempt, with the neighbours of
+  changed cells routed again, was not finished when these figures were taken.
 - four mutants survive the bench, none of which a legal stimulus within a short
   run can expose: an inverted clock at one buffer slot's clock gate (the slot
   captures the same word half a cycle early, because its input register holds
@@ -70,20 +101,17 @@ Open:
   `link_down` drives that sequence and passes.
 - the design is about 50% above the planned cell count; the lane count stays 4
   (runs/first_synthesis.rst).
-- hold and setup on the north mesh input bits after the clock tree (-4.9 ps
-  hold at FF, -2.5 ps setup at SS, runs/clock_tree.rst); the rest of the
-  design meets both.
-- detailed routing, GDS, the ECO stage run and the complete sign-off run
-  (`make signoff`) have not finished yet, so there is no routed figure and no
-  sign-off verdict. The ECO to 1.12 GHz and the hand-off views are not done.
-  Nothing is signed off.
+- the ECO to 1.12 GHz and the hand-off views (`make handoff`, written but not
+  run) are not done.
 - the outline is not yet among the locked limits. For the frozen RTL, the
   outline at 46% starting utilization is a die of 197.3 x 168.3 um (33,215
   um2, width over height 1.17) around a core of 193.3 x 164.2 um, from the
   floorplan of the run at 4b9aec1.
+- CI takes about 21 minutes on 3 and 4 threads beside other runs (324e878),
+  near the 20-minute aim.
 
-The RTL is frozen at 7a3650c (runs/rtl_freeze.rst). An RTL change from here on
-needs a reason from a report, a review row or a failing test.
+Figures in this README come from the commits named in the table; the sign-off
+figures from the run at 076f25d on the database built by 4b9aec1.
 
 ## Use
 
@@ -100,9 +128,10 @@ case `check-floorplan-bad`) and `signoff run --early` on the placed database.
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make model` | the Murphi protocol model with rumur (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results in build/flow |
-| `make cts`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database |
+| `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database (`ECO_REPAIR=0` renames nets only) |
+| `make layout-image`, `make handoff` | picture of the signed-off layout, hand-off views |
 | `make checks`, `make checks-bad` | own checks: four-state reset, scan shift, measurements, and their failing cases |
-| `make signoff` | builds to GDS, runs the whole sign-off and the own checks |
+| `make signoff` | builds to GDS, runs the whole sign-off and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 
 Tools the project needs: `signoff` (the machine's sign-off command, which
 judges every result), OpenROAD-flow-scripts with OpenROAD and Yosys (with
