@@ -41,6 +41,12 @@ if {[info exists ::env(FREE_TEST_PINS)] && $::env(FREE_TEST_PINS)} {
     # The free scan_en, timed on rclk, reaches the SE pins of the sclk flops,
     # which have no timing relation to rclk.
     set_clock_groups -asynchronous -group {rclk pclk} -group {sclk}
+
+    # scan_en reaches scan_out only through the ANDs that hold scan_out at 0
+    # in func, so the path exists in shift alone, where sign-off times it at
+    # the shift period. At the func periods it would join the rclk budget of
+    # scan_en to the pclk budget of scan_out[16], which no path can meet.
+    set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 } else {
     # scan_en and test_mode are 0 in func and 1 in shift
     set_case_analysis [expr {$mode eq "shift"}] [get_ports {scan_en test_mode}]

@@ -25,7 +25,7 @@ estimate_parasitics -placement
 # passes no clock edge through the gate. Sign-off times these registers, so
 # the check notes their endpoints in shift instead of failing them.
 proc follow_buffers {inst} {
-    while {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    while {[regexp {^(BUF|INV|HB|AND2)} [[$inst getMaster] getName]]} {
         set driver [[[$inst findITerm A] getNet] getFirstOutput]
         if {$driver eq "NULL"} {
             return $inst
@@ -54,7 +54,8 @@ foreach inst [$block getInsts] {
 }
 
 # An endpoint is behind a gate when its register is, or when its data comes
-# straight from such a register through buffers and inverters.
+# straight from such a register through buffers and inverters, or through the
+# AND in front of a scan_out port, whose chain data is on pin A.
 proc behind_gate {endpoint} {
     global block gated instances
     set bterm [$block findBTerm $endpoint]

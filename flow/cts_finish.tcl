@@ -55,9 +55,8 @@ dict for {name pins} $macro_clocks {
     }
     set leaf_buffer [lindex $best 1]
 
-    set clock_name "${name}_clock"
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $clock_name]
-    set net [odb::dbNet_create $block $clock_name]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] "${name}_clock_buffer"]
+    set net [odb::dbNet_create $block "${name}_clock"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
     [$buffer findITerm Y] connect $net
@@ -100,9 +99,8 @@ proc add_pclk_delay {count} {
     set x [expr {[[$block getCoreArea] xMin] + 2 * [$block getDbUnitsPerMicron]}]
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
     for {set step 0} {$step < $count} {incr step} {
-        set name "pclk_delay_$::pclk_delays"
-        set buffer [odb::dbInst_create $block $master $name]
-        set net [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $master "pclk_delay_buffer_$::pclk_delays"]
+        set net [odb::dbNet_create $block "pclk_delay_$::pclk_delays"]
         $net setSigType CLOCK
         foreach pin [$root getITerms] {
             $pin disconnect

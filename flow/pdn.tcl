@@ -9,30 +9,28 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # core grid
-# M1 and M2 rails and M5 and M6 straps at the platform pitch, with M9 straps
-# above for the bumps. The supply pins are on M9.
+# M1 and M2 rails and M5 and M6 straps at the platform pitch, and M7, M8 and
+# M9 straps for the bumps on a pitch of 10.8 um. The supply pins are on M9.
+# M7 straps lie under the M9 straps, so that M6 reaches M9 through M7 and M8
+# straps of its own net. A direct stack from M6 to M9 left M7 pads wider than
+# M7's 640 nm limit and M8 pads under straps of the other net.
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {1.856} -pitch {10.8} -offset {3.228}
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {0.8} -pitch {10.8} -offset {2.7}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {0.8} -pitch {10.8} -offset {2.7}
 add_pdn_connect -grid {top} -layers {M1 M2}
 add_pdn_connect -grid {top} -layers {M2 M5}
 add_pdn_connect -grid {top} -layers {M5 M6}
 
-# M7 carries no straps, so M6 reaches M9 through stacked vias. The cut
-# pitch keeps the V6 to V8 arrays within the spacing rules, which the
-# default arrays break.
-add_pdn_connect -grid {top} -layers {M6 M9} -cut_pitch {0.114 0.114}
-
-# upper straps
-# M8 runs parallel to M6, so in the core grid pdngen reports all of M6 as an
-# unconnected channel. The M8 straps form a grid of their own that meets the
-# M9 straps.
-define_pdn_grid -name {upper} -voltage_domains {CORE}
-add_pdn_stripe -grid {upper} -layer {M8} -width {1.6} -spacing {0.8} -pitch {10.8} -offset {2.7}
-add_pdn_connect -grid {upper} -layers {M8 M9} -cut_pitch {0.114 0.114}
+# The cut pitches keep the V6 to V8 arrays within the spacing rules, which
+# the default arrays break.
+add_pdn_connect -grid {top} -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid {top} -layers {M7 M8} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid {top} -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # register files
 # Their supply pins are M4 rails, which the M5 straps cross.

@@ -71,8 +71,8 @@ if {$count != [dict size $next]} {
     utl::error FLW 935 "scan_reorder.tcl: the chains hold $count of [dict size $next] scan flops"
 }
 
-# The port buffers stay in place. The first flop takes the net that fed the
-# old first flop, and the buffer in front of scan_out takes the new last flop.
+# The port cells stay in place. The first flop takes the net that fed the
+# old first flop, and the AND in front of scan_out takes the new last flop.
 set report [open $::env(REPORTS_DIR)/4_scan_chains.txt w]
 puts $report [format "%-6s %6s %7s %7s" chain flops leaves changes]
 dict for {chain order} $chains {
@@ -89,7 +89,7 @@ dict for {chain order} $chains {
                 incr loads
             }
         }
-        if {$loads > 1 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        if {$loads > 1 || $driver eq "NULL" || ![regexp {^(BUF|AND2)} [[$driver getMaster] getName]]} break
         set end [$driver findITerm A]
         set net [$end getNet]
     }

@@ -92,10 +92,41 @@ for {set chain 0} {$chain < 16} {incr chain} {
 dict set chains 16 [serpentine [dict get $domains pclk]]
 dict set chains 17 [serpentine [dict get $domains sclk]]
 
+# port cells
+# A chain starts behind a buffer at its scan_in port. It ends in an AND with
+# the scan enable and a buffer at its scan_out port, because the ports must be
+# buffered and scan_out is 0 in functional mode.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+proc port_cell {master name input output port} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $input
+    if {[$master findMTerm B] ne "NULL"} {
+        [$inst findITerm B] connect [lindex $output 1]
+        set output [lindex $output 0]
+    }
+    [$inst findITerm Y] connect $output
+    set core [$block getCoreArea]
+    set box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# The ANDs take the scan enable from a buffer of their own at the scan_en
+# port. On the flops' SE net, the largest net of the block, the path from
+# scan_en to scan_out missed the flow's timing by 266 ps.
+set enable_port [$block findBTerm scan_en]
+set enable [odb::dbNet_create $block "scan_out_enable"]
+port_cell $buffer_master "scan_out_enable_buffer" [$enable_port getNet] $enable $enable_port
+
 # stitch
 # SDFH has only QN, so every flop inverts the chain's data. The scan_out
 # ports are tied low in the RTL, and the tie cell goes before the port is
-# driven by the last flop.
+# driven through the AND and the buffer.
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
 puts $report [format "%-6s %-5s %6s %10s  %s" chain clock flops wire_um "first / last"]
 dict for {chain flops} $chains {
@@ -116,7 +147,22 @@ dict for {chain flops} $chains {
         odb::dbNet_destroy $tie_net
     }
 
-    set previous [$scan_in getNet]
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in_$chain"]
+        $scan_in connect $port_net
+    }
+    # A port buffer of the flow's own, left without loads, gives way.
+    foreach pin [$port_net getITerms] {
+        set inst [$pin getInst]
+        set output [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+            odb::dbNet_destroy $output
+        }
+    }
+    set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    port_cell $buffer_master "scan_in_buffer_$chain" $port_net $previous $scan_in
     set previous_x 0
     set previous_y [[[lindex [$scan_in getBPins] 0] getBBox] yMin]
     set wire 0
@@ -133,7 +179,11 @@ dict for {chain flops} $chains {
             $output connect $previous
         }
     }
-    $scan_out connect $previous
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    port_cell $gate_master "scan_out_gate_$chain" $previous [list $gated $enable] $scan_out
+    set port_net [odb::dbNet_create $block "scan_out_$chain"]
+    $scan_out connect $port_net
+    port_cell $buffer_master "scan_out_buffer_$chain" $gated $port_net $scan_out
 
     set clock [lindex {rclk pclk sclk} [expr {max(0, $chain - 15)}]]
     puts $report [format "%-6d %-5s %6d %10.0f  %s / %s" $chain $clock [llength $flops] \

@@ -48,3 +48,14 @@ routed base itself was written through the ECO stage with ECO_REPAIR=0
 every class of miss is known. Its timing misses are those of the routed base
 (runs/routing.rst): setup -3.2 ps, hold -7.1 ps and 78 pins over the slew
 limit at the flow's report.
+
+Second attempt
+--------------
+
+The repair ECO was started again (variant ``eco_repair``, 056e6cb), with the
+nets of every cell within 0.5 um of a changed cell routed again as well. Its
+repair gave the same 100 changed cells. Its detailed route stood at 4,086
+violations at 70% of the first iteration (the first attempt had 2,039 after
+the whole first iteration, with fewer nets ripped up), and it was stopped
+there, unfinished, to free the machine for the check of the grid and scan
+changes. Whether the wider rip-up avoids DRT-1231 is not known yet.

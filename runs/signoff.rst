@@ -71,3 +71,23 @@ The sign-off figures agree with the flow's own final report within a few ps
 (setup -8.8 against -3.2 ps, hold -5.7 against -7.1 ps). Sign-off notes that
 paths touching the register files are estimates, since their timing view is
 typical only, and that one set of RC rules serves both corners.
+
+Changes after the run
+---------------------
+
+The fixes that need a new floorplan or placement were made after this run
+and checked through placement only, on a trial of their own:
+
+- the power grid (flow/pdn.tcl) now has M7 straps of 0.544 um under the M9
+  straps and the M8 straps in the same grid, so that M6 reaches M9 through
+  straps of its own net. On the trial floorplan no M7 shape is wider than
+  640 nm and no M8 shape of VDD overlaps one of VSS;
+- the scan stitch (flow/scan_stitch.tcl) puts a buffer behind each
+  ``scan_in`` port and an AND with the scan enable and a buffer in front of
+  each ``scan_out`` port, and the scan reordering after the tree keeps them;
+- the clock tree hook names its own buffers apart from their nets, so that
+  the rename of the ECO stage finds nothing to do.
+
+Routing, the ECO and sign-off have not been run with these changes. The
+database that the build folder holds at the time of this record is the one
+signed off above, built from 4b9aec1.

@@ -54,7 +54,8 @@ proc inverts {master} {
 
 # scan path from a net
 # The path is followed through buffers and inverters, which may also feed
-# functional logic after repair. It returns each SI pin or scan_out port
+# functional logic after repair, and through the AND that holds scan_out at
+# 0 in functional mode, whose other input is the scan enable. It returns each SI pin or scan_out port
 # reached, with the number of inverters on the way.
 proc scan_loads {net} {
     set found {}
@@ -77,7 +78,7 @@ proc scan_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {[string match SDF* $master] && $pin eq "SI"} {
                 lappend found [list flop $inst $inversions]
-            } elseif {[passes_through $master] && $pin eq "A"} {
+            } elseif {([passes_through $master] || [string match AND2* $master]) && $pin eq "A"} {
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} {
                     lappend queue [list $output [expr {$inversions + [inverts $master]}]]

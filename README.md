@@ -80,11 +80,14 @@ Open:
 - `scan_out` follows the last flop of each chain in functional mode, where the
   interface specification drives it 0, so the bench fails on the final
   netlist (gatesim) and the workload gives no power or IR drop figure. The 18
-  scan ports also lack port buffers. Both need a change to the scan stitch at
-  placement.
+  scan ports also lack port buffers. The scan stitch now gates `scan_out` with
+  the scan enable and buffers the scan ports, checked through placement only.
 - the power grid has one VDD to VSS short on M8 (routing and LVS) and 271
-  M7.W.2 markers from its M6 to M9 via stacks (DRC). Both need a change to the
-  grid at the floorplan.
+  M7.W.2 markers from its M6 to M9 via stacks (DRC). The grid now reaches M9
+  through M7 and M8 straps, checked on a trial floorplan only.
+- these two changes and the new names of the clock tree buffers come after the
+  signed-off database, so `make signoff` now rebuilds from the floorplan
+  (runs/signoff.rst, changes after the run).
 - timing of the routed base at sign-off: setup -8.8 ps, hold -5.7 ps on north
   mesh input bits, 78 pins over the slew limit, and rclk port register skew of
   52.1 ps against 46.3 ps. The repair ECO (runs/eco.rst) stopped with
