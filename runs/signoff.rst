@@ -91,3 +91,37 @@ and checked through placement only, on a trial of their own:
 Routing, the ECO and sign-off have not been run with these changes. The
 database that the build folder holds at the time of this record is the one
 signed off above, built from 4b9aec1.
+
+Worst paths
+-----------
+
+The worst setup path at SS, from sign-off's timing/func/SS/setup.rpt, with
+the launch clock of the input port's reference register and the capture
+clock of the mesh input register (delays in ns)::
+
+     0.2884 ^ clkbuf_leaf_28_rclk/Y (BUFx12_ASAP7_75t_L)
+     0.3190 ^ g_buffer[5].u_buffer/u_head_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+     0.3910 ^ g_buffer[5].u_buffer/head_data[3]$_DFF_P_/CLK
+     0.6019    0.9929 v input external delay
+     0.1054    1.1001 v hold15712/Y (HB4xp67_ASAP7_75t_R)
+     0.0290    1.1291 v input2055/Y (BUFx2_ASAP7_75t_L)
+     0.1053    1.2344 v hold19694/Y (HB4xp67_ASAP7_75t_R)
+               1.2344   data arrival time
+     1.0278 ^ delaybuf_19_rclk/Y (BUFx12_ASAP7_75t_L)
+     1.2742 ^ clkbuf_leaf_237_rclk_regs/Y (BUFx12_ASAP7_75t_L)
+     1.2744 ^ u_n_port/rx_data[88]$_DFF_P_/CLK
+              -0.0088   slack (VIOLATED)
+
+At FF the same kind of path misses hold, with the reference register now an
+ungated one at 0.2029 ns and the input register at 0.2486 ns. This shows the
+cause of the mesh input misses and of the port skew miss. The tree builder
+balanced the ungated registers (the ``rclk_regs`` tree, behind the delay
+buffers ``delaybuf_18`` and ``delaybuf_19``) against the branches behind the
+clock gates at SS. An ICG's delay scales with the corner far more than a
+BUFx12 and its wire, so the ungated registers arrive 43 ps before the gated
+ones at SS and 46 ps after them at FF. The port reference register, which
+sign-off takes nearest the mean at every corner, falls on different sides of
+that gap at the two corners, and the input registers' window closes from
+both ends. A tree whose gated and ungated branches scale alike (the clock
+gates moved nearer the root, or the ungated registers balanced with gate-like
+delay cells) is the next step, ahead of any further ECO.
