@@ -129,3 +129,14 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - 82,042 (SLVT 18.8%)
      - utilization 52.3%
      - routing.rst
+   * - placement with the new grid and gated scan ports (clean-checkout CI run)
+     - fecda03
+     - global and detailed placement with repair
+     - +41.9
+     - 0
+     - -9.2
+     - not routed
+     - not routed
+     - 73,578 (SLVT 19.6%)
+     - n/a
+     - signoff.rst

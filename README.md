@@ -112,8 +112,8 @@ Open:
   outline at 46% starting utilization is a die of 197.3 x 168.3 um (33,215
   um2, width over height 1.17) around a core of 193.3 x 164.2 um, from the
   floorplan of the run at 4b9aec1.
-- CI takes about 21 minutes on 3 and 4 threads beside other runs (324e878),
-  near the 20-minute aim.
+- CI takes about 20 minutes at its default 6 and 8 threads (clean-clone run
+  of fecda03), at the 20-minute aim.
 
 Figures in this README come from the commits named in the table; the sign-off
 figures from the run at 076f25d on the database built by 4b9aec1.
