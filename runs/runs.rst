@@ -140,3 +140,14 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - 73,578 (SLVT 19.6%)
      - n/a
      - signoff.rst
+   * - clock tree and global route with the new grid and gated scan ports
+     - fecda03
+     - clock trees, repair, global route
+     - -1.0 (tree)
+     - -1.0
+     - -0.9
+     - 0 (M7 resources 547,368 after the straps, 11.2% used)
+     - not routed
+     - n/a
+     - n/a
+     - signoff.rst

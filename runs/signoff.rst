@@ -88,9 +88,13 @@ and checked through placement only, on a trial of their own:
 - the clock tree hook names its own buffers apart from their nets, so that
   the rename of the ECO stage finds nothing to do.
 
-Routing, the ECO and sign-off have not been run with these changes. The
-database that the build folder holds at the time of this record is the one
-signed off above, built from 4b9aec1.
+With these changes the clock tree stage ended at setup -1.0 ps and hold
+-0.9 ps, and global routing found no overflow (the M7 straps take M7 from
+591,945 to 547,368 resources, of which 11.2% are used). Detailed routing,
+the ECO and sign-off have not been run with these changes. The
+signed-off database above, built from 4b9aec1, is kept in the ECO variant of
+the build folder, while the base variant now holds the global route of
+fecda03.
 
 Worst paths
 -----------
