@@ -117,15 +117,39 @@ clock of the mesh input register (delays in ns)::
               -0.0088   slack (VIOLATED)
 
 At FF the same kind of path misses hold, with the reference register now an
-ungated one at 0.2029 ns and the input register at 0.2486 ns. This shows the
-cause of the mesh input misses and of the port skew miss. The tree builder
-balanced the ungated registers (the ``rclk_regs`` tree, behind the delay
-buffers ``delaybuf_18`` and ``delaybuf_19``) against the branches behind the
-clock gates at SS. An ICG's delay scales with the corner far more than a
-BUFx12 and its wire, so the ungated registers arrive 43 ps before the gated
-ones at SS and 46 ps after them at FF. The port reference register, which
-sign-off takes nearest the mean at every corner, falls on different sides of
-that gap at the two corners, and the input registers' window closes from
-both ends. A tree whose gated and ungated branches scale alike (the clock
-gates moved nearer the root, or the ungated registers balanced with gate-like
-delay cells) is the next step, ahead of any further ECO.
+ungated one at 0.2029 ns and the input register at 0.2486 ns.
+
+Clock latencies
+---------------
+
+A first reading of these two paths put the cause in a gap between the gated
+and ungated branches of the rclk tree. The latencies themselves, read later
+from the same database and SPEF (OpenSTA, midway between early and late, no
+derate), do not bear that out. The registers behind the delay buffers, gated
+or not, have the same mean within 10 ps at both corners::
+
+    class                                registers  SS mean  FF mean (ps)
+    ungated, behind delaybuf_18/19          5,241    359.8    209.1
+    behind a clock gate and delaybuf       11,072    369.6    212.9
+    behind a clock gate, before delaybuf      704    320.4    187.5
+    mean of all rclk registers                       364.5    210.7
+
+Two separate causes remain:
+
+- port skew: the 64 registers that miss are all data bits of the south port's
+  output lane 1 (``u_s_port/g_lane[1].data_q``), which sit behind a clock gate
+  that the tree builder hung on the trunk ahead of the delay buffers. They
+  arrive 51 to 52 ps before the mean at SS and 28 ps before it at FF. Every
+  other mesh port register lies within 30 ps of the mean.
+- mesh input window: the launch at the reference register and the capture at
+  the input register share little of the tree, so the 5% derate takes about
+  37 ps of the window at SS (late launch, early capture) and about 21 ps at
+  FF. Hold at FF then needs delay cells on each input, and at SS those cells
+  cost 100 ps or more each, which left the nine setup misses.
+
+In the clock tree of fecda03, built from the same placement flow, the gated
+branch before the delay buffers holds 128 registers and no mesh port
+register, and every one of the 2,184 mesh port registers lies within 30 ps of
+the mean at both corners (global route estimate). That tree goes into the
+next routed database unchanged. The input window is left to the repair of
+the ECO stage.

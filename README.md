@@ -90,9 +90,11 @@ Open:
   (runs/signoff.rst, changes after the run).
 - timing of the routed base at sign-off: setup -8.8 ps, hold -5.7 ps on north
   mesh input bits, 78 pins over the slew limit, and rclk port register skew of
-  52.1 ps against 46.3 ps. The cause is in the rclk tree: its ungated
-  registers arrive 43 ps before the gated ones at SS and 46 ps after them at
-  FF (runs/signoff.rst, worst paths). The repair ECO (runs/eco.rst) stopped
+  52.1 ps against 46.3 ps. The skew miss is one gated branch, the south
+  port's output lane 1 data register, hung ahead of the tree's delay
+  buffers; the input misses come from the 5% derate on the little clock path
+  that the reference register and the input registers share
+  (runs/signoff.rst, clock latencies). The repair ECO (runs/eco.rst) stopped
   with DRT-1231 on its first attempt, and a second attempt, with the
   neighbours of changed cells routed again, was stopped unfinished.
 - four mutants survive the bench, none of which a legal stimulus within a short
