@@ -153,6 +153,90 @@ and the flow figures are recorded in ``runs/``.
      - first floorplan and placement in ``runs/``, with the congestion map and
        the layout picture
 
+   * - R13
+     - A reserve from (0,0) to (3,0) reaches (1,0), whose east link is down
+       because (2,0) has ENABLE clear. If requests bound for a down link were
+       dropped, the lane from (0,0) would stay reserved and the injection lane
+       would wait for good.
+     - high
+     - None needed. A mesh lane is free for allocation only while its link
+       is up, so such a reserve finds no lane and is refused, and the source
+       retries. Only responses bound for a down link are dropped, which the
+       teardown rules now say in those words.
+     - ``link_down`` (sequence ``down_link_refusal``: three refusals while
+       the east link is down, then a grant on east lane 0; a reserve
+       waiting for a request credit refused when its link falls; injection
+       retries under BACKOFF)
+   * - R14
+     - Tile A streams into B, whose output lane is stalled with 8 words in its
+       buffer. A's ``rclk`` domain is reset for 10 cycles and A restarts with
+       8 credits. If B kept the 8 old words, A's next stream would overrun the
+       buffer and A would later receive credits it never spent.
+     - high
+     - None needed. A's link-up output is 0 for as long as its internal reset
+       is active, so B sees the link down for at least one cycle, empties the
+       link's input lanes and tears down their circuits. The link state rules
+       now say that any reset takes the link down at both ends.
+     - ``rclk_reset`` (sequence ``short_rclk_reset``, with the tile as B and
+       as A)
+   * - R15
+     - Only tile A's ``pclk`` domain is reset while five of its words wait in
+       B. B sends no credits while the link is down. If only B refilled its
+       counters, A's draining lane would stay at 3 credits and never be
+       granted again.
+     - high
+     - None needed. Every sender holds its counters of a link full while the
+       link is down and starts from full when it turns up, whichever end
+       caused the outage.
+     - ``pclk_reset`` (sequence ``pclk_reset_credits``: after ENABLE is set
+       again, all four lanes of every mesh port are granted and each sends 8
+       words)
+   * - R16
+     - B holds its east lane 0 reserved for a reserve from S, which waits in
+       C. The link toward S fails. If B sent an abort marker and turned the
+       lane to draining at once, C's later negative acknowledgment would be
+       dropped and the marker would sit in C with no owner.
+     - medium
+     - None needed. Such a lane stays reserved and sends no response toward
+       its owner. A negative acknowledgment frees it, and an acknowledgment
+       commits it only so that it sends its abort marker.
+     - ``link_down`` (sequence ``orphan_reserve``: refusal, acknowledgment
+       after the link is up again, and acknowledgment while it is down)
+   * - R17
+     - Two four-word streams on a pinned path meet a stalled ``ls_out``
+       consumer. With one register for the address of the last word, the
+       second stream's last word would overwrite the first's, and one
+       eight-word packet would leave.
+     - medium
+     - None needed. A pinned ejection lane also holds one stream at a time:
+       after a last word or an abort marker, no word passes until its credit
+       counter is full again.
+     - ``pinned`` (sequence ``pinned_ejection_ends``: 2 packets from 2
+       streams, 3 from 3, and an abort marker followed by a whole stream), the
+       RTL assertion ``single_stream_end``
+   * - R18
+     - A PIN register is written for east lane 0 while it carries a stream
+       from west lane 0. If the pin took the lane at once, the stream would
+       never end and every lane back to its source would stay blocked.
+     - medium
+     - None needed in the RTL. The pin blocks every new grant of the lane at
+       once and takes effect when the current reservation is refused or the
+       current stream has released and drained, which the specification now
+       says for reserved lanes as well. No status bit was added: the owner's
+       words wait in their buffer until the pin selects them, and a pinned
+       ejection lane reads busy in STATUS.
+     - ``pinned`` (sequence ``pin_while_busy``: the old stream ends whole, no
+       reserve gets the lane, and the new owner's words then pass)
+
+Items R13 to R18 came from a second reading of the plan against the
+interface specification. Each case was driven on the frozen RTL and passed,
+and each was also shown to catch its fault in a copy of the RTL with the
+fault put in. The sequences run inside four of the twelve bench runs, because
+sign-off allows twelve runs, and each can also be started alone with its own
+``+test`` name. Two cases of this kind remain untested: a pin written while
+its lane is only reserved and then refused, and a link-up glitch of one or
+two cycles.
+
 Two risks have no failing case. The SRAM inputs need 50 ps of hold at every
 corner from a typical-only view, so hold buffering around the macros may take
 the placed count toward 54,000. The SRAM rows are the densest power area and

@@ -144,7 +144,10 @@ ENABLE bit is set. A port's link is up when the tile's own ``*_link_up_out`` and
 the neighbour's ``*_link_up_in``, as captured by the input register, have both
 been high for 3 consecutive cycles. The link is down in the cycle after either
 one is seen low. The hold-off of 3 cycles lets the neighbour see the link up
-before the first word arrives.
+before the first word arrives. A reset of either tile's ``rclk`` domain, however
+short, and a ``pclk`` reset, which clears ENABLE, take the link down at both
+ends for at least one cycle. Both ends therefore empty the link's buffers and
+refill their credit counters before the link is up again.
 
 While a link is down the tile sends nothing on the port (every valid and credit
 output of the port is 0), and it discards every word, packet and credit that
@@ -294,7 +297,7 @@ Arbitration and simultaneous requests
    * - AXI4-Lite read and write to one register accepted in the same cycle
      - The read returns the value from before the write.
    * - PIN register enabled while its lane is not free
-     - The pin waits. The lane turns pinned instead of free when its current stream has released and drained.
+     - The pin waits, and no reserve can claim the lane. The lane turns pinned instead of free when its current reservation is refused or its current stream has released and drained.
    * - PIN enable cleared on a pinned lane
      - The select is cleared, and the lane turns draining, then free.
    * - PIN owner or tid changed on a pinned lane
@@ -365,7 +368,8 @@ When the link of mesh port D goes down:
   of D's owners that commits later, by an acknowledgment that was already on its
   way, is treated the same;
 * the input lanes and the request and response buffers of D are emptied, and
-  packets bound for D are dropped;
+  responses bound for D are dropped. A reserve routed to D finds no free lane
+  there and is answered with a negative acknowledgment, as under Lane states;
 * pinned lanes keep their state, receive no abort marker, and stall until the
   link is up again. Words of a pinned path in the input lanes of D are
   discarded, and a word in the output register of a pinned lane toward D when

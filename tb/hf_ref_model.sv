@@ -138,6 +138,7 @@ package hf_ref_pkg;
     int out = -1;
     int fate = OPEN;
     bit may_abort;
+    bit marker_in;
     bit last_in;
     bit pinned;
     bit local_wait;
@@ -734,8 +735,10 @@ package hf_ref_pkg;
       if (record.words_in == 0)
         record.first_in_t = now;
       record.words_in++;
-      if (!valid)
+      if (!valid) begin
         record.may_abort = 1;
+        record.marker_in = 1;
+      end
       if (last) begin
         record.last_in = 1;
         if (in_stream[index] == stream && (in_state[index] == STREAMING || in_state[index] == DISCARDING))
@@ -947,6 +950,11 @@ package hf_ref_pkg;
       credits_out[index]++;
       if (credits_out[index] > MESH_CREDITS)
         fail($sformatf("%s sent beyond its credits", lane_name(index)));
+      if (!valid && lane_state[index] == PINNED) begin
+        record = pinned_marker(index);
+        note($sformatf("abort marker on pinned %s", lane_name(index)));
+        return record.id;
+      end
       if (!valid) begin
         if (lane_state[index] != COMMITTED)
           fail($sformatf("abort marker on %s in lane state %0d", lane_name(index), lane_state[index]));
@@ -1006,8 +1014,12 @@ package hf_ref_pkg;
       if (user) begin
         if (!last || data != 0)
           fail($sformatf("ejection lane %0d: abort beat with tlast %0d and tdata %016x", lane, last, data));
-        if (lane_state[index] == PINNED)
-          fail($sformatf("ejection lane %0d: abort beat on a pinned lane", lane));
+        if (lane_state[index] == PINNED) begin
+          record = pinned_marker(index);
+          if (tid != lane_tid[index])
+            fail($sformatf("ejection lane %0d: abort beat tid %02o, expected %02o", lane, tid, lane_tid[index]));
+          return record.id;
+        end
         if (lane_state[index] != COMMITTED && lane_state[index] != DRAINING || lane_stream[index] <= 0)
           fail($sformatf("ejection lane %0d: abort beat with no stream", lane));
         record = streams[lane_stream[index]];
@@ -1060,6 +1072,25 @@ package hf_ref_pkg;
       if (record.src >= 16 && in_stream[record.src] == record.id && in_state[record.src] == STREAMING &&
           !in_open[record.src])
         in_state[record.src] = IDLE;
+    endfunction
+
+    // a pinned lane only passes on a marker that came in on its owner lane,
+    // because teardown gives pinned lanes none
+    function hf_stream pinned_marker(int index);
+      hf_stream found;
+      if (lane_stream[index] > 0)
+        found = streams[lane_stream[index]];
+      else
+        foreach (streams[id])
+          if (found == null && streams[id].pinned && streams[id].src == lane_owner[index] && streams[id].fate == OPEN)
+            found = streams[id];
+      if (found == null || !found.marker_in || lane_owner[index] < 0 || found.src != lane_owner[index])
+        fail($sformatf("abort marker on pinned lane %s that its owner did not send", lane_name(index)));
+      lane_stream[index] = -1;
+      found.out = index;
+      found.fate = ABORTED;
+      found.last_out_t = now;
+      return found;
     endfunction
 
     // first beat of an unbound stream

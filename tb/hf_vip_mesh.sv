@@ -95,6 +95,8 @@ package hf_mesh_pkg;
     int rsp_received;
     int rsp_credited_early;
     int ready_pct;
+    int markers [4];
+    int marker_t [4];
     bit stall [4];
     bit req_stall;
     bit rsp_stall;
@@ -128,6 +130,8 @@ package hf_mesh_pkg;
       for (int l = 0; l < 4; l++) begin
         send_state[l] = SEND_IDLE;
         stall[l] = 0;
+        markers[l] = 0;
+        marker_t[l] = -1;
       end
       clear_link_state();
       data_in = 0;
@@ -178,13 +182,13 @@ package hf_mesh_pkg;
     endfunction
 
     // a stream with no reserve, for a pinned path
-    function int add_pinned(int lane, int words);
+    function int add_pinned(int lane, int words, int abort_after = -1);
       int stream = board.new_stream();
       queued_stream[lane].push_back(stream);
       queued_packet[lane].push_back(0);
       queued_pinned[lane].push_back(1);
       queued_words[lane].push_back(words);
-      queued_abort_after[lane].push_back(-1);
+      queued_abort_after[lane].push_back(abort_after);
       return stream;
     endfunction
 
@@ -416,6 +420,10 @@ package hf_mesh_pkg;
       for (int l = 0; l < 4; l++)
         if (valid_out[l] === 1'b1 || last_out[l] === 1'b1) begin
           board.got_word(port, l, valid_out[l], last_out[l], data_out[64*l +: 64]);
+          if (valid_out[l] !== 1'b1) begin
+            markers[l]++;
+            marker_t[l] = now;
+          end
           if (link) begin
             received[l]++;
             credited_early[l] += count_before(credit_times[l], now - 2);

@@ -622,12 +622,12 @@ module houndfish_tb;
     return {18'd0, tid, 2'd0, owner_lane[1:0], owner_port[2:0], enable};
   endfunction
 
-  task automatic wait_links(int timeout = 200);
+  task automatic wait_links(int timeout = 200, bit [3:0] ports = 4'hF);
     int start = now;
     forever begin
       bit all_up = 1;
       for (int p = 0; p < 4; p++)
-        if (!neighbour[p].link || !model.link[p])
+        if (ports[p] && (!neighbour[p].link || !model.link[p]))
           all_up = 0;
       if (all_up)
         break;
@@ -745,6 +745,71 @@ module houndfish_tb;
     step(cycles);
     neighbour[port].up_drive = 1;
     wait_links();
+  endtask
+
+  task automatic wait_refused(int port, int stream, int timeout = 200);
+    int start = now;
+    while (!neighbour[port].was_refused(stream)) begin
+      if (now - start > timeout)
+        fail($sformatf("the reserve of stream %0d from %s was never answered", stream, port_name(port)));
+      step();
+    end
+  endtask
+
+  task automatic wait_held(int port, int count, int timeout = 200);
+    int start = now;
+    while (neighbour[port].held.size() < count) begin
+      if (now - start > timeout)
+        fail($sformatf("%0d reserves reached %s, expected %0d", neighbour[port].held.size(), port_name(port), count));
+      step();
+    end
+  endtask
+
+  // until the tile's input lane buffer is full and has returned no credit for a while
+  task automatic wait_spent(int port, int lane, int timeout = 600);
+    int start = now;
+    int quiet = 0;
+    while (quiet < 10) begin
+      quiet = neighbour[port].lane_credits[lane] == 0 ? quiet + 1 : 0;
+      if (now - start > timeout)
+        fail($sformatf("input lane %s did not fill, %0d credits left", lane_name(4 * port + lane),
+                       neighbour[port].lane_credits[lane]));
+      step();
+    end
+  endtask
+
+  // clear what an earlier run in the same simulation pinned
+  task automatic clear_pins();
+    for (int i = 0; i < 20; i++)
+      if (model.pin_reg(i) != 0)
+        axi_write(pin_address(i), 0);
+    if (model.reg_value('h014) != 0)
+      axi_write(INJ_PIN, 0);
+  endtask
+
+  // every lane of a mesh output is granted and sends exactly its credits into a stalled neighbour
+  task automatic check_credits(int port);
+    int feeder = opposite(port);
+    int streams [4];
+    int first = board.req_packets[port].size();
+    bit [3:0] lanes = 0;
+    stall_port(port, 1);
+    for (int l = 0; l < 4; l++)
+      streams[l] = neighbour[feeder].add_stream(l, far_tile(port, l), far_tile(feeder, l), 12);
+    for (int l = 0; l < 4; l++)
+      wait_out(streams[l], MESH_CREDITS, 300);
+    step(30);
+    for (int k = first; k < board.req_packets[port].size(); k++)
+      lanes[board.req_packets[port][k][1:0]] = 1;
+    if (lanes != 4'hF)
+      fail($sformatf("reserves from %s claimed lanes %b of %s, expected all four", port_name(feeder), lanes,
+                     port_name(port)));
+    for (int l = 0; l < 4; l++)
+      if (neighbour[port].arrivals[l].size() != MESH_CREDITS)
+        fail($sformatf("%s sent %0d words into a stalled neighbour, expected its %0d credits", lane_name(4 * port + l),
+                       neighbour[port].arrivals[l].size(), MESH_CREDITS));
+    stall_port(port, 0);
+    wait_quiet();
   endtask
 
   // reserve every lane of every mesh output at once, then stream
@@ -1989,6 +2054,476 @@ module houndfish_tb;
       neighbour[p].ready_pct = 100;
   endtask
 
+  // the tile plays (1,0) with (2,0) disabled beyond E, then (0,0)
+  task automatic run_down_link_refusal();
+    int stream;
+    int latency;
+    int seen;
+    int reserves;
+    int beats;
+    bit [31:0] earlier;
+    bit [31:0] later;
+    clear_pins();
+    neighbour[E].up_drive = 0;
+    axi_write(COORD, {26'd0, xy(1, 0)});
+    axi_write(CTRL, 1);
+    wait_links(200, 4'b1101);
+
+    // refused at every try while E is down
+    reserves = board.reserves_out[E];
+    stream = neighbour[W].add_stream(0, xy(3, 0), xy(0, 0), 24);
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      wait_refused(W, stream);
+      latency = board.rsp_out_t[W] - model.streams[stream].reserve_in_t;
+      if (attempt == 0)
+        $display("reserve toward the down link E refused in %0d cycles", latency);
+      if (latency > 4)
+        fail($sformatf("a reserve toward the down link E was refused after %0d cycles", latency));
+      step(8);
+      if (attempt < 2)
+        stream = resend_refused(W, 0, stream, xy(3, 0), xy(0, 0), 24);
+    end
+    if (board.reserves_out[E] != reserves)
+      fail("a reserve left on E while its link was down");
+
+    // the retry passes once (2,0) is enabled
+    neighbour[E].up_drive = 1;
+    wait_links();
+    stream = resend_refused(W, 0, stream, xy(3, 0), xy(0, 0), 24);
+    wait_done(stream);
+    if (model.streams[stream].fate != DONE || model.streams[stream].out != 4 * E)
+      fail($sformatf("the retried stream %0d ended with fate %0d on lane %0d, expected E0", stream,
+                     model.streams[stream].fate, model.streams[stream].out));
+    wait_quiet();
+
+    // a reserve waiting for a request credit is refused when the link falls
+    axi_write(BACKOFF, 6);
+    neighbour[E].answer = ANSWER_NACK;
+    neighbour[E].req_stall = 1;
+    neighbour[W].refused.delete();
+    for (int l = 0; l < 4; l++)
+      void'(neighbour[W].add_stream(l, xy(3, 0), xy(0, 0), 10));
+    step(40);
+    if (neighbour[W].refused.size() != 4)
+      fail($sformatf("%0d of 4 reserves refused by E", neighbour[W].refused.size()));
+    seen = neighbour[E].reserves_seen;
+    axi_read(12'h104, earlier, 0);
+    stream = source.add_stream(0, xy(3, 0), 20);
+    step(40);
+    axi_read(12'h104, later, 0);
+    if (neighbour[E].reserves_seen != seen || later != earlier)
+      fail("a reserve with a free lane but no request credit did not wait in its buffer");
+    neighbour[E].up_drive = 0;
+    step(40);
+    axi_read(12'h104, later, 0);
+    if (later == earlier)
+      fail("a reserve waiting for a request credit was not refused when its link fell");
+    neighbour[E].req_stall = 0;
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].up_drive = 1;
+    wait_links();
+    wait_done(stream);
+    wait_quiet();
+
+    // an injection lane at (0,0) is refused and retries after BACKOFF
+    neighbour[E].up_drive = 0;
+    step(10);
+    axi_write(COORD, {26'd0, xy(0, 0)});
+    axi_read(12'h114, earlier, 0);
+    beats = source.accepted[1];
+    stream = source.add_stream(1, xy(3, 0), 40);
+    step(80);
+    axi_read(12'h114, later, 0);
+    $display("injection lane 1 took %0d negative acknowledgments in 80 cycles with E down and BACKOFF 6",
+             later - earlier);
+    if (later - earlier < 3)
+      fail($sformatf("injection lane 1 took %0d negative acknowledgments in 80 cycles toward a down link",
+                     later - earlier));
+    if (source.accepted[1] - beats != 40)
+      fail($sformatf("injection lane 1 accepted %0d of 40 beats while it retried", source.accepted[1] - beats));
+    neighbour[E].up_drive = 1;
+    wait_links();
+    wait_done(stream);
+    if (model.streams[stream].fate != DONE || model.streams[stream].out != 4 * E)
+      fail($sformatf("injected stream %0d ended with fate %0d on lane %0d, expected E0", stream,
+                     model.streams[stream].fate, model.streams[stream].out));
+    wait_quiet();
+    axi_write(COORD, HERE);
+    axi_write(BACKOFF, 16);
+  endtask
+
+  task automatic run_short_rclk_reset();
+    int old_east;
+    int old_local;
+    int fresh_east;
+    int fresh_local;
+    int again;
+    clear_pins();
+    bring_up(HERE);
+
+    // the tile as B, its west neighbour A restarting after a short rclk reset
+    neighbour[E].stall[0] = 1;
+    sink.stall[0] = 1;
+    old_east = neighbour[W].add_stream(0, xy(4, 2), xy(1, 2), 40);
+    old_local = neighbour[W].add_stream(1, HERE, xy(1, 2), 300);
+    wait_spent(W, 0);
+    wait_spent(W, 1);
+    if (neighbour[E].arrivals[0].size() != MESH_CREDITS || model.streams[old_local].out != 16)
+      fail("the cut streams did not fill E0 and ejection lane 0");
+    neighbour[W].up_drive = 0;
+    step(12);
+    neighbour[W].up_drive = 1;
+    wait_links();
+
+    // new streams from A pass beside the cut ones
+    fresh_east = neighbour[W].add_stream(0, xy(5, 2), xy(1, 2), 30);
+    fresh_local = neighbour[W].add_stream(1, HERE, xy(0, 2), 30);
+    wait_done(fresh_east);
+    wait_done(fresh_local);
+    if (model.streams[fresh_east].out != 4 * E + 1 || model.streams[fresh_local].out != 17)
+      fail($sformatf("streams restarted on W took lanes %0d and %0d, expected E1 and L1",
+                     model.streams[fresh_east].out, model.streams[fresh_local].out));
+    if (model.streams[old_east].fate != OPEN || model.streams[old_local].fate != OPEN)
+      fail("a stream cut at W ended earlier its output lane had a credit for the abort marker");
+
+    // cut streams end with their abort markers
+    neighbour[E].stall[0] = 0;
+    sink.stall[0] = 0;
+    wait_done(old_east);
+    wait_done(old_local);
+    if (model.streams[old_east].fate != ABORTED || model.streams[old_local].fate != ABORTED)
+      fail("streams cut at W did not end with an abort marker");
+    if (model.streams[old_east].words_out != MESH_CREDITS || model.streams[old_local].words_out != 256)
+      fail($sformatf("cut streams delivered %0d and %0d words, expected %0d and 256",
+                     model.streams[old_east].words_out, model.streams[old_local].words_out, MESH_CREDITS));
+    wait_quiet();
+    again = neighbour[W].add_stream(2, xy(4, 2), xy(1, 2), 10);
+    wait_done(again);
+    if (model.streams[again].out != 4 * E)
+      fail("E0 was not free after its abort marker had drained");
+    wait_quiet();
+
+    // the tile as A, reset for ten cycles while its words wait in its east neighbour
+    neighbour[E].stall[0] = 1;
+    old_east = neighbour[W].add_stream(0, xy(4, 2), xy(1, 2), 40);
+    wait_spent(W, 0);
+    rrst_request = 10;
+    step(30);
+    wait_links();
+    fresh_east = neighbour[W].add_stream(0, xy(4, 2), xy(1, 2), 20);
+    wait_out(fresh_east, MESH_CREDITS, 300);
+    step(30);
+    if (model.streams[fresh_east].out != 4 * E)
+      fail($sformatf("the first stream after the rclk reset took lane %0d, expected E0",
+                     model.streams[fresh_east].out));
+    if (neighbour[E].arrivals[0].size() != MESH_CREDITS)
+      fail($sformatf("E0 sent %0d words into an empty buffer of %0d after the rclk reset",
+                     neighbour[E].arrivals[0].size(), MESH_CREDITS));
+    neighbour[E].stall[0] = 0;
+    wait_done(fresh_east);
+    wait_quiet();
+    check_credits(E);
+  endtask
+
+  task automatic run_pclk_reset_credits();
+    int draining;
+    int running;
+    int injected;
+    int again;
+    bit [31:0] data;
+    clear_pins();
+    bring_up(HERE);
+
+    // words wait in E: five of an ended stream, eight each of two running ones
+    stall_port(E, 1);
+    draining = neighbour[W].add_stream(0, xy(4, 2), xy(1, 2), 5);
+    wait_out(draining, 5);
+    running = neighbour[W].add_stream(1, xy(5, 2), xy(0, 2), 30);
+    injected = source.add_stream(2, xy(3, 4), 30);
+    wait_out(running, MESH_CREDITS);
+    wait_out(injected, MESH_CREDITS);
+    wait_spent(W, 1);
+    if (model.streams[draining].out != 4 * E || neighbour[E].arrivals[0].size() != 5)
+      fail("the five-word stream did not wait in E0");
+
+    // pclk reset alone
+    prst_request = 4;
+    step(30);
+    axi_read(STATUS, data, 0);
+    if (data[3:0] != 0)
+      fail($sformatf("STATUS %08x shows links up after the pclk reset", data));
+    step(30);
+
+    // up again with every lane and credit
+    stall_port(E, 0);
+    bring_up(HERE);
+    again = source.add_stream(2, xy(4, 2), 12);
+    wait_done(again);
+    wait_quiet();
+    for (int q = 0; q < 4; q++)
+      check_credits(q);
+  endtask
+
+  // B holds E0 reserved for S beyond W while C beyond E has not answered
+  task automatic run_orphan_reserve();
+    int cut;
+    int waiting;
+    int probe;
+    int responses;
+    int markers;
+    int answered;
+    clear_pins();
+    bring_up(HERE);
+    for (int round = 0; round < 3; round++) begin
+      bit ack = round > 0;
+      bit west_back = round < 2;
+      neighbour[E].answer = ANSWER_HOLD;
+      cut = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 20);
+      wait_held(E, 1);
+      if (board.req_packets[E][$][1:0] != 0)
+        fail("the reserve from W did not claim E0");
+      markers = neighbour[E].markers[0];
+      neighbour[W].up_drive = 0;
+      step(40);
+      if (neighbour[E].markers[0] != markers)
+        fail("E0 sent an abort marker while it was still reserved");
+
+      // W up again, with a new reserve on the same input lane waiting at N
+      if (west_back) begin
+        neighbour[W].up_drive = 1;
+        wait_links();
+        neighbour[N].answer = ANSWER_HOLD;
+        waiting = neighbour[W].add_stream(0, xy(2, 4), xy(1, 2), 10);
+        wait_held(N, 1);
+      end
+
+      // the late answer from C
+      responses = neighbour[W].rsp_received;
+      answered = now;
+      neighbour[E].release_held(ack);
+      step(40);
+      if (west_back && neighbour[W].rsp_received != responses)
+        fail("a response for the orphaned E0 reached W");
+      if (ack) begin
+        if (neighbour[E].markers[0] != markers + 1 || neighbour[E].marker_t[0] <= answered)
+          fail($sformatf("E0 sent %0d abort markers after its late acknowledgment, expected 1",
+                         neighbour[E].markers[0] - markers));
+        if (model.streams[cut].fate != ABORTED)
+          fail("the orphaned circuit did not end with an abort marker");
+      end else begin
+        if (neighbour[E].markers[0] != markers)
+          fail("E0 sent an abort marker after a negative acknowledgment");
+        if (model.streams[cut].fate != REFUSED)
+          fail("the orphaned reserve was not freed by its negative acknowledgment");
+      end
+      if (!west_back) begin
+        neighbour[W].up_drive = 1;
+        wait_links();
+      end
+
+      // E0 free again with its credits
+      neighbour[E].answer = ANSWER_ACK;
+      probe = neighbour[W].add_stream(1, xy(4, 2), xy(1, 2), 12);
+      wait_done(probe);
+      if (model.streams[probe].out != 4 * E)
+        fail($sformatf("the next reserve after the orphan took lane %0d, expected E0", model.streams[probe].out));
+      if (west_back) begin
+        neighbour[N].answer = ANSWER_ACK;
+        neighbour[N].release_held(1);
+        wait_done(waiting);
+      end
+      wait_quiet();
+    end
+    check_credits(E);
+  endtask
+
+  task automatic run_pinned_ejection_ends();
+    int first;
+    int second;
+    int single [3];
+    bit [31:0] earlier;
+    bit [31:0] later;
+    clear_pins();
+    bring_up(HERE);
+
+    // injection lane 1 to ejection lane 2 through loopback
+    axi_write(INJ_PIN, 4'b0010);
+    axi_write(pin_address(16 + 2), pin_value(1, L, 1, HERE));
+    step(4);
+    axi_read(12'h12C, earlier, 0);
+    sink.stall[2] = 1;
+    first = source.add_stream(1, 0, 4);
+    second = source.add_stream(1, 0, 4);
+    for (int wait_cycles = 0; !source.lane_idle(1); wait_cycles++) begin
+      if (wait_cycles > 200)
+        fail("injection lane 1 did not take both pinned streams");
+      step();
+    end
+    step(40);
+    if (model.streams[first].words_out != 0)
+      fail("ejection lane 2 delivered a beat with tready low");
+    sink.stall[2] = 0;
+    wait_done(first);
+    wait_done(second);
+    axi_read(12'h12C, later, 0);
+    if (later - earlier != 2 || model.streams[first].fate != DONE || model.streams[second].fate != DONE)
+      fail($sformatf("ejection lane 2 ended %0d streams for two pinned streams of four words", later - earlier));
+
+    // one-word streams
+    sink.stall[2] = 1;
+    for (int k = 0; k < 3; k++)
+      single[k] = source.add_stream(1, 0, 1);
+    step(60);
+    sink.stall[2] = 0;
+    for (int k = 0; k < 3; k++)
+      wait_done(single[k]);
+    axi_read(12'h12C, earlier, 0);
+    if (earlier - later != 3)
+      fail($sformatf("ejection lane 2 ended %0d streams for three one-word streams", earlier - later));
+
+    // west lane 2 to ejection lane 3, the second stream held in W2
+    axi_write(pin_address(16 + 3), pin_value(1, W, 2, xy(1, 2)));
+    step(4);
+    axi_read(12'h13C, earlier, 0);
+    sink.stall[3] = 1;
+    first = neighbour[W].add_pinned(2, 4);
+    second = neighbour[W].add_pinned(2, 4);
+    for (int wait_cycles = 0; model.streams[second].words_in < 4; wait_cycles++) begin
+      if (wait_cycles > 200)
+        fail("west lane 2 did not send both pinned streams");
+      step();
+    end
+    step(40);
+    if (neighbour[W].lane_credits[2] != MESH_CREDITS - 4)
+      fail($sformatf("W2 returned %0d credits of the second stream while ejection lane 3 held the first",
+                     neighbour[W].lane_credits[2] - (MESH_CREDITS - 4)));
+    sink.ready_pct[3] = 50;
+    sink.stall[3] = 0;
+    wait_done(first);
+    wait_done(second);
+    axi_read(12'h13C, later, 0);
+    if (later - earlier != 2 || model.streams[first].fate != DONE || model.streams[second].fate != DONE)
+      fail($sformatf("ejection lane 3 ended %0d streams for two pinned streams of four words", later - earlier));
+    sink.ready_pct[3] = 100;
+
+    // an abort marker from upstream ends a stream on the pinned lane as well
+    axi_read(12'h14C, earlier, 0);
+    sink.stall[3] = 1;
+    first = neighbour[W].add_pinned(2, 4, 2);
+    second = neighbour[W].add_pinned(2, 4);
+    for (int wait_cycles = 0; model.streams[second].words_in < 4; wait_cycles++) begin
+      if (wait_cycles > 200)
+        fail("west lane 2 did not send the aborted and the whole stream");
+      step();
+    end
+    step(40);
+    if (neighbour[W].lane_credits[2] != MESH_CREDITS - 4)
+      fail("W2 passed words of the next stream while ejection lane 3 held an aborted one");
+    sink.stall[3] = 0;
+    wait_done(first);
+    wait_done(second);
+    axi_read(12'h14C, later, 0);
+    if (model.streams[first].fate != ABORTED || model.streams[second].fate != DONE || later - earlier != 1)
+      fail($sformatf("pinned streams ended with fates %0d and %0d and %0d aborts, expected one abort then one whole stream",
+                     model.streams[first].fate, model.streams[second].fate, later - earlier));
+
+    axi_write(pin_address(16 + 2), 0);
+    axi_write(pin_address(16 + 3), 0);
+    axi_write(INJ_PIN, 0);
+    step(12);
+  endtask
+
+  task automatic run_pin_while_busy();
+    int old;
+    int south;
+    int west;
+    int injected;
+    int blocked [4];
+    bit [3:0] lanes;
+    bit [31:0] earlier;
+    bit [31:0] later;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(BACKOFF, 8);
+
+    // E0 carries a stream from W0
+    neighbour[E].stall[0] = 1;
+    old = neighbour[W].add_stream(0, xy(4, 2), xy(1, 2), 60);
+    wait_out(old, MESH_CREDITS);
+    if (model.streams[old].out != 4 * E)
+      fail("the stream from W0 did not take E0");
+
+    // pinned for S1, which the routing rule does not allow on E
+    axi_write(pin_address(4 * E), pin_value(1, S, 1, 0));
+    south = neighbour[S].add_pinned(1, 6);
+    step(20);
+
+    // no reserve gets E0 while its stream runs
+    neighbour[E].answer = ANSWER_HOLD;
+    for (int l = 1; l < 4; l++)
+      blocked[l] = neighbour[W].add_stream(l, far_tile(E, l), far_tile(W, l), 10);
+    wait_held(E, 3);
+    lanes = 0;
+    foreach (neighbour[E].held[k])
+      lanes[neighbour[E].held[k][1:0]] = 1;
+    if (lanes != 4'b1110)
+      fail($sformatf("reserves held at E claimed lanes %b, expected E1 to E3", lanes));
+    axi_read(12'h104, earlier, 0);
+    injected = source.add_stream(0, xy(5, 2), 10);
+    step(60);
+    axi_read(12'h104, later, 0);
+    if (later == earlier || neighbour[E].held.size() != 3)
+      fail("a reserve was not refused while the only lane left was waiting for its pin");
+
+    // the old stream ends whole and E0 turns pinned, still refused
+    neighbour[E].stall[0] = 0;
+    wait_done(old);
+    if (model.streams[old].fate != DONE)
+      fail("the stream on E0 did not end with its last word");
+    step(30);
+    if (model.lane_state[4 * E] != PINNED)
+      fail($sformatf("E0 is in state %0d after its stream drained, expected pinned", model.lane_state[4 * E]));
+    axi_read(12'h104, earlier, 0);
+    step(60);
+    axi_read(12'h104, later, 0);
+    if (later == earlier || neighbour[E].held.size() != 3)
+      fail("a reserve was not refused while every dynamic lane of E was held and E0 was pinned");
+    if (model.streams[south].words_out != 0 || neighbour[S].lane_credits[1] != MESH_CREDITS - 6)
+      fail("words of S1 passed on E0, whose pinned owner the routing rule does not allow");
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].release_held(1);
+    for (int l = 1; l < 4; l++)
+      wait_done(blocked[l]);
+    wait_done(injected);
+    if (model.streams[injected].out == 4 * E)
+      fail("a reserve claimed the pinned E0");
+
+    // a legal owner takes E0 at once
+    axi_write(pin_address(4 * E), pin_value(1, W, 1, 0));
+    step(4);
+    west = neighbour[W].add_pinned(1, 20, 10);
+    wait_done(west);
+    if (model.streams[west].out != 4 * E || model.streams[west].fate != ABORTED)
+      fail("the abort marker from W1 did not pass on the pinned E0");
+    west = neighbour[W].add_pinned(1, 20);
+    wait_done(west);
+    if (model.streams[west].out != 4 * E || model.streams[west].fate != DONE)
+      fail("the pinned stream from W1 did not pass on E0");
+
+    // the held S1 words leave on a lane that may take them
+    axi_write(pin_address(4 * N + 2), pin_value(1, S, 1, 0));
+    wait_done(south);
+    if (model.streams[south].out != 4 * N + 2)
+      fail("the pinned stream from S1 did not pass on N2");
+
+    axi_write(pin_address(4 * E), 0);
+    axi_write(pin_address(4 * N + 2), 0);
+    axi_write(BACKOFF, 16);
+    step(12);
+    wait_quiet();
+    check_credits(E);
+  endtask
+
   initial begin
     step();
     while (now < 24)
@@ -1998,14 +2533,34 @@ module houndfish_tb;
       "latency": run_latency();
       "collide": run_collide();
       "loopback": run_loopback();
-      "pinned": run_pinned();
-      "rclk_reset": run_rclk_reset();
-      "pclk_reset": run_pclk_reset();
+      "pinned": begin
+        run_pinned();
+        run_pinned_ejection_ends();
+        run_pin_while_busy();
+      end
+      "rclk_reset": begin
+        run_rclk_reset();
+        run_short_rclk_reset();
+      end
+      "pclk_reset": begin
+        run_pclk_reset();
+        run_pclk_reset_credits();
+      end
       "srst_reset": run_srst_reset();
-      "link_down": run_link_down();
+      "link_down": begin
+        run_link_down();
+        run_orphan_reserve();
+        run_down_link_refusal();
+      end
       "registers": run_registers();
       "tid_reuse": run_tid_reuse();
       "lane_reuse": run_lane_reuse();
+      "down_link_refusal": run_down_link_refusal();
+      "short_rclk_reset": run_short_rclk_reset();
+      "pclk_reset_credits": run_pclk_reset_credits();
+      "orphan_reserve": run_orphan_reserve();
+      "pinned_ejection_ends": run_pinned_ejection_ends();
+      "pin_while_busy": run_pin_while_busy();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
