@@ -63,3 +63,53 @@ with the extracted SPEF read for both corners and the flow's constraints,
 which time capture and shift together. Every remaining setup and hold miss is
 on a north mesh input bit. The slew misses are long nets in the crossbar
 lanes and a few scan inputs, which the ECO stage's repair_design addresses.
+
+Third routing run (fecda03)
+---------------------------
+
+The clock tree and global route of fecda03 (M7 and M8 straps in the core
+grid, gated and buffered scan ports) were routed in detail on 12 threads in
+2 h 11 min, with no violation after nine iterations (41,883, 8,610, 7,616,
+346, 41, 10, 7, 7, 0), 867 mm of wire and 1.06 million vias. The final
+report, with both corners' SPEF and the flow's constraints::
+
+    setup WNS slow -22.2 ps
+    setup TNS slow -1094.6 ps
+    hold WNS fast -6.2 ps
+    setup violations 81
+    hold violations 13
+    cells 82074
+    cells SLVT 15553 (18.9%)
+    rclk mean arrival slow 360.9 ps
+
+Most setup misses here start at ``scan_en``, which the flow leaves free and
+times at the rclk period so that shift paths get hold repair. Sign-off holds
+``scan_en`` at 0 in func and times it at 10 ns in shift, so those paths are
+not real. With them cut for setup, the same database reads setup -15.5 ps
+on one south mesh output bit (``s_data_out[14]``, a weak inverter between its
+register and the port buffer) and four north mesh inputs at -3.7 ps or
+better, and hold -6.2 ps on 13 data bits of ejection lane 3. The max slew
+report lists 184 pins over 320 ps, worst 488 ps, nearly all on select nets
+of the crossbar lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed base (4b9aec1)
+     - Routed base (fecda03)
+   * - setup WNS at SS, scan_en cut
+     - -3.2 ps
+     - -15.5 ps, 5 endpoints
+   * - hold WNS at FF
+     - -7.1 ps, 16 endpoints
+     - -6.2 ps, 13 endpoints
+   * - max slew violations
+     - 78
+     - 184 (worst 488 ps)
+   * - cells, SLVT
+     - 82,042, 18.8%
+     - 82,074, 18.9%
+   * - detailed route
+     - 1 h 48 min, 8 iterations
+     - 2 h 11 min, 9 iterations

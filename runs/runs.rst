@@ -151,3 +151,14 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - n/a
      - n/a
      - signoff.rst
+   * - routed base with the new grid and gated scan ports
+     - fecda03
+     - detailed route, fill, final report
+     - -22.2 (-15.5 with scan_en cut)
+     - -1,094.6
+     - -6.2
+     - 0
+     - 0 (router)
+     - 82,074 (SLVT 18.9%)
+     - utilization 52.3%
+     - routing.rst
