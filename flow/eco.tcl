@@ -1,11 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design ../$::env(ECO_BASE)/6_final.odb ../$::env(ECO_BASE)/6_final.sdc
+
+# constraints
+# A revision at another clock period brings its own SDC, copied into this
+# variant's results, which is read with the clock tree built.
+set sdc ../$::env(ECO_BASE)/6_final.sdc
+if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
+    set ::clock_tree_built 1
+    set sdc $::env(ECO_SDC)
+}
+load_design ../$::env(ECO_BASE)/6_final.odb $sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/../$::env(ECO_BASE)/6_final.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 set_dont_use $::env(DONT_USE_CELLS)
+
+# test pins
+# The flow leaves scan_en and test_mode free and times them on rclk, so that
+# shift paths get hold repair. Sign-off holds them at 0 in func and times
+# them at the 10 ns shift period, so their setup paths at the rclk period
+# exist only here and are not repaired.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # net names
 # The clock tree stage gave its own buffers and their output nets the same
@@ -26,127 +42,284 @@ utl::info FLW 954 "ECO: $renamed nets renamed that shared an instance's name."
 
 # ECO_REPAIR=0 keeps the routed base as it is, with only the nets renamed.
 if {$::env(ECO_REPAIR)} {
-    # repair
-    # Only sizing, buffering and threshold voltage swaps, so the netlist keeps
-    # its gates and flops. Fillers come out first to make room.
-    remove_fillers
     set masters {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
     }
+
+    # The resizer swaps masters through the global router's callbacks, which
+    # need its incremental mode even when nothing is routed again.
     global_route -start_incremental
 
-    # hold cells on setup paths
-    # Hold repair before routing estimated the clock skew of some mesh input
-    # registers at FF higher than it came out, so a few setup paths carry more
-    # hold cells than hold needs. Each HB cell on a failing setup path steps down
-    # one size at a time while hold after it keeps 5 ps.
-    # The paths are read first, since a swap invalidates them.
-    set hold_cells {}
-    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max 0 \
-            -group_path_count 1000 -endpoint_path_count 1] {
-        foreach pin [[$path_end path] pins] {
-            set pin_name [get_full_name $pin]
-            if {![string match */Y $pin_name]} continue
-            set cell [get_cells -of_objects $pin]
-            if {[regexp {^HB[2-4]xp67_} [get_property $cell ref_name]]} {
-                dict set hold_cells [get_full_name $cell] $pin_name
-            }
-        }
-    }
-    set smaller 0
-    dict for {cell_name pin_name} $hold_cells {
-        set cell [get_cells $cell_name]
-        regexp {^HB([2-4])xp67_(ASAP7_75t_[RL])$} [get_property $cell ref_name] -> size flavor
-        while {$size > 1} {
-            set master [get_property $cell ref_name]
-            incr size -1
-            replace_cell $cell HB${size}xp67_$flavor
-            if {[get_property [get_pins $pin_name] slack_min] < 5} {
-                replace_cell $cell $master
-                break
-            }
-            incr smaller
-        }
-    }
-    utl::info FLW 953 "ECO: $smaller steps down in hold cell size on failing setup paths."
+    # threshold voltage swaps
+    # A cell and its other flavours have the same outline and pins in this
+    # kit, so a swap needs no legalization and no new wires. Setup misses at
+    # SS take faster flavours and hold misses at FF slower ones, one cell at a
+    # time along each failing path, while the other check at that cell keeps
+    # its margin. The paths are read as names first, since a swap invalidates
+    # them.
+    set setup_margin 10
+    set hold_margin 5
+    # The base keeps SLVT at or below 28% of its cells and a revision at 32%,
+    # and a revision changes at most 4% of the instances.
+    set instances [llength [get_cells -quiet -hierarchical *]]
+    set slvt_cap [expr {int($::env(ECO_SLVT_SHARE) * $instances)}]
+    set ::change_cap [expr {int($::env(ECO_CHANGE_SHARE) * $instances)}]
+    set ::slvt_cells [llength [get_cells -quiet -hierarchical -filter "ref_name =~ *_75t_SL"]]
+    set ::swap_direction {}
 
-    set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
-    repair_design -verbose
-    repair_timing -setup -setup_margin 0 {*}$moves
-    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-    unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-    repair_timing -hold -hold_margin 5 {*}$moves
+    proc flavor_of {master} {
+        if {[regexp {^(.+)_ASAP7_75t_(SL|L|R)$} $master -> base flavor]} {
+            return [list $base $flavor]
+        }
+        return {}
+    }
+
+    proc pin_or_port {name} {
+        if {[string first / $name] >= 0} {
+            return [get_pins $name]
+        }
+        return [get_ports $name]
+    }
+
+    proc failing_paths {check corner margin} {
+        set found {}
+        foreach path_end [find_timing_paths -path_delay $check -corner $corner -slack_max $margin \
+                -group_path_count 5000 -endpoint_path_count 1] {
+            # An input path's launch runs through the clock tree to its
+            # reference register, whose buffers are never swapped.
+            set outputs {}
+            foreach pin [[$path_end path] pins] {
+                set name [get_full_name $pin]
+                if {[get_property $pin direction] ne "output" || [string first / $name] < 0} continue
+                set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+                if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} continue
+                lappend outputs $name
+            }
+            lappend found [list [get_full_name [$path_end pin]] $outputs]
+        }
+        return $found
+    }
+
+    proc swap_along {check corner margin other_margin steps cap} {
+        set slack_here [expr {$check eq "max" ? "slack_max" : "slack_min"}]
+        set slack_other [expr {$check eq "max" ? "slack_min" : "slack_max"}]
+        set swapped 0
+        foreach entry [failing_paths $check $corner $margin] {
+            lassign $entry end_name outputs
+            set end_pin [pin_or_port $end_name]
+            if {$check eq "min"} {
+                set outputs [lreverse $outputs]
+            }
+            foreach pin_name $outputs {
+                if {[get_property $end_pin $slack_here] >= $margin} break
+                set pin [get_pins $pin_name]
+                set cell [get_cells -of_objects $pin]
+                set master [get_property $cell ref_name]
+                set parts [flavor_of $master]
+                if {![llength $parts] || ![dict exists $steps [lindex $parts 1]]} continue
+
+                # A driver of many pins, such as the scan enable tree, moves
+                # every path through its net and is left alone.
+                if {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]] > 16} continue
+
+                # A cell swapped one way for one check is never swapped back
+                # for the other, which would undo the first.
+                set cell_name [get_full_name $cell]
+                if {[dict exists $::swap_direction $cell_name]} {
+                    if {[dict get $::swap_direction $cell_name] ne $check} continue
+                } elseif {[dict size $::swap_direction] >= $::change_cap} {
+                    continue
+                }
+
+                set flavor [dict get $steps [lindex $parts 1]]
+                if {$flavor eq "SL" && $::slvt_cells >= $cap} continue
+                set target [lindex $parts 0]_ASAP7_75t_$flavor
+                if {![llength [get_lib_cells -quiet */$target]]} continue
+                set before [get_property $end_pin $slack_here]
+                set here_before [get_property $pin $slack_here]
+                set other_before [get_property $pin $slack_other]
+                replace_cell $cell $target
+
+                # The swap stays if it helps the path and leaves every path
+                # through the cell no worse in either check.
+                if {[get_property $end_pin $slack_here] <= $before
+                        || [get_property $pin $slack_here] < min($margin, $here_before)
+                        || [get_property $pin $slack_other] < min($other_margin, $other_before)} {
+                    replace_cell $cell $master
+                } else {
+                    incr swapped
+                    dict set ::swap_direction $cell_name $check
+                    incr ::slvt_cells [expr {($flavor eq "SL") - ([lindex $parts 1] eq "SL")}]
+                }
+            }
+        }
+        return $swapped
+    }
+
+    # worst_slack can read a stale figure after many swaps, so the
+    # decisions below count failing endpoints from fresh paths instead.
+    proc swap_rounds {setup_margin hold_margin cap} {
+        for {set round 0} {$round < 4} {incr round} {
+            set setup_swaps [swap_along max slow $setup_margin $hold_margin {R L L SL} $cap]
+            set hold_swaps [swap_along min fast $hold_margin $setup_margin {SL L L R} $cap]
+            utl::info FLW 955 "ECO round $round: $setup_swaps swaps for setup, $hold_swaps for hold,\
+                [llength [failing_paths max slow 0]] setup and [llength [failing_paths min fast 0]] hold endpoints failing."
+            if {$setup_swaps + $hold_swaps == 0} break
+        }
+    }
+    swap_rounds $setup_margin $hold_margin $slvt_cap
+
+    # buffers and sizing
+    # Slew and capacitance need drivers sized up or buffers, and only what
+    # the swaps leave of setup and hold goes that way too, because every new
+    # or resized cell is legalized and its nets routed again.
+    # ECO_SIZING=0 stops after the swaps.
+    set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set fillers_removed 0
+    if {$electrical && $::env(ECO_SIZING)} {
+        remove_fillers
+        set fillers_removed 1
+        repair_design -verbose
+    }
+    set setup_failing [llength [failing_paths max slow 0]]
+    set hold_failing [llength [failing_paths min fast 0]]
+    utl::info FLW 956 "ECO: $electrical slew and capacitance violations after the swaps,\
+        $setup_failing setup and $hold_failing hold endpoints failing after sizing."
+    if {$setup_failing + $hold_failing && $::env(ECO_SIZING)} {
+        if {!$fillers_removed} {
+            remove_fillers
+            set fillers_removed 1
+        }
+        set moves {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose}
+        if {$setup_failing} {
+            repair_timing -setup -setup_margin 0 {*}$moves
+        }
+        if {$hold_failing} {
+            set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+            unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+            repair_timing -hold -hold_margin $hold_margin {*}$moves
+        }
+    }
 
     # changed cells
+    # A new cell, or one whose outline changed, is placed and routed again.
     set changed {}
+    set swapped 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $masters $name]} {
             dict set changed $name $inst
-        }
-    }
-    utl::info FLW 951 "ECO: [dict size $changed] cells added or resized."
-
-    # legalize and reroute
-    # Unchanged cells are locked, so only new and resized cells move, and the
-    # nets on their pins lose their wires and are routed again.
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # neighbours of changed cells
-    # An ECO route stopped in its third iteration with DRT-1231 on the scan
-    # enable pin of an untouched flop, whose pin access had changed with a
-    # resized neighbour. The nets of every cell within 0.5 um of a changed
-    # cell are routed again too.
-    set margin [expr {[$block getDbUnitsPerMicron] / 2}]
-    set boxes {}
-    dict for {name inst} $changed {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-    set touched $changed
-    foreach inst [$block getInsts] {
-        if {[dict exists $touched [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
-        set box [$inst getBBox]
-        foreach near $boxes {
-            lassign $near x0 y0 x1 y1
-            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                dict set touched [$inst getName] $inst
-                break
+        } elseif {[dict get $masters $name] ne $master} {
+            set old [flavor_of [dict get $masters $name]]
+            set new [flavor_of $master]
+            if {[llength $old] && [lindex $old 0] eq [lindex $new 0]} {
+                incr swapped
+            } else {
+                dict set changed $name $inst
             }
         }
     }
+    utl::info FLW 951 "ECO: $swapped threshold voltage swaps, [dict size $changed] cells added or resized."
 
-    set rerouted {}
-    dict for {name inst} $touched {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+    if {[dict size $changed]} {
+        # legalize
+        # Unchanged cells are locked, so only new and resized cells move. A
+        # site of padding on each side keeps them from abutting the cells
+        # around them, whose pin access the router would otherwise lose.
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
             }
-            dict set rerouted [$net getName] 1
         }
+        set moved [get_cells [lmap name [dict keys $changed] {string map {[ \\[ ] \\]} $name}]]
+        set_placement_padding -instances $moved -left 1 -right 1
+        detailed_placement
+        set_placement_padding -instances $moved -left 0 -right 0
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+
+        # neighbours of changed cells
+        # An ECO route stopped in its third iteration with DRT-1231 on the scan
+        # enable pin of an untouched flop, whose pin access had changed with a
+        # resized neighbour. The nets of every cell within 2 um of a changed
+        # cell are routed again too.
+        set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+        set boxes {}
+        dict for {name inst} $changed {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+        }
+        set touched $changed
+        foreach inst [$block getInsts] {
+            if {[dict exists $touched [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
+            set box [$inst getBBox]
+            foreach near $boxes {
+                lassign $near x0 y0 x1 y1
+                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                    dict set touched [$inst getName] $inst
+                    break
+                }
+            }
+        }
+
+        set rerouted {}
+        dict for {name inst} $touched {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                dict set rerouted [$net getName] 1
+            }
+        }
+        global_route -end_incremental
+
+        # A pin that loses its access points stops the router with DRT-1231,
+        # whose pin is read from the log. The nets of that pin's cell lose
+        # their wires too, and the router starts again, at most three times.
+        set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+        for {set attempt 0} {$attempt < 4} {incr attempt} {
+            if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} break
+            flush stdout
+            after 2000
+            set pin_name ""
+            set channel [open $log]
+            foreach line [split [read $channel] \n] {
+                regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+            }
+            close $channel
+            if {$attempt == 3 || $pin_name eq ""} {
+                error $message
+            }
+            set pin_name [string map {\\ {}} $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+            if {$inst eq "NULL"} {
+                error $message
+            }
+            utl::warn FLW 957 "ECO: no access to $pin_name, its cell's nets are routed again."
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                dict set rerouted [$net getName] 1
+            }
+        }
+        utl::info FLW 952 "ECO: [dict size $rerouted] nets rerouted."
     }
-    global_route -end_incremental
-    if {[dict size $rerouted]} {
-        detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-    }
-    utl::info FLW 952 "ECO: [dict size $rerouted] nets rerouted."
 
     # fill
-    filler_placement $::env(FILL_CELLS)
+    if {$fillers_removed} {
+        filler_placement $::env(FILL_CELLS)
+    }
 }
 
 # write

@@ -35,6 +35,15 @@ ECO_VARIANT ?= eco
 ECO_REPAIR ?= 1
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/houndfish/$(ECO_VARIANT)
 
+# The base keeps SLVT at or below 28% of its cells, a revision at or below 32%
+# with at most 4% of its instances changed.
+ECO_SLVT_SHARE ?= 0.28
+ECO_CHANGE_SHARE ?= 1.0
+# ECO_SIZING=0 keeps to threshold voltage swaps, which need no new wires.
+ECO_SIZING ?= 0
+ECO_SETTINGS = ECO_REPAIR=$(ECO_REPAIR) ECO_SIZING=$(ECO_SIZING) ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) \
+	ECO_CHANGE_SHARE=$(ECO_CHANGE_SHARE)
+
 # content stamps
 # The checkout is laid out afresh while build/ is kept, so file dates say
 # nothing. Each stage depends on a stamp that holds the hash of its inputs'
@@ -54,7 +63,7 @@ PLACE_STAMP := $(call stamp,place,cat flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_STAMP := $(call stamp,cts,cat flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl; $(call settings_before,routing))
 ROUTE_STAMP := $(call stamp,route,cat flow/route_prepare.tcl; $(call settings_before,finishing))
 FINAL_STAMP := $(call stamp,final,cat flow/final_layers.tcl flow/report_final.tcl flow/config.mk)
-ECO_STAMP = $(call stamp,$(ECO_VARIANT),cat flow/eco.tcl; echo $(ECO_REPAIR))
+ECO_STAMP = $(call stamp,$(ECO_VARIANT),cat flow/eco.tcl; echo $(ECO_SETTINGS))
 
 .PHONY: synth floorplan place cts grt route final eco handoff images layout-image check-flow check-floorplan check-floorplan-bad
 
@@ -109,10 +118,38 @@ $(FINAL_GDS): $(FLOW_RESULTS)/5_route.odb $(FINAL_STAMP)
 # flow/eco.tcl repairs the routed base and writes the fill stage of its own
 # variant, which the stock final report and GDS steps then finish.
 $(ECO_RESULTS)/6_final.gds: $(FINAL_GDS) $(ECO_STAMP)
-	$(ORFS_CHECK) run FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=$(FLOW_VARIANT) ECO_REPAIR=$(ECO_REPAIR) NUM_CORES=$(ROUTE_THREADS) \
+	$(ORFS_CHECK) run FLOW_VARIANT=$(ECO_VARIANT) ECO_BASE=$(FLOW_VARIANT) $(ECO_SETTINGS) NUM_CORES=$(ROUTE_THREADS) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# 1.12 GHz revision
+# The revision is an ECO on the signed-off base. Its only change to the
+# project's files is the clock period, a patch that is applied to a copy of
+# the SDC and of design.json in build/revision.
+REVISION := revision
+REVISION_DIR := $(CURDIR)/build/revision
+REVISION_RESULTS := $(FLOW_WORK)/results/asap7/houndfish/$(REVISION)
+REVISION_SETTINGS = ECO_REPAIR=1 ECO_SIZING=0 ECO_SLVT_SHARE=0.32 ECO_CHANGE_SHARE=0.04 ECO_SDC=revision.sdc
+REVISION_STAMP = $(call stamp,$(REVISION),cat flow/eco.tcl eco/revision.patch constraints/houndfish.sdc design.json; echo $(REVISION_SETTINGS))
+
+.PHONY: revision
+revision: $(REVISION_RESULTS)/6_final.gds
+
+$(REVISION_DIR)/constraints/houndfish.sdc: eco/revision.patch constraints/houndfish.sdc design.json
+	rm -rf $(REVISION_DIR)
+	mkdir -p $(REVISION_DIR)/constraints
+	cp constraints/houndfish.sdc $(REVISION_DIR)/constraints/
+	cp design.json $(REVISION_DIR)/
+	patch -d $(REVISION_DIR) -p1 --no-backup-if-mismatch < eco/revision.patch
+
+$(REVISION_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(REVISION_DIR)/constraints/houndfish.sdc $(REVISION_STAMP)
+	mkdir -p $(REVISION_RESULTS)
+	cp $(REVISION_DIR)/constraints/houndfish.sdc $(REVISION_RESULTS)/revision.sdc
+	$(ORFS_CHECK) run FLOW_VARIANT=$(REVISION) ECO_BASE=$(ECO_VARIANT) $(REVISION_SETTINGS) NUM_CORES=$(ROUTE_THREADS) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco
+	cp $(REVISION_RESULTS)/6_1_fill.sdc $(REVISION_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(REVISION) do-6_report do-gds
 
 # hand-off views of the routed and repaired block
 # Each corner's timing view is written in a session of its own.

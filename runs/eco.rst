@@ -59,3 +59,42 @@ violations at 70% of the first iteration (the first attempt had 2,039 after
 the whole first iteration, with fewer nets ripped up), and it was stopped
 there, unfinished, to free the machine for the check of the grid and scan
 changes. Whether the wider rip-up avoids DRT-1231 is not known yet.
+
+Threshold voltage swaps (fecda03 base)
+--------------------------------------
+
+The ECO stage was rewritten around swaps between a cell's threshold voltage
+flavours, which in this kit have the same outline and pin shapes (the LEF
+macros differ only in their implant layers), so they need no legalization
+and no new wires. Along each failing path, one cell at a time takes a faster
+flavour for setup at SS or a slower one for hold at FF, and keeps it only if
+the path improves while every path through the cell keeps its margin in the
+other check (10 ps of setup, 5 ps of hold). A cell is never swapped back the
+other way, drivers of more than 16 pins are left alone, and clock tree
+buffers are never touched. The scan enable and test mode inputs are cut for
+setup in this session only, because sign-off times them at the shift period.
+
+Three faults of the first version were found on the way and fixed before
+the run that counts:
+
+- the acceptance test read slacks in seconds where the session works in ps,
+  so margins were effectively zero;
+- swapping a buffer of the scan enable tree moved every path through its
+  net, which a check at one endpoint did not see (hence the fanout limit);
+- an input port's path starts at its reference register's clock pin, so its
+  launch ran through the clock tree, and hold swaps turned 31 clock buffers
+  from LVT to RVT. The rclk mean arrival moved from 360.9 to 415.8 ps at SS
+  in that run, which was discarded. Clock nets are now excluded.
+
+Sizing and buffers (repair_design for the 184 slew pins, hold buffers for
+the rest) remain behind ``ECO_SIZING=1``. Two runs of that path stopped in
+the first iteration of the ECO's detailed route with the same error, once
+with the nets of every cell within 0.5 um of a changed cell routed again and
+once within 2 um, and once with a site of placement padding around the moved
+cells::
+
+    [ERROR DRT-1231] Pin g_buffer\[11\].u_buffer/g_slot\[5\].data_q\[39\]$_DFF_P_/D does not have access point
+
+The error ends the session: a Tcl ``catch`` around ``detailed_route`` does
+not see it, so the retry written for it never ran. The cause of the lost
+access point was not found.
