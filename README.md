@@ -12,10 +12,11 @@ pipeline stage of the 260-bit fronthaul sample bus on its own clock.
 
 <img src="runs/images/route_layout.png" width="360" alt="routed tile, M4 to M7 and the M9 straps">
 
-The routed tile (run at 4b9aec1): M4 in blue, M5 in green, M6 in orange, M7
-in red and the M9 supply straps in grey. The crossbar's vertical M7 bundles
-fill the centre. runs/images/place_units.png shows the placement by unit,
-with the register files in two rows on the north and south edges.
+The routed and repaired tile (routed from fecda03, ECO stage of 457ac05): M4
+in blue, M5 in green, M6 in orange, M7 in red (the crossbar's vertical
+bundles in the centre and the grid's straps at a 10.8 um pitch) and the M9
+supply straps in grey. runs/images/place_units.png shows the placement by
+unit, with the register files in two rows on the north and south edges.
 
 ## Targets and results
 
@@ -34,10 +35,12 @@ with the register files in two rows on the north and south edges.
 | cells | about 50,000 placed (estimate) | 75,053 placed + 5,987 taps | runs/first_synthesis.rst | 33616c4 |
 | setup at SS after the clock tree | met, 45 ps margin (R8) | -2.5 ps | runs/clock_tree.rst (second tree) | 4b9aec1 |
 | hold at FF after the clock tree | met | -4.9 ps (four north mesh input bits) | runs/clock_tree.rst (second tree) | 4b9aec1 |
-| global route overflow | none | 0 (33% of the M2 to M7 resources used) | runs/routing.rst | 4b9aec1 |
-| detailed route violations | none | 0 after eight iterations | runs/routing.rst | 4b9aec1 |
-| setup at SS, routed base (flow's report) | met | -3.2 ps (two north mesh input bits) | runs/routing.rst | 4b9aec1 |
-| hold at FF, routed base (flow's report) | met | -7.1 ps (16 north mesh input bits) | runs/routing.rst | 4b9aec1 |
+| global route overflow | none | 0 (M7 11.2% used beside its straps) | runs/signoff.rst | fecda03 |
+| detailed route violations | none | 0 after nine iterations | runs/routing.rst | fecda03 |
+| setup at SS, routed base (flow's report, scan_en cut) | met | -15.5 ps (one south output bit, four north input bits) | runs/routing.rst | fecda03 |
+| hold at FF, routed base (flow's report) | met | -6.2 ps (13 data bits of ejection lane 3) | runs/routing.rst | fecda03 |
+| setup / hold after the ECO's threshold voltage swaps (flow's report) | met | +11.9 ps / +2.2 ps, 150 swaps, no new wires | runs/eco.rst | 457ac05 |
+| max slew after the ECO (flow's report) | 320 ps | 185 pins over, worst 488 ps (crossbar select nets) | runs/eco.rst | 457ac05 |
 | utilization, routed base | 46% at the start | 51.9% (`make measure`) | runs/routing.rst | 4b9aec1 |
 | SLVT share, routed base | at most 32% (base 28%) | 18.6% (`make measure`) | runs/routing.rst | 4b9aec1 |
 | port pairs of two abutting copies (R9) | within one period | worst pair S->N, 458.4 of 898.1 ps | `make measure` on the routed base | 4b9aec1 |
@@ -77,26 +80,24 @@ netlist, and the measurements (starting utilization 46.2%, final 51.9%, SLVT
 
 Open:
 
-- `scan_out` follows the last flop of each chain in functional mode, where the
-  interface specification drives it 0, so the bench fails on the final
-  netlist (gatesim) and the workload gives no power or IR drop figure. The 18
-  scan ports also lack port buffers. The scan stitch now gates `scan_out` with
-  the scan enable and buffers the scan ports, checked through placement only.
-- the power grid has one VDD to VSS short on M8 (routing and LVS) and 271
-  M7.W.2 markers from its M6 to M9 via stacks (DRC). The grid now reaches M9
-  through M7 and M8 straps, checked on a trial floorplan only.
-- these two changes and the new names of the clock tree buffers come after the
-  signed-off database, so `make signoff` now rebuilds from the floorplan
-  (runs/signoff.rst, changes after the run).
-- timing of the routed base at sign-off: setup -8.8 ps, hold -5.7 ps on north
-  mesh input bits, 78 pins over the slew limit, and rclk port register skew of
-  52.1 ps against 46.3 ps. The skew miss is one gated branch, the south
-  port's output lane 1 data register, hung ahead of the tree's delay
-  buffers; the input misses come from the 5% derate on the little clock path
-  that the reference register and the input registers share
-  (runs/signoff.rst, clock latencies). The repair ECO (runs/eco.rst) stopped
-  with DRT-1231 on its first attempt, and a second attempt, with the
-  neighbours of changed cells routed again, was stopped unfinished.
+- the sign-off run of 2026-12-20 on the database of fecda03 with the ECO of
+  457ac05 (runs/signoff.rst, second run) gives SIGNOFF FAIL. Setup at SS
+  (+11.9 ps) and hold at FF (+0.7 ps) are met in every mode, the gated
+  `scan_out` and the new grid took away the earlier gatesim, power,
+  port-buffer, M7.W.2 and M8 short misses, and the misses are now:
+- slew: 179 pins over 320 ps at SS, worst 488 ps, nearly all on select nets
+  of the crossbar lanes. The swaps cannot repair them, and the ECO's sizing
+  path (`ECO_SIZING=1`, repair_design and hold buffers) stopped twice in
+  the ECO's detailed route with DRT-1231 on one flop's D pin
+  (runs/eco.rst), so the select drivers need sizing before routing.
+- IR drop: 28 mV (4.0%) on VDD and 59 mV (8.4%) on VSS against 21 mV (3%),
+  worst under the north row of register files (runs/signoff.rst).
+- lvs, routing, drc, gatesim and power each miss one item, and slack three
+  (runs/signoff.rst lists them).
+- the six cases of the second plan review (R13 to R18) pass on the frozen
+  RTL. Untested: a pin written while its lane is only reserved and then
+  refused, and a link-up glitch of one or two cycles. The scoreboard counts
+  no register reads.
 - four mutants survive the bench, none of which a legal stimulus within a short
   run can expose: an inverted clock at one buffer slot's clock gate (the slot
   captures the same word half a cycle early, because its input register holds
@@ -108,8 +109,12 @@ Open:
   `link_down` drives that sequence and passes.
 - the design is about 50% above the planned cell count; the lane count stays 4
   (runs/first_synthesis.rst).
-- the ECO to 1.12 GHz and the hand-off views (`make handoff`, written but not
-  run) are not done.
+- the 1.12 GHz revision (`make revision`, signoff/houndfish_revision.toml,
+  the clock periods as a patch in eco/revision.patch) is written but not
+  run. The hand-off views (`make handoff`: LEF, Liberty for SS and FF each
+  written in a session of its own, netlist, SPEF, GDS and SDC in
+  build/handoff) were written from the ECO database of 457ac05; the fast
+  view's clock-to-output is 271 ps against 460 ps in the slow one.
 - the outline is not yet among the locked limits. For the frozen RTL, the
   outline at 46% starting utilization is a die of 197.3 x 168.3 um (33,215
   um2, width over height 1.17) around a core of 193.3 x 164.2 um, from the
@@ -117,8 +122,9 @@ Open:
 - CI takes about 20 minutes at its default 6 and 8 threads (clean-clone run
   of fecda03), at the 20-minute aim.
 
-Figures in this README come from the commits named in the table; the sign-off
-figures from the run at 076f25d on the database built by 4b9aec1.
+Figures in this README come from the commits named in the table; the newest
+sign-off figures from the run of 2026-12-20 evening on the database routed
+from fecda03 and repaired by the ECO of 457ac05.
 
 ## Use
 
@@ -135,7 +141,8 @@ case `check-floorplan-bad`) and `signoff run --early` on the placed database.
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make model` | the Murphi protocol model with rumur (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results in build/flow |
-| `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database (`ECO_REPAIR=0` renames nets only) |
+| `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database: threshold voltage swaps, sizing and buffers with `ECO_SIZING=1`, nets renamed only with `ECO_REPAIR=0` |
+| `make revision` | the 1.12 GHz revision as an ECO on the repaired base, judged by signoff/houndfish_revision.toml (not yet run) |
 | `make layout-image`, `make handoff` | picture of the signed-off layout, hand-off views |
 | `make checks`, `make checks-bad` | own checks: four-state reset, scan shift, measurements, and their failing cases |
 | `make signoff` | builds to GDS, runs the whole sign-off and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
