@@ -153,3 +153,44 @@ register, and every one of the 2,184 mesh port registers lies within 30 ps of
 the mean at both corners (global route estimate). That tree goes into the
 next routed database unchanged. The input window is left to the repair of
 the ECO stage.
+
+Second sign-off run
+-------------------
+
+``make signoff SIGNOFF_ARGS=--record`` at 1b584e8's parent (457ac05, with the
+records committed after it) ran the whole sign-off on the database routed
+from fecda03 and repaired by the ECO stage's 150 threshold voltage swaps
+(runs/eco.rst), and then the project's own checks. Its verdict::
+
+    SIGNOFF FAIL houndfish (not signed off): 19 passed; failed: gatesim,
+    routing, power, ir, drc, lvs, slack, clocks, electrical; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record
+
+Most of these fail only on rows of signoff/pending that no longer fail
+("nothing fails under the pending row: remove the row"): gatesim (the gated
+``scan_out`` passes all 25 runs on both netlists), power, routing and lvs
+(no short), drc (no M7.W.2), slack, port skew and port buffers. Those rows
+were dropped after the run. The misses that remain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - ir drop/VDD
+     - 3.99% (28 mV) against 3%, at the north row of register files
+   * - ir drop/VSS
+     - 8.38% (58.6 mV) against 3%, at the south row of register files
+   * - clocks slew at TT
+     - 104.8 ps against 60 ps on 13 of 17,605 clock pins (ejection lane 3's
+       output data register)
+   * - electrical slew
+     - 178 pins over 320 ps at SS, 73 at FF, 70 at TT, worst 488 ps, on the
+       select nets of the crossbar lanes
+
+Timing is met in every mode: setup +11.9 ps at SS, hold +0.7 ps at FF (from
+timing/func/SS/setup.rpt and timing/func/FF/hold.rpt). The workload gives
+139.3 mW. The own checks passed afterwards: four-state reset on the RTL and
+the synthesized netlist with its failing case, scan shift through all 18
+chains of the final netlist, and the measurements. The verdict with the
+trimmed pending list was not run again.

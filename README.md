@@ -41,16 +41,20 @@ unit, with the register files in two rows on the north and south edges.
 | hold at FF, routed base (flow's report) | met | -6.2 ps (13 data bits of ejection lane 3) | runs/routing.rst | fecda03 |
 | setup / hold after the ECO's threshold voltage swaps (flow's report) | met | +11.9 ps / +2.2 ps, 150 swaps, no new wires | runs/eco.rst | 457ac05 |
 | max slew after the ECO (flow's report) | 320 ps | 185 pins over, worst 488 ps (crossbar select nets) | runs/eco.rst | 457ac05 |
-| utilization, routed base | 46% at the start | 51.9% (`make measure`) | runs/routing.rst | 4b9aec1 |
-| SLVT share, routed base | at most 32% (base 28%) | 18.6% (`make measure`) | runs/routing.rst | 4b9aec1 |
-| port pairs of two abutting copies (R9) | within one period | worst pair S->N, 458.4 of 898.1 ps | `make measure` on the routed base | 4b9aec1 |
-| setup at SS, sign-off | met | -8.8 ps (9 north mesh input bits) | runs/signoff.rst | 076f25d |
-| hold at FF, sign-off | met | -5.7 ps (16 north mesh input bits) | runs/signoff.rst | 076f25d |
-| port register skew, rclk | at most 46.3 ps | 52.1 ps (64 of 3,033 registers) | runs/signoff.rst | 076f25d |
-| clock insertion rclk, SS / FF | none given | 287.6 to 435.2 / 174.4 to 262.0 ps (`make measure`) | runs/signoff.rst | 076f25d |
-| DRC | no class beyond a stock block's | 271 markers of M7.W.2 | runs/signoff.rst | 076f25d |
-| LVS and routing | clean | one VDD to VSS short on M8 | runs/signoff.rst | 076f25d |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 17 checks passed | runs/signoff.rst | 076f25d |
+| utilization, repaired base | 46% at the start | 51.9% (`make measure`) | runs/signoff.rst (second run) | 457ac05 |
+| SLVT share, repaired base | at most 32% (base 28%) | 18.7% (`make measure`) | runs/signoff.rst (second run) | 457ac05 |
+| port pairs of two abutting copies (R9) | within one period | worst pair S->N, 549.1 of 898.1 ps | `make measure` on the repaired base | 457ac05 |
+| setup at SS, sign-off | met | +11.9 ps | runs/signoff.rst (second run) | 457ac05 |
+| hold at FF, sign-off | met | +0.7 ps | runs/signoff.rst (second run) | 457ac05 |
+| port register skew, rclk | at most 46.3 ps | 41.8 ps | runs/signoff.rst (second run) | 457ac05 |
+| clock slew at TT | at most 60 ps | 104.8 ps on 13 of 17,605 clock pins | runs/signoff.rst (second run) | 457ac05 |
+| signal slew | at most 320 ps | 178 pins over at SS, worst 488 ps | runs/signoff.rst (second run) | 457ac05 |
+| static IR drop | at most 3% | VDD 3.99%, VSS 8.38% | runs/signoff.rst (second run) | 457ac05 |
+| power, workload at TT | none given | 139.3 mW | runs/signoff.rst (second run) | 457ac05 |
+| clock insertion rclk, SS / FF | none given | 296.3 to 428.7 / 176.7 to 256.3 ps (`make measure`) | runs/signoff.rst (second run) | 457ac05 |
+| DRC, LVS and routing | clean, no class beyond a stock block's | pass | runs/signoff.rst (second run) | 457ac05 |
+| gate-level bench | every run passes on both netlists | all 12 runs on the synthesized and the final netlist | runs/signoff.rst (second run) | 457ac05 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; after the pending rows that no longer fail were dropped, IR drop, clock slew and signal slew remain | runs/signoff.rst (second run) | 457ac05 |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 826a1df |
 | coverage | 90% of lines and branches | 99.5% and 98.5% | `make coverage` | 826a1df |
 
@@ -59,41 +63,43 @@ lock,design,bench`, which passes all twelve runs.
 
 ## Closed and open
 
-Nothing is signed off. The first complete sign-off run (runs/signoff.rst) gave
-SIGNOFF FAIL on the routed base, and every miss stands in signoff/pending
-with its figure.
+Nothing is signed off. The second complete sign-off run (runs/signoff.rst)
+gave SIGNOFF FAIL on the repaired base, and every miss stands in
+signoff/pending with its figure.
 
-Closed: the interface specification and the plan, the design review table, the
-protocol model (`make model`, three sizes pass), the full RTL at `LANES` = 4,
-frozen at 7a3650c (runs/rtl_freeze.rst), the reference model and
-self-checking testbench (twelve runs pass, mutant and coverage bars met,
-coverage in CI), constraints for `func` and `shift`, the flow from synthesis
-through detailed routing, fill and GDS with 18 scan chains, three clock trees
-and the power grid to M9, and the project's own checks with their failing
-cases. In the sign-off run, lock, design, bench, coverage, mutants, size,
-equiv, rtl, placement, macros, grid, parasitics, corners, exceptions,
-constrained, sdc and goals pass, and crossings and structure pass since
-bc466e7. The own checks pass on the signed-off database: four-state reset
+Closed: the interface specification and the plan, the design review table
+(R1 to R18), the protocol model (`make model`, three sizes pass), the full RTL
+at `LANES` = 4, frozen at 7a3650c (runs/rtl_freeze.rst), the reference model
+and self-checking testbench (twelve runs pass, with the six sequences of
+R13 to R18 inside four of them; mutant and coverage bars met, coverage in
+CI), constraints for `func` and `shift`, the flow from synthesis through
+detailed routing, fill and GDS with 18 scan chains, three clock trees and the
+power grid to M9, the ECO stage of threshold voltage swaps, the hand-off views,
+and the project's own checks with their failing cases. In the second
+sign-off run, lock, design, bench, coverage, mutants, size, structure,
+crossings, equiv, rtl, placement, macros, grid, parasitics, corners,
+exceptions, constrained, sdc and goals pass, and gatesim, power, routing,
+lvs, drc and slack fail only on pending rows that no longer fail, which were
+then dropped. The own checks pass on the repaired database: four-state reset
 (RTL and synthesized netlist), scan shift through all 18 chains of the final
 netlist, and the measurements (starting utilization 46.2%, final 51.9%, SLVT
-18.6%, R9 port pairs within one period with 396 ps or more to spare).
+18.7%, R9 port pairs within one period with 349 ps or more to spare).
 
 Open:
 
-- the sign-off run of 2026-12-20 on the database of fecda03 with the ECO of
-  457ac05 (runs/signoff.rst, second run) gives SIGNOFF FAIL. Setup at SS
-  (+11.9 ps) and hold at FF (+0.7 ps) are met in every mode, the gated
-  `scan_out` and the new grid took away the earlier gatesim, power,
-  port-buffer, M7.W.2 and M8 short misses, and the misses are now:
-- slew: 179 pins over 320 ps at SS, worst 488 ps, nearly all on select nets
-  of the crossbar lanes. The swaps cannot repair them, and the ECO's sizing
-  path (`ECO_SIZING=1`, repair_design and hold buffers) stopped twice in
-  the ECO's detailed route with DRT-1231 on one flop's D pin
-  (runs/eco.rst), so the select drivers need sizing before routing.
-- IR drop: 28 mV (4.0%) on VDD and 59 mV (8.4%) on VSS against 21 mV (3%),
-  worst under the north row of register files (runs/signoff.rst).
-- lvs, routing, drc, gatesim and power each miss one item, and slack three
-  (runs/signoff.rst lists them).
+- signal slew: 178 pins over 320 ps at SS, worst 488 ps, nearly all on
+  select nets of the crossbar lanes. The swaps cannot repair them, and the
+  ECO's sizing path (`ECO_SIZING=1`, repair_design and hold buffers) stopped
+  twice in the ECO's detailed route with DRT-1231 on one flop's D pin
+  (runs/eco.rst). Sizing the select drivers before routing is the next step.
+- clock slew at TT: 104.8 ps against 60 ps on 13 clock pins of ejection lane
+  3's output data register, not yet diagnosed.
+- IR drop: 28 mV (3.99%) on VDD and 58.6 mV (8.38%) on VSS against 3%, worst
+  at the north and south rows of register files, not yet diagnosed. These
+  are the first drop figures, since the workload now passes on the final
+  netlist.
+- the verdict with the trimmed pending list (expected SIGNOFF FAIL on the
+  three misses above) was not run again.
 - the six cases of the second plan review (R13 to R18) pass on the frozen
   RTL. Untested: a pin written while its lane is only reserved and then
   refused, and a link-up glitch of one or two cycles. The scoreboard counts
