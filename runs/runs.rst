@@ -162,3 +162,14 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - 82,074 (SLVT 18.9%)
      - utilization 52.3%
      - routing.rst
+   * - ECO: threshold voltage swaps on the routed base of fecda03
+     - 457ac05
+     - 150 swaps, no new wires, final report, GDS, sign-off
+     - +11.9 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 82,074 (SLVT 18.7%)
+     - 178 slew pins, IR drop 3.99% / 8.38%
+     - eco.rst, signoff.rst

@@ -157,8 +157,7 @@ the ECO stage.
 Second sign-off run
 -------------------
 
-``make signoff SIGNOFF_ARGS=--record`` at 1b584e8's parent (457ac05, with the
-records committed after it) ran the whole sign-off on the database routed
+``make signoff SIGNOFF_ARGS=--record`` at 457ac05 ran the whole sign-off on the database routed
 from fecda03 and repaired by the ECO stage's 150 threshold voltage swaps
 (runs/eco.rst), and then the project's own checks. Its verdict::
 

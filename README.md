@@ -98,8 +98,8 @@ Open:
   at the north and south rows of register files, not yet diagnosed. These
   are the first drop figures, since the workload now passes on the final
   netlist.
-- the verdict with the trimmed pending list (expected SIGNOFF FAIL on the
-  three misses above) was not run again.
+- the verdict with the trimmed pending list (expected SIGNOFF OPEN, with the
+  three misses above pending) was not run again.
 - the six cases of the second plan review (R13 to R18) pass on the frozen
   RTL. Untested: a pin written while its lane is only reserved and then
   refused, and a link-up glitch of one or two cycles. The scoreboard counts
