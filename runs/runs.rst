@@ -171,5 +171,5 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - 0
      - 0 (router), DRC and LVS pass
      - 82,074 (SLVT 18.7%)
-     - 178 slew pins, IR drop 3.99% / 8.38%
-     - eco.rst, signoff.rst
+     - 16,465 (cells 13,095, macros 3,371)
+     - eco.rst, signoff.rst (178 slew pins, IR drop 3.99% and 8.38%)
