@@ -2,18 +2,25 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # constraints
 # A revision at another clock period brings its own SDC, copied into this
-# variant's results, which is read with the clock tree built.
+# variant's results. Its port budgets count from the mean clock arrival,
+# which needs the extracted parasitics, so it is read after them, with the
+# clock tree built. The database is loaded under an empty SDC first.
+set revision [expr {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""}]
 set sdc ../$::env(ECO_BASE)/6_final.sdc
-if {[info exists ::env(ECO_SDC)] && $::env(ECO_SDC) ne ""} {
-    set ::clock_tree_built 1
-    set sdc $::env(ECO_SDC)
+if {$revision} {
+    set sdc empty.sdc
+    close [open $::env(RESULTS_DIR)/$sdc w]
 }
 load_design ../$::env(ECO_BASE)/6_final.odb $sdc
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/../$::env(ECO_BASE)/6_final.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+if {$revision} {
+    set ::clock_tree_built 1
+    read_sdc $::env(RESULTS_DIR)/$::env(ECO_SDC)
+}
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # test pins

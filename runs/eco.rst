@@ -98,3 +98,23 @@ cells::
 The error ends the session: a Tcl ``catch`` around ``detailed_route`` does
 not see it, so the retry written for it never ran. The cause of the lost
 access point was not found.
+
+1.12 GHz revision
+-----------------
+
+``make revision`` copies the SDC and design.json into build/revision,
+applies eco/revision.patch (rclk at 892.857 ps and pclk at 1,785.714 ps),
+and runs the same ECO stage on the repaired base with a cap of 32% SLVT and
+4% changed instances. The revision's SDC is read after the extracted
+parasitics: in a first run it was read before them, its port budgets then
+counted from a reference register chosen on unextracted clock arrivals, and
+53 north mesh inputs missed hold at FF by up to 3.9 ps, which the swaps could
+not repair. Read in this order, the run gave, at the flow's report::
+
+    [INFO FLW-0955] ECO round 0: 95 swaps for setup, 59 for hold, 1 setup and 0 hold endpoints failing.
+    [INFO FLW-0951] ECO: 170 threshold voltage swaps, 0 cells added or resized.
+    setup WNS slow 10.1 ps
+    hold WNS fast 0.6 ps
+    cells SLVT 15573 (19.0%)
+
+The 170 swaps are 0.2% of the instances, against the budget of 4%.
