@@ -55,6 +55,7 @@ unit, with the register files in two rows on the north and south edges.
 | DRC, LVS and routing | clean, no class beyond a stock block's | pass | runs/signoff.rst (second run) | 457ac05 |
 | gate-level bench | every run passes on both netlists | all 12 runs on the synthesized and the final netlist | runs/signoff.rst (second run) | 457ac05 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; after the pending rows that no longer fail were dropped, IR drop, clock slew and signal slew remain | runs/signoff.rst (second run) | 457ac05 |
+| `rclk` 1.12 GHz revision, sign-off slack (partial run) | met, at most 4% of instances changed | setup +10.0 ps at SS, hold +0.7 ps at FF, 170 swaps (0.2%), frozen passes | runs/eco.rst (1.12 GHz revision) | see below |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 826a1df |
 | coverage | 90% of lines and branches | 99.5% and 98.5% | `make coverage` | 826a1df |
 
@@ -116,11 +117,17 @@ Open:
 - the design is about 50% above the planned cell count; the lane count stays 4
   (runs/first_synthesis.rst).
 - the 1.12 GHz revision (`make revision`, signoff/houndfish_revision.toml,
-  the clock periods as a patch in eco/revision.patch) is written but not
-  run. The hand-off views (`make handoff`: LEF, Liberty for SS and FF each
-  written in a session of its own, netlist, SPEF, GDS and SDC in
-  build/handoff) were written from the ECO database of 457ac05; the fast
-  view's clock-to-output is 271 ps against 460 ps in the slow one.
+  the clock periods as a patch in eco/revision.patch) takes 170 threshold
+  voltage swaps on the repaired base, 0.2% of the instances (runs/eco.rst).
+  A partial sign-off of it (`--only lock,frozen,slack,clocks,electrical`)
+  passes frozen (logic, ports, pins, pin order, outline and clock tree as in
+  the base) and slack in every mode at 892.9 ps, and fails electrical on
+  the same slew pins as the base, which its configuration does not list as
+  pending. Its full sign-off has not been run. The hand-off views (`make
+  handoff`: LEF, Liberty for SS and FF each written in a session of its own,
+  netlist, SPEF, GDS and SDC in build/handoff) were written from the repaired
+  base; the fast view's clock-to-output is 271 ps against 460 ps in the slow
+  one.
 - the outline is not yet among the locked limits. For the frozen RTL, the
   outline at 46% starting utilization is a die of 197.3 x 168.3 um (33,215
   um2, width over height 1.17) around a core of 193.3 x 164.2 um, from the
@@ -148,7 +155,7 @@ case `check-floorplan-bad`) and `signoff run --early` on the placed database.
 | `make model` | the Murphi protocol model with rumur (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results in build/flow |
 | `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database: threshold voltage swaps, sizing and buffers with `ECO_SIZING=1`, nets renamed only with `ECO_REPAIR=0` |
-| `make revision` | the 1.12 GHz revision as an ECO on the repaired base, judged by signoff/houndfish_revision.toml (not yet run) |
+| `make revision` | the 1.12 GHz revision as an ECO on the repaired base, judged by signoff/houndfish_revision.toml |
 | `make layout-image`, `make handoff` | picture of the signed-off layout, hand-off views |
 | `make checks`, `make checks-bad` | own checks: four-state reset, scan shift, measurements, and their failing cases |
 | `make signoff` | builds to GDS, runs the whole sign-off and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
