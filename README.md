@@ -55,7 +55,7 @@ unit, with the register files in two rows on the north and south edges.
 | DRC, LVS and routing | clean, no class beyond a stock block's | pass | runs/signoff.rst (second run) | 457ac05 |
 | gate-level bench | every run passes on both netlists | all 12 runs on the synthesized and the final netlist | runs/signoff.rst (second run) | 457ac05 |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; after the pending rows that no longer fail were dropped, IR drop, clock slew and signal slew remain | runs/signoff.rst (second run) | 457ac05 |
-| `rclk` 1.12 GHz revision, sign-off slack (partial run) | met, at most 4% of instances changed | setup +10.0 ps at SS, hold +0.7 ps at FF, 170 swaps (0.2%), frozen passes | runs/eco.rst (1.12 GHz revision) | see below |
+| `rclk` 1.12 GHz revision, sign-off slack (partial run) | met, at most 4% of instances changed | setup +10.0 ps at SS, hold +0.7 ps at FF, 170 swaps (0.2%), frozen passes | runs/eco.rst (1.12 GHz revision) | a0672ae |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 826a1df |
 | coverage | 90% of lines and branches | 99.5% and 98.5% | `make coverage` | 826a1df |
 
