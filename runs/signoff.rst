@@ -192,4 +192,13 @@ timing/func/SS/setup.rpt and timing/func/FF/hold.rpt). The workload gives
 139.3 mW. The own checks passed afterwards: four-state reset on the RTL and
 the synthesized netlist with its failing case, scan shift through all 18
 chains of the final netlist, and the measurements. The verdict with the
-trimmed pending list was not run again.
+trimmed pending list was not run again at that point.
+
+A third run (``signoff run``, out folder build/signoff/full2) judged the same
+database again, rebuilt by the ECO stage of a0672ae with the same 150 swaps,
+against the trimmed pending list. Every check it finished passed, or was OPEN
+on a listed row only (ir and electrical): lock, design, bench, coverage,
+mutants, size, structure, crossings, equiv, rtl, placement, macros, grid,
+parasitics, corners, slack (36 of 36), power, routing, lvs, drc and gatesim
+(24 of 24) passed. Its timing audits (clocks, exceptions, constrained, sdc)
+and goals had not finished when this record was written.
