@@ -99,8 +99,10 @@ Open:
   at the north and south rows of register files, not yet diagnosed. These
   are the first drop figures, since the workload now passes on the final
   netlist.
-- the verdict with the trimmed pending list (expected SIGNOFF OPEN, with the
-  three misses above pending) was not run again.
+- a third run against the trimmed pending list passed, or was open on a
+  listed row, in every check it finished; its timing audits (clocks,
+  exceptions, constrained, sdc) and goals had not finished when this was
+  written (runs/signoff.rst), so it gave no verdict.
 - the six cases of the second plan review (R13 to R18) pass on the frozen
   RTL. Untested: a pin written while its lane is only reserved and then
   refused, and a link-up glitch of one or two cycles. The scoreboard counts
