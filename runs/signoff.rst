@@ -196,9 +196,10 @@ trimmed pending list was not run again at that point.
 
 A third run (``signoff run``, out folder build/signoff/full2) judged the same
 database again, rebuilt by the ECO stage of a0672ae with the same 150 swaps,
-against the trimmed pending list. Every check it finished passed, or was OPEN
-on a listed row only (ir and electrical): lock, design, bench, coverage,
-mutants, size, structure, crossings, equiv, rtl, placement, macros, grid,
-parasitics, corners, slack (36 of 36), power, routing, lvs, drc and gatesim
-(24 of 24) passed. Its timing audits (clocks, exceptions, constrained, sdc)
-and goals had not finished when this record was written.
+against the trimmed pending list::
+
+    SIGNOFF OPEN houndfish (not signed off): 26 passed; open: ir, clocks,
+    electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other check passes, slack with 36 of 36 items and gatesim with all 24
+runs, and the record check finds the figures within 2% of runs/signoff.csv.

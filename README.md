@@ -54,7 +54,7 @@ unit, with the register files in two rows on the north and south edges.
 | clock insertion rclk, SS / FF | none given | 296.3 to 428.7 / 176.7 to 256.3 ps (`make measure`) | runs/signoff.rst (second run) | 457ac05 |
 | DRC, LVS and routing | clean, no class beyond a stock block's | pass | runs/signoff.rst (second run) | 457ac05 |
 | gate-level bench | every run passes on both netlists | all 12 runs on the synthesized and the final netlist | runs/signoff.rst (second run) | 457ac05 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 19 checks passed; after the pending rows that no longer fail were dropped, IR drop, clock slew and signal slew remain | runs/signoff.rst (second run) | 457ac05 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open: IR drop, clock slew at TT, signal slew | runs/signoff.rst (third run) | a0672ae |
 | `rclk` 1.12 GHz revision, sign-off slack (partial run) | met, at most 4% of instances changed | setup +10.0 ps at SS, hold +0.7 ps at FF, 170 swaps (0.2%), frozen passes | runs/eco.rst (1.12 GHz revision) | a0672ae |
 | mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 826a1df |
 | coverage | 90% of lines and branches | 99.5% and 98.5% | `make coverage` | 826a1df |
@@ -64,9 +64,9 @@ lock,design,bench`, which passes all twelve runs.
 
 ## Closed and open
 
-Nothing is signed off. The second complete sign-off run (runs/signoff.rst)
-gave SIGNOFF FAIL on the repaired base, and every miss stands in
-signoff/pending with its figure.
+Nothing is signed off. The third complete sign-off run (runs/signoff.rst)
+gave SIGNOFF OPEN on the repaired base: every miss stands in signoff/pending
+with its figure.
 
 Closed: the interface specification and the plan, the design review table
 (R1 to R18), the protocol model (`make model`, three sizes pass), the full RTL
@@ -99,10 +99,9 @@ Open:
   at the north and south rows of register files, not yet diagnosed. These
   are the first drop figures, since the workload now passes on the final
   netlist.
-- a third run against the trimmed pending list passed, or was open on a
-  listed row, in every check it finished; its timing audits (clocks,
-  exceptions, constrained, sdc) and goals had not finished when this was
-  written (runs/signoff.rst), so it gave no verdict.
+- a third run against the trimmed pending list gives SIGNOFF OPEN: 26
+  checks pass, and ir, clocks and electrical are open on their listed rows
+  (runs/signoff.rst).
 - the six cases of the second plan review (R13 to R18) pass on the frozen
   RTL. Untested: a pin written while its lane is only reserved and then
   refused, and a link-up glitch of one or two cycles. The scoreboard counts
@@ -123,9 +122,9 @@ Open:
   voltage swaps on the repaired base, 0.2% of the instances (runs/eco.rst).
   A partial sign-off of it (`--only lock,frozen,slack,clocks,electrical`)
   passes frozen (logic, ports, pins, pin order, outline and clock tree as in
-  the base) and slack in every mode at 892.9 ps, and fails electrical on
-  the same slew pins as the base, which its configuration does not list as
-  pending. Its full sign-off has not been run. The hand-off views (`make
+  the base) and slack in every mode at 892.9 ps, and fails clocks and
+  electrical on the base's open slew items, which no pending row names for
+  the revision. Its full sign-off has not been run. The hand-off views (`make
   handoff`: LEF, Liberty for SS and FF each written in a session of its own,
   netlist, SPEF, GDS and SDC in build/handoff) were written from the repaired
   base; the fast view's clock-to-output is 271 ps against 460 ps in the slow
