@@ -95,3 +95,9 @@ min = 1
 [[goal]]
 figure = "bench_max_sample_bus_cycles"
 max = 1
+
+# outline frozen at RTL freeze: die at 46% starting utilization of the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+min = 33150
+max = 33215
