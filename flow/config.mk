@@ -65,6 +65,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(DESIGN_DIR)/place_repair.tcl
 
+# On the last routed base, placement parasitics showed none of the 75 slew
+# misses that global-route parasitics showed, and those read a quarter below
+# sign-off's. Placement therefore repairs slew and load with margins.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # The clock tree and routing stages repair to the same setup margin as
 # place_repair.tcl.
 export SETUP_SLACK_MARGIN = 45

@@ -1,5 +1,91 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set micron [$block getDbUnitsPerMicron]
+
+# clock leaves
+# The tree builder clusters the sinks of a gated branch by buffer load only
+# and leaves the leaf buffers at the taps of the branch's own H-tree. On
+# ejection lane 3 one leaf buffer stood 35 um east of its 13 flops, which
+# gave 105 ps of clock slew at TT against 60. Every leaf buffer is therefore
+# moved to the centre of its sinks, and a leaf whose sinks span more than
+# 25 um is split along its longer side into bands of at most 25 um, each
+# driven by its own copy of the leaf buffer from the same parent net.
+set leaf_span [expr {25 * $micron}]
+set leaf_offset [expr {10 * $micron}]
+set moved_leaves 0
+set split_leaves 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver NULL
+    set sinks {}
+    set leaf 1
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        } elseif {[[$pin getMTerm] getName] eq "CLK" && [[[$pin getInst] getMaster] isSequential]} {
+            lappend sinks $pin
+        } else {
+            set leaf 0
+        }
+    }
+    if {!$leaf || ![llength $sinks] || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set xs [lmap pin $sinks {lindex [[$pin getInst] getLocation] 0}]
+    set ys [lmap pin $sinks {lindex [[$pin getInst] getLocation] 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {max($dx, $dy)}]
+    set axis [expr {$dx >= $dy ? 0 : 1}]
+    set low [tcl::mathfunc::min {*}[expr {$axis ? $ys : $xs}]]
+    set bands [expr {max(1, int(ceil($span / double($leaf_span))))}]
+    set width [expr {$span / double($bands) + 1}]
+    set groups [dict create]
+    foreach pin $sinks {
+        set coordinate [lindex [[$pin getInst] getLocation] $axis]
+        dict lappend groups [expr {int(($coordinate - $low) / $width)}] $pin
+    }
+
+    set parent [[$driver findITerm A] getNet]
+    set first 1
+    foreach band [lsort -integer [dict keys $groups]] {
+        set pins [dict get $groups $band]
+        set x 0
+        set y 0
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set x [expr {$x / [llength $pins]}]
+        set y [expr {$y / [llength $pins]}]
+        if {$first} {
+            set buffer $driver
+            set first 0
+            lassign [$driver getLocation] driver_x driver_y
+            if {$bands == 1 && abs($driver_x - $x) + abs($driver_y - $y) <= $leaf_offset} break
+            incr moved_leaves
+        } else {
+            set buffer [odb::dbInst_create $block [$driver getMaster] "clock_leaf_split_$split_buffers"]
+            set band_net [odb::dbNet_create $block "clock_leaf_split_net_$split_buffers"]
+            $band_net setSigType CLOCK
+            [$buffer findITerm A] connect $parent
+            [$buffer findITerm Y] connect $band_net
+            foreach pin $pins {
+                $pin disconnect
+                $pin connect $band_net
+            }
+            incr split_buffers
+        }
+        $buffer setLocation [expr {$x / $site_width * $site_width}] [expr {$y / $row_height * $row_height}]
+        $buffer setPlacementStatus PLACED
+    }
+    if {$bands > 1} {
+        incr split_leaves
+    }
+}
+utl::info FLW 935 "Clock leaf buffers moved to their sinks: $moved_leaves. Leaves over 25 um split: $split_leaves, with $split_buffers added buffers."
 
 # register file clocks onto the register tree
 # Hung straight on the nearest leaf net, a macro's clock pins sat 30 to 40 um
@@ -38,8 +124,6 @@ foreach entry $::register_file_clocks {
     lassign $entry macro pin
     dict lappend macro_clocks [$macro getName] $pin
 }
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set micron [$block getDbUnitsPerMicron]
 dict for {name pins} $macro_clocks {
     set macro [$block findInst $name]
     set pin_box [[$macro findITerm [lindex $pins 0]] getBBox]

@@ -20,10 +20,10 @@ a 10 ps margin.
    * - setup WNS at SS
      - +48.2 ps
      - +5.1 ps
-   * - hold WNS at FF
+   * - hold WNS at FF (estimate)
      - -12.3 ps
      - -98.9 ps
-   * - hold TNS at FF
+   * - hold TNS at FF (estimate)
      - -624 ps
      - -33,275 ps
    * - hold buffers inserted
@@ -47,7 +47,8 @@ The repair log ends with::
 
 Every remaining hold miss is on a register-file input (write data and
 address). The register file's typical-only view asks for 50 ps of hold at
-every corner, while the launching flops are fast at FF. The likely cause, not
+every corner, while the launching flops are fast at FF, so these hold figures
+are estimates. The likely cause, not
 yet confirmed by a path report, is that the macros' clock pins arrive later
 than the launching flops' clocks, so the hold repair kept adding buffers in
 front of the macro pins without closing the gap. The 14,867 buffers also cost the
@@ -96,7 +97,7 @@ Three changes went into the run at 4b9aec1:
    * - Figure
      - First tree (46b39da)
      - Second tree (4b9aec1)
-   * - register-file clock from the rclk mean, FF
+   * - register-file clock from the rclk mean, FF (estimate)
      - about +130 ps
      - +9.7 to +33.8 ps
    * - hold endpoints before repair, FF
@@ -119,3 +120,51 @@ has long wires, whose delay does not scale with the corner. Its hold window
 at FF and setup window at SS then leave little room for a hold cell that is
 three times slower at SS. These paths are repaired again before global
 routing and in the ECO stage.
+
+Clock slew at TT on ejection lane 3
+-----------------------------------
+
+The third sign-off run failed the clock slew limit at TT on 13 clock pins:
+
+.. code-block:: text
+
+   slew/func/TT  104.78 ps (at most 60), u_local_port.g_lane[3].u_eject/out_tdata[40]$_DFF_P_/CLK; 13 of 17605 pins over
+
+All 13 pins are the flops of one leaf net of the gated branch ``h_clk`` of
+ejection lane 3. Its buffer stood at (43.8, 19.2) um while its flops lie at
+x = 2.4 to 8.5 um, west of the south row of register files, so one 41 um wire
+ran from one end to the other. The tree builder clusters the sinks of a gated
+branch by buffer load only (``CTS-0090 Sinks will be clustered based on
+buffer max cap``) and leaves its leaf buffers at the taps of the branch's own
+H-tree. Of the 2,058 leaf nets of the routed base, 21 spanned more than 30 um
+(half-perimeter), the widest 82 um, nearly all on the gated branches of
+ejection lane 3, which reach from the west edge to the crossbar.
+
+cts_finish.tcl now moves every leaf buffer that stands more than 10 um from
+the centre of its sinks to that centre, and splits a leaf whose sinks span
+more than 25 um into bands of at most 25 um, each on a copy of the leaf
+buffer driven from the same parent net. On the placed base this moved 20 leaf
+buffers and split 8 leaves with 8 added buffers, before the register-file
+clock pins are hung on the tree and before the scan chains are reordered by
+leaf.
+
+Insertion spread
+----------------
+
+scripts/clock_spread.tcl reads a final database with its SPEF at SS and
+gives the arrival at every register clock pin (midway between early and late,
+as the port budgets count it), split into gated and free branches. On the
+repaired base of the third routing run:
+
+.. code-block:: text
+
+   clock            pins      min      max     mean   spread
+   rclk            17017    319.0    389.8    360.9     70.7
+   rclk gated      11776    319.0    389.8    361.1     70.7
+   rclk free        5241    342.9    380.7    360.2     37.7
+   pclk              326    358.2    367.6    363.2      9.4
+   sclk              262    142.7    155.3    145.9     12.6
+
+The gated and free branches of ``rclk`` meet in the mean (0.9 ps apart), but
+the gated branches spread twice as wide, and their earliest pins set the
+spread of 70.7 ps (7.6% of the period).
