@@ -146,10 +146,12 @@ and the flow figures are recorded in ``runs/``.
        x = 10 µm end at 96 µm, over the band planned for the sample bus and the
        north and south mesh pins, and they block the north arm.
      - low
-     - The core is 178 µm by 152 µm. The rows span x = 10 µm to 96 µm, the
-       north and south mesh pins and arms sit east of them, the sample bus runs
-       in a band at x = 66 µm to 96 µm on M5 and M7 over the rows, and the
-       crossbar sits a little east of the centre.
+     - The core is sized from the synthesized netlist, 193.3 µm by 164.2 µm
+       in the frozen floorplan (third routing run, fecda03). The rows span
+       x = 12.1 µm to 98.2 µm, the north and south mesh pins
+       (x = 102.2 µm to 195.2 µm) and arms sit east of them, the sample bus
+       runs in a band at x = 68.1 µm to 98.0 µm on M5 and M7 over the rows,
+       and the crossbar sits a little east of the centre.
      - first floorplan and placement in ``runs/``, with the congestion map and
        the layout picture
 

@@ -12,26 +12,45 @@ are derived in the Houndfish-RTR design plan.
 Abutment and pins
 -----------------
 
-The core is 178 µm wide and 152 µm tall, and the LEF view gives the exact
-outline. Copies are stepped at the outline's width and height, all in R0.
+The die is 197.325 µm wide and 168.326 µm tall, with its core at (2.052,
+2.160) to (195.318, 166.320) µm. These figures and the pin positions below are
+measured on the routed and repaired database that the third sign-off run
+judged (third routing run of fecda03, ECO stage of a0672ae), and the LEF view
+gives the same outline. Copies are stepped at the die's width and height, all
+in R0.
 
-Each mesh pin faces its partner at the same coordinate on the opposite edge.
-``e_data_out[i]`` sits at the y of ``w_data_in[i]``, so it meets the east
-neighbour's ``w_data_in[i]`` at the common edge, and the same holds for every
-other mesh signal and for ``n_`` against ``s_``. ``sb_data_in[i]`` on the north
-edge sits at the x of ``sb_data_out[i]`` on the south edge, so the sample bus
-passes straight down a column of tiles.
+Each mesh pin faces its partner at the same coordinate and on the same layer on
+the opposite edge. ``e_data_out[i]`` sits at the y of ``w_data_in[i]``, so it
+meets the east neighbour's ``w_data_in[i]`` at the common edge, and the same
+holds for every other mesh signal and for ``n_`` against ``s_``.
+``sb_data_in[i]`` on the north edge sits at the x of ``sb_data_out[i]`` on the
+south edge, so the sample bus passes straight down a column of tiles.
 
-=====  ========  =============================================================
-Edge   Layers    Pins
-=====  ========  =============================================================
-west   M4, M6    stream lanes 0 and 1, west mesh port, AXI4-Lite, clocks,
-                 resets and test, stream lanes 2 and 3 (north to south)
-east   M4, M6    east mesh port, opposite the west mesh port
-north  M5, M7    ``sb_data_in`` at x = 66 µm to 96 µm, north mesh port at
-                 x = 100 µm to 178 µm
-south  M5, M7    ``sb_data_out`` and south mesh port, opposite their partners
-=====  ========  =============================================================
+Pins are counted from 1 along each edge, from bottom to top on the west and
+east edges and from left to right on the north and south edges. Positions are
+pin centres from the lower left corner of the die.
+
+=====  ======  =========================  =====  ========================  ==============
+Edge   Layers  Group                      Pins   Pin centres (µm)          Order
+=====  ======  =========================  =====  ========================  ==============
+west   M4, M6  stream lanes 2 and 3       294    y = 2.192 to 35.724       1 to 294
+west   M4, M6  AXI4-Lite                  106    y = 35.856 to 49.788      295 to 400
+west   M4, M6  clocks, resets and test    44     y = 49.936 to 55.596      401 to 444
+west   M4, M6  west mesh port             580    y = 55.760 to 132.636     445 to 1,024
+west   M4, M6  stream lanes 0 and 1       294    y = 132.752 to 166.284    1,025 to 1,318
+east   M4, M6  east mesh port             580    y = 55.760 to 132.636     1 to 580
+north  M5, M7  ``sb_data_in``             260    x = 68.124 to 98.000      1 to 260
+north  M5, M7  north mesh port            580    x = 102.156 to 195.216    261 to 840
+south  M5, M7  ``sb_data_out``            260    x = 68.124 to 98.000      1 to 260
+south  M5, M7  south mesh port            580    x = 102.156 to 195.216    261 to 840
+=====  ======  =========================  =====  ========================  ==============
+
+``make pin-order`` lists all 3,578 signal pins with their edge, order, layer
+and centre, one pin a line, from the final database. The copy in doc/ was
+written from the database above, and ``make check-pin-order`` compares a new
+listing with it. VDD and VSS are not in the list, because each is 18 straps on
+M9 across the core. The pitches are derived in the Houndfish-RTR design plan,
+Floorplan.
 
 The tile routes signals on M1 to M7 and uses M8 and M9 for power, so no chip
 signal can be routed over it.
@@ -124,26 +143,52 @@ sites on a 50 µm pitch. The drop of the chip grid and package above those
 points adds to it, so the chip's IR budget must allot the tile its 3% and cover
 the rest itself.
 
-Estimates from the SRAM model
------------------------------
+Estimates from the register-file model
+--------------------------------------
 
-The twelve ``fakeregfile_128x64`` macros come with an abstract view only and a
-typical-only Liberty view. The figures below rest on them and are estimates.
+The twelve ``fakeregfile_128x64`` register files come with an abstract view and
+a typical-only Liberty view, which serve every corner, and their simulation
+model is the project's own. Every figure that rests on them is an estimate,
+and is marked (estimate) where the README and the run records quote it.
+Values are from the third sign-off run (a0672ae) unless another run is named.
 
-=========================================  =====================================================
-Figure                                     Reason
-=========================================  =====================================================
-timing of every path to and from an SRAM   the 218 ps read and the 50 ps setup and hold are
-                                           typical values, used at every corner with a 10%
-                                           derate
-hold buffers near the macros and the       they follow from the 50 ps hold
-placed cell count
-SRAM power and the IR drop                 1.5 mW per macro is an assumed figure
-SRAM function in simulation                the behavioural model is the project's own
-=========================================  =====================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
 
-The tile's Liberty view inherits these estimates. The kit has no layout for the
-macro, so DRC and LVS check the tile around the macros but not inside them.
+   * - Figure
+     - What it rests on
+     - Values
+   * - slack of paths into and out of the register files, at SS and FF, in
+       the base and in the revision
+     - the typical 218 ps read and 50 ps setup and hold, with a 10% derate
+       (240 ps read at SS, 196 ps at FF)
+     - inside the sign-off slack of +11.9 ps (setup) and +0.7 ps (hold), whose
+       worst paths do not touch a register file
+   * - timing at the register files' clock pins
+     - the pin capacitance and the minimum period of the typical view, which
+       set the arrival and slew at ``rclk`` of each register file
+     - minimum period met with 768.9 ps to spare, clock pins 9.7 ps to
+       33.8 ps behind the ``rclk`` mean at FF (second tree, 4b9aec1)
+   * - hold buffers in front of the register files, and the placed cell count
+     - the 50 ps hold
+     - 83,242 placed cells
+   * - power of the register files and of the tile
+     - 5.96 mW per register file from the typical view, to which sign-off adds
+       the specification's 1.5 mW, so each draws 7.46 mW
+     - 89.6 mW for the twelve, of 139.3 mW on the workload at TT
+   * - static IR drop
+     - the power above, concentrated under the two rows of register files
+     - 3.99% on VDD and 8.38% on VSS
+   * - function in simulation
+     - the project's behavioural model
+     - every bench and gate-level run
+
+Note that the IR drop is analysed at 7.46 mW per register file, not at the
+1.5 mW that the specification assumes, because sign-off adds the assumed
+figure to the power of the typical view. The tile's Liberty view inherits the
+timing estimates. The kit has no layout for the macro, so DRC and LVS check
+the tile around the register files but not inside them.
 
 Hand-off views
 --------------
@@ -162,6 +207,8 @@ netlist      Verilog   gate-level netlist with scan chains stitched and the macr
                        instances
 parasitics   SPEF      extraction of the routed layout
 constraints  SDC       ``func`` and ``shift`` modes
+pin order    text      every signal pin with its edge, order, layer and centre, written
+                       by ``make pin-order``
 ===========  ========  ================================================================
 
 The SDC constrains the mesh ports at 65% and the sample bus at 55% of their

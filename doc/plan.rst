@@ -394,38 +394,54 @@ sample bus at 55%   2 × (457.8 − 30.5) = 854.5 ps     986.7 ps     +132.2
 Any share of at least (1 − u/T) / 2 = 48.5% would close. The mesh ports are
 constrained at 65% because their I and O registers sit at the edge and need
 only about 50 ps, so the remainder is left for clock skew between neighbouring
-tiles. The sample bus is held at 55% because its register row sits at
-mid-height, about 76 µm from either edge, and 55% still leaves 427 ps for that
-run. Both are tighter than the requirement, so a design that meets them meets
+tiles. The sample bus is held at 55% because its registers sit well inside
+the tile, 97 µm to 145 µm from the north edge (see Sample bus band), and 55%
+still leaves 427 ps for that run. Both are tighter than the requirement, so a design that meets them meets
 the required budgets too. The stream port and AXI4-Lite face the cluster, not
 another copy, and keep the required shares.
 
 Floorplan
 ---------
 
+The figures in this section are measured on the routed and repaired database
+that the third sign-off run judged, which is the third routing run of fecda03
+repaired by the ECO stage of a0672ae. Its outline, macros and pins are the
+same as in the floorplan and the routed base of that run. Coordinates are
+given from the lower left corner of the die.
+
 Outline
 ~~~~~~~
 
-The outline is derived from the planned cell count and is replaced by the
-first synthesis figure before the floorplan is frozen. About 17,000 scan flops
-of 0.3645 µm² give 6,200 µm², and 27,000 other cells of about 0.107 µm² give
-2,900 µm², which makes 9,100 µm² of cells after scan replacement. The twelve
-macros of 8.36 µm × 33.6 µm add 12 × 280.9 = 3,371 µm². At 46% starting
-utilization the core needs (9,100 + 3,371) / 0.46 = 27,110 µm².
+The floorplan stage sizes the core from the netlist after scan replacement, at
+46% starting utilization, with a height of 0.85 times the width and a 2 µm
+margin to the die edge. The frozen RTL gives 11,293 µm² of standard cells after
+scan replacement, and the twelve macros of 8.36 µm × 33.6 µm add
+12 × 280.9 = 3,371 µm², so the core needs (11,293 + 3,371) / 0.46 = 31,878 µm².
+Rounded to whole rows and sites, this gives the outline below.
 
-The core is 178 µm wide and 152 µm tall (27,056 µm², aspect 1.17, utilization
-46.1%). The width is set by the SRAM rows.
+=====  ======================================  =====================  ============
+Box    Corners (µm)                            Width × height (µm)    Area (µm²)
+=====  ======================================  =====================  ============
+die    (0, 0) to (197.325, 168.326)            197.325 × 168.326      33,214.9
+core   (2.052, 2.160) to (195.318, 166.320)    193.266 × 164.160      31,726.5
+=====  ======================================  =====================  ============
+
+The core's width over height is 1.18 and the die's 1.17, within the required
+1.2. The starting utilization is 46.2%. The die area is held by the
+specification's limits at 33,150 µm² to 33,215 µm².
 
 SRAM rows
 ~~~~~~~~~
 
 The macros stand in two rows of six against the north and south core edges.
 Each macro has its pins on one long side and a 6 µm pin channel on that side,
-so a row takes 6 × (8.36 + 6) = 86.2 µm and runs from x = 10 µm to
-x = 96 µm. The macros are placed R0 or MY only, never rotated, and block M1 to
-M4. The north row holds lanes 0 and 1 and the south row lanes 2 and 3, with
-each lane's injection macro nearest the west edge. The rows are 33.6 µm tall,
-which leaves 152 − 2 × 33.6 = 84.8 µm between them.
+so a row takes 6 × (8.36 + 6) = 86.2 µm. Both rows start 10 µm inside the core
+and span x = 12.05 µm to 98.21 µm, channels included. The macros are placed R0
+or MY only, never rotated, and block M1 to M4. The north row holds lanes 0 and
+1 and the south row lanes 2 and 3, with each lane's injection macro nearest the
+west edge. The north row stands at y = 132.72 µm to 166.32 µm and the south row
+at y = 2.16 µm to 35.76 µm, which leaves 164.16 − 2 × 33.6 = 96.96 µm between
+them.
 
 The SRAM interface registers and the stream port's lane logic sit at the
 channel mouths, between the rows.
@@ -435,12 +451,12 @@ Unit placement
 
 Each mesh port's I and O registers sit along its own edge, with its lane
 buffers in an arm reaching from that edge toward the middle. The north and
-south ports use the edges east of the rows (x = 100 µm to 178 µm), with their
-arms below and above them. The west port's arm fills the middle of the west
-half between the rows, and the east port's arm lies along the east edge. The
-crossbar, the lane table and the setup router sit where the arms meet, a little
-east of the die's centre. The register block sits between the west port and
-the crossbar.
+south ports use the edges east of the rows (x = 102.05 µm to 195.32 µm), with
+their arms below and above them. The west port's arm fills the middle of the
+west half between the rows, and the east port's arm lies along the east edge.
+The crossbar, the lane table and the setup router sit where the arms meet, a
+little east of the die's centre. The register block sits between the west port
+and the crossbar.
 
 Pins
 ~~~~
@@ -458,40 +474,54 @@ clocks, resets and test   3 + 3 + 2 + 18 + 18                           44
 total                     4 × 580 + 588 + 106 + 520 + 44                3,578
 ========================  ============================================  =====
 
-=====  ========  ==========================================================  ==============
-Edge   Layers    Contents, in order                                          Density
-=====  ========  ==========================================================  ==============
-west   M4, M6    from north to south: stream lanes 0 and 1 (294) beside the  1,318 pins on
-                 north row, west mesh port, AXI4-Lite, clocks, resets and    152 µm
-                 test (730) between the rows, stream lanes 2 and 3 (294)
-                 beside the south row
-east   M4, M6    east mesh port, opposite the west mesh port                 580 pins
-north  M5, M7    ``sb_data_in`` at x = 66 µm to 96 µm, north mesh port at    260 on 30 µm,
-                 x = 100 µm to 178 µm                                        580 on 78 µm
-south  M5, M7    ``sb_data_out`` and the south mesh port, at the same x as   as north
-                 their partners on the north edge
-=====  ========  ==========================================================  ==============
+Each group is spread evenly over a span of its edge, the two layers of the edge
+taking turns, and every pin is then moved to the nearest track of its layer.
 
-Each mesh pin faces its partner at the same coordinate on the opposite edge
-(``w_data_out[i]`` at the y of ``e_data_in[i]``, ``n_data_out[i]`` at the x of
-``s_data_in[i]``, ``sb_data_in[i]`` at the x of ``sb_data_out[i]``), so copies
-abut in the same orientation and their pins meet without routing. The east edge
+=====  ======  ===========================================================  ====================
+Edge   Layers  Group, bottom to top or left to right                         Span (µm)
+=====  ======  ===========================================================  ====================
+west   M4, M6  stream lanes 2 and 3 (294), beside the south row              y = 2.16 to 35.76
+west   M4, M6  AXI4-Lite, clocks, resets and test, west mesh port (730)      y = 35.76 to 132.72
+west   M4, M6  stream lanes 0 and 1 (294), beside the north row              y = 132.72 to 166.32
+east   M4, M6  east mesh port (580), opposite the west mesh port             y = 55.76 to 132.64
+north  M5, M7  ``sb_data_in`` (260)                                          x = 68.05 to 98.05
+north  M5, M7  north mesh port (580)                                         x = 102.05 to 195.32
+south  M5, M7  ``sb_data_out`` and the south mesh port, opposite the north   as north
+=====  ======  ===========================================================  ====================
+
+Each mesh pin faces its partner at the same coordinate and on the same layer on
+the opposite edge (``w_data_out[i]`` at the y of ``e_data_in[i]``,
+``n_data_out[i]`` at the x of ``s_data_in[i]``, ``sb_data_in[i]`` at the x of
+``sb_data_out[i]``), so copies abut in the same orientation and their pins meet
+without routing. All 1,420 pairs do so in the final database. The east edge
 leaves empty the spans opposite the west edge's other pins.
 
-On the west edge 1,318 pins on 152 µm over two layers are 231 nm apart on each
-layer, which is 4.8 M4 tracks or 3.6 M6 tracks. The three groups fill their
-spans at the same density (294 pins beside each 33.6 µm row, 730 in the
-84.8 µm between). The north and south mesh pins are 269 nm apart on each layer
-and the sample bus pins 231 nm.
+Because the layers alternate, the pitch on one layer is twice the span over the
+number of pins.
+
+================================  =====  =========  ==================  ==================
+Group                             Pins   Span (µm)  Pitch on one layer  Tracks
+================================  =====  =========  ==================  ==================
+stream lanes beside a row         294    33.60      228.6 nm            4.8 M4, 3.6 M6
+between the rows, west edge       730    96.96      265.6 nm            5.5 M4, 4.2 M6
+sample bus                        260    30.00      230.8 nm            4.8 M5, 3.6 M7
+north and south mesh port         580    93.27      321.6 nm            6.7 M5, 5.0 M7
+================================  =====  =========  ==================  ==================
+
+The tracks are 48 nm apart on M4 and M5 and 64 nm on M6 and M7. After the move
+to the tracks, neighbours on one layer are 192 nm to 256 nm apart in the stream
+lanes and the sample bus, 240 nm to 320 nm on the west and east edges between
+the rows, and 288 nm to 384 nm in the north and south mesh ports, so no two pins
+of a layer are closer than three tracks.
 
 Sample bus band
 ~~~~~~~~~~~~~~~
 
-The sample bus pins lie in a 30 µm band at x = 66 µm to 96 µm on the north and
-south edges. Its wires run on M5 and M7 over the east end of the SRAM rows,
-which the macros leave free because they block only M1 to M4. Its register row
-sits at mid-height in that band, west of the crossbar, about 76 µm from either
-edge.
+The sample bus pins lie in a 30 µm band at x = 68.05 µm to 98.05 µm on the north
+and south edges. Its wires run on M5 and M7 over the east end of the SRAM rows,
+which the macros leave free because they block only M1 to M4. Its registers are
+placed in that band, west of the crossbar, at y = 23 µm to 72 µm, so the input
+wires from the north edge are the longer ones.
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~

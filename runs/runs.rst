@@ -4,6 +4,9 @@ Runs
 One row per run that decided something. Slack is in ps at the slow corner
 (setup) and the fast corner (hold), both with scan flops, clock gates, 5% derates
 and the locked uncertainty. Areas are standard cells plus macros, in um2.
+Figures marked (estimate) rest on the abstract, typical-only model of the
+register files, as listed in the Houndfish-RTR integration notes, Estimates
+from the register-file model.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +32,7 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - n/a
      - 78,008
      - 14,584
-     - first_synthesis.rst
+     - First synthesis and the lane count
    * - synthesis, LANES 4, one stream per ejection lane
      - 6069271
      - synthesis
@@ -40,7 +43,7 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - n/a
      - 70,639
      - 13,771
-     - first_synthesis.rst
+     - First synthesis and the lane count
    * - synthesis, LANES 2 (count only)
      - 6069271
      - synthesis
@@ -51,29 +54,29 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - n/a
      - 62,783
      - 12,859
-     - first_synthesis.rst
+     - First synthesis and the lane count
    * - trial placement
      - 33616c4
      - global and detailed placement with repair
      - +48.2
      - 0
-     - -12.3
+     - -12.3 (estimate, 117 register-file inputs)
      - not routed
      - not routed
-     - 75,053 + 5,987 taps
-     - 16,349
-     - trial_placement.rst
+     - 75,053 + 5,987 taps (SLVT 19.6%)
+     - 16,349 (core 192.9 x 163.9 um, aspect 1.18, 46.1% at the start)
+     - Trial placement
    * - first clock tree
      - 46b39da
      - clock trees, setup and hold repair
      - +5.1
      - 0
-     - -98.9
+     - -98.9 (estimate, register-file inputs)
      - not routed
      - not routed
      - 93,178 with taps
      - n/a
-     - clock_tree.rst
+     - Clock trees, First tree
    * - placement with stitched scan chains (clean-checkout CI run)
      - c285e91
      - global and detailed placement with repair
@@ -84,7 +87,7 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - not routed
      - 72,998 (SLVT 19.6%)
      - n/a
-     - trial_placement.rst
+     - Trial placement
    * - synthesis after the teardown fix (clean checkout)
      - 7a3650c
      - synthesis and floorplan
@@ -95,7 +98,7 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - n/a
      - 71,125
      - 13,832
-     - first_synthesis.rst
+     - First synthesis and the lane count
    * - second clock tree
      - 4b9aec1
      - clock trees, setup and hold repair
@@ -106,7 +109,7 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - not routed
      - 83,718 with taps (area +2.7% from hold repair)
      - n/a
-     - clock_tree.rst
+     - Clock trees, Second tree
    * - global route of the second tree
      - 4b9aec1
      - repair before global routing, global route
@@ -117,7 +120,7 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - not routed
      - n/a
      - n/a
-     - routing.rst
+     - Routing
    * - routed base
      - 4b9aec1
      - detailed route, fill, final report, GDS
@@ -128,7 +131,18 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - 0 (router)
      - 82,042 (SLVT 18.8%)
      - utilization 52.3%
-     - routing.rst
+     - Routing
+   * - first sign-off run, routed base of 4b9aec1 with nets renamed
+     - 076f25d
+     - whole sign-off, SIGNOFF FAIL (17 checks pass)
+     - -8.8 (sign-off)
+     - n/a
+     - -5.7 (sign-off)
+     - 0
+     - 271 M7.W.2 markers, one short on M8
+     - n/a
+     - n/a
+     - Sign-off runs, First run
    * - placement with the new grid and gated scan ports (clean-checkout CI run)
      - fecda03
      - global and detailed placement with repair
@@ -139,7 +153,7 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - not routed
      - 73,578 (SLVT 19.6%)
      - n/a
-     - signoff.rst
+     - Sign-off runs, First run, Changes after the run
    * - clock tree and global route with the new grid and gated scan ports
      - fecda03
      - clock trees, repair, global route
@@ -150,10 +164,10 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - not routed
      - n/a
      - n/a
-     - signoff.rst
-   * - routed base with the new grid and gated scan ports
+     - Sign-off runs, First run, Changes after the run
+   * - routed base with the new grid and gated scan ports (third routing run)
      - fecda03
-     - detailed route, fill, final report
+     - detailed route (no violation after nine iterations), fill, final report
      - -22.2 (-15.5 with scan_en cut)
      - -1,094.6
      - -6.2
@@ -161,15 +175,94 @@ and the locked uncertainty. Areas are standard cells plus macros, in um2.
      - 0 (router)
      - 82,074 (SLVT 18.9%)
      - utilization 52.3%
-     - routing.rst
+     - Routing, Third routing run (fecda03)
    * - ECO: threshold voltage swaps on the routed base of fecda03
      - 457ac05
-     - 150 swaps, no new wires, final report, GDS, sign-off
+     - 150 swaps, no new wires, final report, GDS
+     - +11.9 (flow's report)
+     - 0
+     - +2.2 (flow's report)
+     - 0
+     - 0 (router)
+     - 82,074 (SLVT 18.7%)
+     - 16,465 (cells 13,095, macros 3,371)
+     - ECO on the routed base, Threshold voltage swaps (fecda03 base). The
+       flow's report lists 185 pins over the 320 ps slew limit, worst 488 ps.
+   * - second sign-off run, on the ECO database of 457ac05
+     - 457ac05
+     - whole sign-off and own checks, SIGNOFF FAIL (19 checks pass, the rest
+       on pending rows that no longer failed and on ir, clocks, electrical)
      - +11.9 (sign-off)
      - 0
      - +0.7 (sign-off)
      - 0
-     - 0 (router), DRC and LVS pass
-     - 82,074 (SLVT 18.7%)
-     - 16,465 (cells 13,095, macros 3,371)
-     - eco.rst, signoff.rst (178 slew pins, IR drop 3.99% and 8.38%)
+     - 0, DRC and LVS pass
+     - 82,074 (SLVT 18.7%, ``make measure``)
+     - utilization 51.9%, 46.2% at the start (``make measure``)
+     - Sign-off runs, Second run. Port register skew 41.8 ps, clock slew
+       104.8 ps at TT, 178 slew pins, IR drop 3.99% and 8.38% (estimate),
+       139.3 mW (estimate). Port pairs of two copies fit one period, the
+       worst (S to N) taking 549.1 of 898.1 ps. The rclk insertion is 296.3
+       to 428.7 ps at SS and 176.7 to 256.3 ps at FF.
+   * - third sign-off run, on the ECO database rebuilt at a0672ae (same 150
+       swaps)
+     - a0672ae
+     - whole sign-off against the trimmed pending list, SIGNOFF OPEN (26
+       checks pass, open: ir, clocks, electrical)
+     - +11.9 (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 83,242 placed (sign-off count)
+     - die 197.325 x 168.326 um (33,214.9 um2)
+     - Sign-off runs, Third run. IR drop 3.99% and 8.38% (estimate),
+       139.3 mW (estimate).
+   * - 1.12 GHz revision: threshold voltage swaps on the repaired base
+     - a0672ae
+     - 170 swaps (0.2% of the instances), final report, GDS
+     - +10.1 at 892.9 ps (flow's report)
+     - 0
+     - +0.6 (flow's report)
+     - 0
+     - not checked
+     - 82,074 (SLVT 19.0%)
+     - n/a
+     - ECO on the routed base, 1.12 GHz revision
+   * - 1.12 GHz revision, partial sign-off (lock, frozen, slack, clocks,
+       electrical)
+     - a0672ae
+     - frozen and slack pass, clocks and electrical fail on the base's slew
+       items
+     - +10.0 at 892.9 ps (sign-off)
+     - 0
+     - +0.7 (sign-off)
+     - n/a
+     - not run
+     - n/a
+     - n/a
+     - ECO on the routed base, 1.12 GHz revision
+   * - bench, twelve runs
+     - 7f276eb
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 256 bits per cycle on one link, 4 cycles per hop for data and for a
+       reserve, 1 sclk cycle on the sample bus
+   * - mutants and coverage
+     - 826a1df
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 28 of 30 and 18 of 20 mutants caught, 99.5% of lines and 98.5% of
+       branches covered

@@ -1,5 +1,8 @@
-First sign-off run
-==================
+Sign-off runs
+=============
+
+First run
+---------
 
 ``make signoff ECO_REPAIR=0 SIGNOFF_ARGS=--record`` at 076f25d ran the whole
 sign-off on the routed base of 4b9aec1, written through the ECO stage with
@@ -16,7 +19,7 @@ rtl, placement, macros, grid, parasitics, corners, exceptions, constrained,
 sdc and goals.
 
 Misses and their causes
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +76,7 @@ paths touching the register files are estimates, since their timing view is
 typical only, and that one set of RC rules serves both corners.
 
 Changes after the run
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 The fixes that need a new floorplan or placement were made after this run
 and checked through placement only, on a trial of their own:
@@ -97,7 +100,7 @@ the build folder, while the base variant now holds the global route of
 fecda03.
 
 Worst paths
------------
+~~~~~~~~~~~
 
 The worst setup path at SS, from sign-off's timing/func/SS/setup.rpt, with
 the launch clock of the input port's reference register and the capture
@@ -120,7 +123,7 @@ At FF the same kind of path misses hold, with the reference register now an
 ungated one at 0.2029 ns and the input register at 0.2486 ns.
 
 Clock latencies
----------------
+~~~~~~~~~~~~~~~
 
 A first reading of these two paths put the cause in a gap between the gated
 and ungated branches of the rclk tree. The latencies themselves, read later
@@ -154,8 +157,8 @@ the mean at both corners (global route estimate). That tree goes into the
 next routed database unchanged. The input window is left to the repair of
 the ECO stage.
 
-Second sign-off run
--------------------
+Second run
+----------
 
 ``make signoff SIGNOFF_ARGS=--record`` at 457ac05 ran the whole sign-off on the database routed
 from fecda03 and repaired by the ECO stage's 150 threshold voltage swaps
@@ -178,8 +181,10 @@ were dropped after the run. The misses that remain:
      - Figure
    * - ir drop/VDD
      - 3.99% (28 mV) against 3%, at the north row of register files
+       (estimate)
    * - ir drop/VSS
      - 8.38% (58.6 mV) against 3%, at the south row of register files
+       (estimate)
    * - clocks slew at TT
      - 104.8 ps against 60 ps on 13 of 17,605 clock pins (ejection lane 3's
        output data register)
@@ -189,10 +194,13 @@ were dropped after the run. The misses that remain:
 
 Timing is met in every mode: setup +11.9 ps at SS, hold +0.7 ps at FF (from
 timing/func/SS/setup.rpt and timing/func/FF/hold.rpt). The workload gives
-139.3 mW. The own checks passed afterwards: four-state reset on the RTL and
+139.3 mW (estimate). The own checks passed afterwards: four-state reset on the RTL and
 the synthesized netlist with its failing case, scan shift through all 18
 chains of the final netlist, and the measurements. The verdict with the
 trimmed pending list was not run again at that point.
+
+Third run
+---------
 
 A third run (``signoff run``, out folder build/signoff/full2) judged the same
 database again, rebuilt by the ECO stage of a0672ae with the same 150 swaps,
@@ -203,3 +211,19 @@ against the trimmed pending list::
 
 Every other check passes, slack with 36 of 36 items and gatesim with all 24
 runs, and the record check finds the figures within 2% of runs/signoff.csv.
+The figures are those of the second run: setup +11.9 ps at SS, hold +0.7 ps
+at FF, port register skew 41.8 ps, 139.3 mW and an IR drop of 3.99% on VDD
+and 8.38% on VSS.
+
+The power and IR figures are estimates. The power check notes::
+
+    the power of fakeregfile_128x64 is only what Liberty and power.macro_mw
+    state, if anything, so power and IR drop are estimates
+
+Each register file draws 5.96 mW from its typical Liberty view in this run
+(power/instances.tsv), and the 1.5 mW of ``macro_mw`` is added to that, so
+the analysis takes 7.46 mW per register file and 89.6 mW for the twelve, out
+of 139.3 mW. The IR drop is computed at that power, not at 1.5 mW per
+register file as the specification assumes. The worst slack of paths into and
+out of the register files is not reported by the run, since none of its
+worst paths touches them.

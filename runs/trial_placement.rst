@@ -26,7 +26,7 @@ placed WNS at SS no worse than -46 ps.
    * - setup WNS / TNS at SS
      - +48.2 ps / 0
    * - hold WNS / TNS at FF
-     - -12.3 ps / -624 ps over 117 endpoints
+     - -12.3 ps / -624 ps over 117 endpoints (estimate)
    * - RUDY peak
      - 79% of the M2 to M7 tracks
 
@@ -45,7 +45,8 @@ wire from the edge to the centre. Both groups meet the 45 ps margin, so no RTL
 change was made for them.
 
 Every hold miss is on a register-file write data or address pin, which needs
-50 ps of hold from its typical-only view. Hold is repaired after the clock tree.
+50 ps of hold from its typical-only view, so the hold figures are estimates.
+Hold is repaired after the clock tree.
 
 The pictures are of this run: ``images/place_units.png`` colours the cells by
 unit (crossbar green in the centre, lane buffers yellow in the arms, register

@@ -1,7 +1,8 @@
 # Houndfish-RTR
 
 Houndfish-RTR is the circuit-switched mesh router tile of a baseband chip's
-six-by-six DSP cluster mesh, as an ASAP7 block (`houndfish`) at 1.08 GHz. Each
+six-by-six DSP cluster mesh, as an ASAP7 block (`houndfish`) at 1.08 GHz, with
+a 1.12 GHz revision made by a timing ECO on the routed database. Each
 tile abuts copies of itself on four edges. A single-flit reserve packet sets up
 a circuit hop by hop (routed X then Y), the destination's acknowledgment commits
 it, and data then streams without headers on four 64-bit lanes per link under
@@ -20,125 +21,102 @@ unit, with the register files in two rows on the north and south edges.
 
 ## Targets and results
 
-| Target | Specification | Measured | Run | Commit |
-|---|---|---|---|---|
-| link throughput, one output link | 256 bits/cycle | 256 | bench `workload` | 7f276eb |
-| data word per hop, buffer empty | at most 4 cycles | 4 | bench `latency` | 7f276eb |
-| reserve packet per hop | at most 4 cycles | 4 | bench `latency` | 7f276eb |
-| sample bus | exactly 1 `sclk` cycle | 1 | bench `srst_reset`, `workload` | 7f276eb |
-| `rclk` 1.08 GHz at SS, placed | WNS no worse than -46 ps (trial) | +48.2 ps | runs/trial_placement.rst | 33616c4 |
-| hold at FF, placed | repaired after the tree | -12.3 ps (117 register-file inputs) | runs/trial_placement.rst | 33616c4 |
-| `rclk` 1.08 GHz at SS, placed with scan chains | as above | +44.6 ps | runs/runs.rst (CI run) | c285e91 |
-| starting utilization | 46% | 46.1% | runs/trial_placement.rst | 33616c4 |
-| outline aspect | within 1.2 | 1.18 (core 192.9 x 163.9 um) | runs/trial_placement.rst | 33616c4 |
-| SLVT share | at most 32% (base 28%) | 19.6% placed | runs/trial_placement.rst | 33616c4 |
-| cells | about 50,000 placed (estimate) | 75,053 placed + 5,987 taps | runs/first_synthesis.rst | 33616c4 |
-| setup at SS after the clock tree | met, 45 ps margin (R8) | -2.5 ps | runs/clock_tree.rst (second tree) | 4b9aec1 |
-| hold at FF after the clock tree | met | -4.9 ps (four north mesh input bits) | runs/clock_tree.rst (second tree) | 4b9aec1 |
-| global route overflow | none | 0 (M7 11.2% used beside its straps) | runs/signoff.rst | fecda03 |
-| detailed route violations | none | 0 after nine iterations | runs/routing.rst | fecda03 |
-| setup at SS, routed base (flow's report, scan_en cut) | met | -15.5 ps (one south output bit, four north input bits) | runs/routing.rst | fecda03 |
-| hold at FF, routed base (flow's report) | met | -6.2 ps (13 data bits of ejection lane 3) | runs/routing.rst | fecda03 |
-| setup / hold after the ECO's threshold voltage swaps (flow's report) | met | +11.9 ps / +2.2 ps, 150 swaps, no new wires | runs/eco.rst | 457ac05 |
-| max slew after the ECO (flow's report) | 320 ps | 185 pins over, worst 488 ps (crossbar select nets) | runs/eco.rst | 457ac05 |
-| utilization, repaired base | 46% at the start | 51.9% (`make measure`) | runs/signoff.rst (second run) | 457ac05 |
-| SLVT share, repaired base | at most 32% (base 28%) | 18.7% (`make measure`) | runs/signoff.rst (second run) | 457ac05 |
-| port pairs of two abutting copies (R9) | within one period | worst pair S->N, 549.1 of 898.1 ps | `make measure` on the repaired base | 457ac05 |
-| setup at SS, sign-off | met | +11.9 ps | runs/signoff.rst (second run) | 457ac05 |
-| hold at FF, sign-off | met | +0.7 ps | runs/signoff.rst (second run) | 457ac05 |
-| port register skew, rclk | at most 46.3 ps | 41.8 ps | runs/signoff.rst (second run) | 457ac05 |
-| clock slew at TT | at most 60 ps | 104.8 ps on 13 of 17,605 clock pins | runs/signoff.rst (second run) | 457ac05 |
-| signal slew | at most 320 ps | 178 pins over at SS, worst 488 ps | runs/signoff.rst (second run) | 457ac05 |
-| static IR drop | at most 3% | VDD 3.99%, VSS 8.38% | runs/signoff.rst (second run) | 457ac05 |
-| power, workload at TT | none given | 139.3 mW | runs/signoff.rst (second run) | 457ac05 |
-| clock insertion rclk, SS / FF | none given | 296.3 to 428.7 / 176.7 to 256.3 ps (`make measure`) | runs/signoff.rst (second run) | 457ac05 |
-| DRC, LVS and routing | clean, no class beyond a stock block's | pass | runs/signoff.rst (second run) | 457ac05 |
-| gate-level bench | every run passes on both netlists | all 12 runs on the synthesized and the final netlist | runs/signoff.rst (second run) | 457ac05 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open: IR drop, clock slew at TT, signal slew | runs/signoff.rst (third run) | a0672ae |
-| `rclk` 1.12 GHz revision, sign-off slack (partial run) | met, at most 4% of instances changed | setup +10.0 ps at SS, hold +0.7 ps at FF, 170 swaps (0.2%), frozen passes | runs/eco.rst (1.12 GHz revision) | a0672ae |
-| mutants | 26 of 30 and 14 of 20 | 28 of 30 and 18 of 20 | `make mutants` | 826a1df |
-| coverage | 90% of lines and branches | 99.5% and 98.5% | `make coverage` | 826a1df |
+Each row is a target of the specification or a limit of the sign-off
+configuration, with the newest measured figure and the run and commit that
+gave it. Figures marked (estimate) rest on the abstract, typical-only model of
+the register files (Houndfish-RTR integration notes, Estimates from the
+register-file model). Older figures stand in the table of runs in runs/.
 
-The bench figures come from `signoff run signoff/houndfish.toml --only
-lock,design,bench`, which passes all twelve runs.
+| Target | Specification | 1.08 GHz base | Run | 1.12 GHz revision | Run |
+|---|---|---|---|---|---|
+| setup at SS, every mode | slack at least 0 | +11.9 ps | third sign-off run, a0672ae | +10.0 ps | revision sign-off (partial), a0672ae |
+| hold at FF, every mode | slack at least 0 | +0.7 ps | third sign-off run, a0672ae | +0.7 ps | revision sign-off (partial), a0672ae |
+| clock relations | `pclk` = `rclk`/2 synchronous, `sclk` asynchronous | 0 unlisted crossings | third sign-off run, a0672ae | not run | |
+| port delays | mesh 35%, stream port 45%, AXI4-Lite 50%, sample bus 45% | output setup +26.6 ps at SS (mesh at 65%, sample bus at 55%) | third sign-off run, a0672ae | +15.1 ps | revision sign-off (partial), a0672ae |
+| port paths of two abutting copies | within one period | worst pair S to N, 549.1 of 898.1 ps | `make measure`, second sign-off run, 457ac05 | not run | |
+| port register skew, `rclk` | at most 5% of the period (46.3 ps) | 41.8 ps | third sign-off run, a0672ae | 41.8 ps (limit 44.6 ps) | revision sign-off (partial), a0672ae |
+| data word per hop, lane buffer empty | at most 4 cycles | 4 | bench, third sign-off run, a0672ae | logic frozen | revision sign-off (partial), a0672ae |
+| reserve packet per hop | at most 4 cycles | 4 | bench, third sign-off run, a0672ae | logic frozen | revision sign-off (partial), a0672ae |
+| sample bus | exactly 1 `sclk` cycle | 1 | bench, third sign-off run, a0672ae | logic frozen | revision sign-off (partial), a0672ae |
+| link throughput, one output link | 256 bits per cycle | 256 | bench, third sign-off run, a0672ae | logic frozen | revision sign-off (partial), a0672ae |
+| modes | functional, and scan shift at 100 MHz | shift setup +5,471 ps at SS, hold +0.7 ps at FF | third sign-off run, a0672ae | as base | revision sign-off (partial), a0672ae |
+| full scan | every flop on a chain | 18 chains shift on the final netlist | `make checks`, second sign-off run, 457ac05 | not run | |
+| SLVT share | at most 32% of cells | 18.7% | `make measure`, second sign-off run, 457ac05 | 19.0% | revision ECO, a0672ae |
+| outline aspect | within 1.2 | 1.17 (die 197.325 x 168.326 um) | third routing run, fecda03 | outline frozen | revision sign-off (partial), a0672ae |
+| die area, locked at RTL freeze | 33,150 to 33,215 um2 | 33,214.9 um2 | third sign-off run, a0672ae | outline frozen | revision sign-off (partial), a0672ae |
+| starting utilization | 46% | 46.2% | `make measure`, second sign-off run, 457ac05 | outline frozen | revision sign-off (partial), a0672ae |
+| pin sides and mirroring | mesh ports on their own edges and mirrored, stream port and AXI4-Lite west, sample bus in north and out south | 3,578 pins on their edges, 1,420 mirrored pairs | `make pin-order`, third sign-off database | pins and pin order frozen | revision sign-off (partial), a0672ae |
+| layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | third sign-off run, a0672ae | not run | |
+| static IR drop (estimate) | at most 3% per rail at 1.5 mW per SRAM | VDD 3.99%, VSS 8.38% | third sign-off run, a0672ae | not run | |
+| changed instances | at most 4% in the revision | | | 170 swaps (0.2%) | revision ECO, a0672ae |
+| cells | about 50,000 placed, at most 100,000 (locked) | 71,125 synthesized, 83,242 placed | third sign-off run, a0672ae | 0 added | revision ECO, a0672ae |
+| signal slew | at most 320 ps | 178 pins over at SS, worst 488 ps at FF | third sign-off run, a0672ae | the same 178 pins | revision sign-off (partial), a0672ae |
+| clock slew at TT | at most 60 ps | 104.8 ps on 13 of 17,605 clock pins | third sign-off run, a0672ae | the same 13 pins | revision sign-off (partial), a0672ae |
+| DRC, LVS and routing | no class of error beyond a stock block's | pass | third sign-off run, a0672ae | not run | |
+| gate-level bench | every run passes on both netlists | 24 of 24 | third sign-off run, a0672ae | not run | |
+| coverage | 90% of lines and of branches | 99.5% and 98.5% | third sign-off run, a0672ae | not run | |
+| mutants | 85% of all, 70% of control | 28 of 30, 18 of 20 | third sign-off run, a0672ae | not run | |
+| power, workload at TT (estimate) | none given | 139.3 mW | third sign-off run, a0672ae | not run | |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass, open: ir, clocks, electrical | third sign-off run, a0672ae | fails clocks and electrical, frozen and slack pass | revision sign-off (partial), a0672ae |
+
+The third sign-off run judged the database routed by the third routing run
+(fecda03) and repaired by the ECO stage of a0672ae, which makes the same 150
+threshold voltage swaps as that of 457ac05. The revision's partial sign-off
+ran `--only lock,frozen,slack,clocks,electrical` on `make revision`'s
+database.
 
 ## Closed and open
 
-Nothing is signed off. The third complete sign-off run (runs/signoff.rst)
-gave SIGNOFF OPEN on the repaired base: every miss stands in signoff/pending
-with its figure.
+Nothing is signed off. The third complete sign-off run gave SIGNOFF OPEN on
+the repaired base, and every miss stands in signoff/pending with its figure.
 
 Closed: the interface specification and the plan, the design review table
 (R1 to R18), the protocol model (`make model`, three sizes pass), the full RTL
-at `LANES` = 4, frozen at 7a3650c (runs/rtl_freeze.rst), the reference model
-and self-checking testbench (twelve runs pass, with the six sequences of
-R13 to R18 inside four of them; mutant and coverage bars met, coverage in
-CI), constraints for `func` and `shift`, the flow from synthesis through
+at `LANES` = 4, frozen at 7a3650c, the reference model and self-checking
+testbench (twelve runs, with the six sequences of R13 to R18 inside four of
+them), constraints for `func` and `shift`, the flow from synthesis through
 detailed routing, fill and GDS with 18 scan chains, three clock trees and the
-power grid to M9, the ECO stage of threshold voltage swaps, the hand-off views,
-and the project's own checks with their failing cases. In the second
-sign-off run, lock, design, bench, coverage, mutants, size, structure,
-crossings, equiv, rtl, placement, macros, grid, parasitics, corners,
-exceptions, constrained, sdc and goals pass, and gatesim, power, routing,
-lvs, drc and slack fail only on pending rows that no longer fail, which were
-then dropped. The own checks pass on the repaired database: four-state reset
-(RTL and synthesized netlist), scan shift through all 18 chains of the final
-netlist, and the measurements (starting utilization 46.2%, final 51.9%, SLVT
-18.7%, R9 port pairs within one period with 349 ps or more to spare).
+power grid to M9, the ECO stage of threshold voltage swaps, the hand-off views
+and the pin order, and the project's own checks with their failing cases.
+Timing is met in every mode and corner of the base and of the revision.
 
 Open:
 
-- signal slew: 178 pins over 320 ps at SS, worst 488 ps, nearly all on
-  select nets of the crossbar lanes. The swaps cannot repair them, and the
-  ECO's sizing path (`ECO_SIZING=1`, repair_design and hold buffers) stopped
-  twice in the ECO's detailed route with DRT-1231 on one flop's D pin
-  (runs/eco.rst). Sizing the select drivers before routing is the next step.
+- signal slew: 178 pins over 320 ps, nearly all on select nets of the
+  crossbar lanes. Threshold voltage swaps cannot repair them, and the ECO's
+  sizing path (`ECO_SIZING=1`) stopped twice in its detailed route with
+  DRT-1231 on one flop's D pin (run record ECO on the routed base). Sizing the
+  select drivers before routing is the next step.
 - clock slew at TT: 104.8 ps against 60 ps on 13 clock pins of ejection lane
   3's output data register, not yet diagnosed.
 - IR drop: 28 mV (3.99%) on VDD and 58.6 mV (8.38%) on VSS against 3%, worst
-  at the north and south rows of register files, not yet diagnosed. These
-  are the first drop figures, since the workload now passes on the final
-  netlist.
-- a third run against the trimmed pending list gives SIGNOFF OPEN: 26
-  checks pass, and ir, clocks and electrical are open on their listed rows
-  (runs/signoff.rst).
-- the six cases of the second plan review (R13 to R18) pass on the frozen
-  RTL. Untested: a pin written while its lane is only reserved and then
-  refused, and a link-up glitch of one or two cycles. The scoreboard counts
-  no register reads.
-- four mutants survive the bench, none of which a legal stimulus within a short
-  run can expose: an inverted clock at one buffer slot's clock gate (the slot
-  captures the same word half a cycle early, because its input register holds
-  for the whole cycle), the reset term of one slot's gate enable (the slot has
-  no reset and is always written before it is read, which only a four-state
-  simulation could see), bit 25 of the `EJ_STREAMS` counter (33.5 million
-  streams), and the `!orphan_state` term of the lane table, which never acts
-  because an orphan's own link frees the lane through the release term first.
-  `link_down` drives that sequence and passes.
-- the design is about 50% above the planned cell count; the lane count stays 4
-  (runs/first_synthesis.rst).
+  at the north and south rows of register files, not yet diagnosed. The
+  analysis draws 7.5 mW from each register file, the 6.0 mW of its typical
+  Liberty view plus the specification's 1.5 mW, so the figures are estimates
+  (Houndfish-RTR integration notes, Estimates from the register-file model).
 - the 1.12 GHz revision (`make revision`, signoff/houndfish_revision.toml,
   the clock periods as a patch in eco/revision.patch) takes 170 threshold
-  voltage swaps on the repaired base, 0.2% of the instances (runs/eco.rst).
-  A partial sign-off of it (`--only lock,frozen,slack,clocks,electrical`)
-  passes frozen (logic, ports, pins, pin order, outline and clock tree as in
-  the base) and slack in every mode at 892.9 ps, and fails clocks and
-  electrical on the base's open slew items, which no pending row names for
-  the revision. Its full sign-off has not been run. The hand-off views (`make
-  handoff`: LEF, Liberty for SS and FF each written in a session of its own,
-  netlist, SPEF, GDS and SDC in build/handoff) were written from the repaired
-  base; the fast view's clock-to-output is 271 ps against 460 ps in the slow
-  one.
-- the outline is not yet among the locked limits. For the frozen RTL, the
-  outline at 46% starting utilization is a die of 197.3 x 168.3 um (33,215
-  um2, width over height 1.17) around a core of 193.3 x 164.2 um, from the
-  floorplan of the run at 4b9aec1.
+  voltage swaps on the repaired base, 0.2% of the instances. Its partial
+  sign-off passes frozen (logic, ports, pins, pin order, outline and clock
+  tree as in the base) and slack in every mode at 892.9 ps, and fails clocks
+  and electrical on the base's open slew items, which no pending row names
+  for the revision. Its full sign-off has not been run.
+- untested cases of the interface: a pin written while its lane is only
+  reserved and then refused, and a link-up glitch of one or two cycles. The
+  scoreboard counts no register reads.
+- four mutants survive the bench, none of which a legal stimulus within a
+  short run can expose: an inverted clock at one buffer slot's clock gate,
+  the reset term of one slot's gate enable, bit 25 of the `EJ_STREAMS`
+  counter (33.5 million streams), and the `!orphan_state` term of the lane
+  table, which never acts because an orphan's own link frees the lane first.
+- the design is about 50% above the planned cell count, and the lane count
+  stays 4 (run record First synthesis and the lane count).
+- the hand-off views (`make handoff`: LEF, Liberty for SS and FF, netlist,
+  SPEF, GDS and SDC in build/handoff) were written from the repaired base of
+  457ac05, not yet from the revision. The fast view's clock-to-output is
+  271 ps against 460 ps in the slow one.
 - CI takes about 20 minutes at its default 6 and 8 threads (clean-clone run
   of fecda03), at the 20-minute aim.
-
-Figures in this README come from the commits named in the table; the newest
-sign-off figures from the run of 2026-12-20 evening on the database routed
-from fecda03 and repaired by the ECO of 457ac05.
 
 ## Use
 
@@ -158,6 +136,7 @@ case `check-floorplan-bad`) and `signoff run --early` on the placed database.
 | `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database: threshold voltage swaps, sizing and buffers with `ECO_SIZING=1`, nets renamed only with `ECO_REPAIR=0` |
 | `make revision` | the 1.12 GHz revision as an ECO on the repaired base, judged by signoff/houndfish_revision.toml |
 | `make layout-image`, `make handoff` | picture of the signed-off layout, hand-off views |
+| `make pin-order`, `make check-pin-order` | pin order of the ECO stage's database in build/handoff, and its comparison with the copy in doc/ |
 | `make checks`, `make checks-bad` | own checks: four-state reset, scan shift, measurements, and their failing cases |
 | `make signoff` | builds to GDS, runs the whole sign-off and the own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 
@@ -177,7 +156,7 @@ as installed in `$FLOW_HOME/platforms/asap7`.
 | constraints/ | SDC for `func` and `shift` |
 | flow/ | ORFS configuration and the project's Tcl hooks |
 | signoff/ | sign-off configuration and the locked limits |
-| doc/ | interface specification, plan, design review, integration notes |
+| doc/ | interface specification, plan, design review, integration notes, pin order |
 | runs/ | run table and run records |
-| scripts/ | the project's own checks |
+| scripts/ | the project's own checks and the pin order script |
 | tests/cases/ | inputs written for the project's own checks |
