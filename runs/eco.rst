@@ -118,3 +118,119 @@ not repair. Read in this order, the run gave, at the flow's report::
     cells SLVT 15573 (19.0%)
 
 The 170 swaps are 0.2% of the instances, against the budget of 4%.
+
+A partial sign-off of the revision (``--only lock,frozen,slack,clocks,electrical``,
+signoff/houndfish_revision.toml) then gave these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen
+     - pass, 0 changes in logic, ports, pins, pin order, outline and clock
+       tree against the repaired base
+   * - slack
+     - pass, setup +10.0 ps at SS (``n_credit_in[2]`` to
+       ``u_n_port/rx_credit[2]``), hold +0.7 ps at FF
+   * - clocks
+     - fail, port register skew 41.8 ps within 44.6 ps, clock slew 104.8 ps
+       at TT on the same 13 pins as the base
+   * - electrical
+     - fail, the same 178 slew pins as the base
+
+The clocks and electrical misses are the base's open slew items, which no
+pending row names for the revision. The other checks, among them ir, power,
+drc and lvs, were not run. Paths that touch the register files are
+estimates, as in the base.
+
+Revision sign-off configuration
+-------------------------------
+
+The revision's configuration includes the locked limits, whose rclk and pclk
+entries, at the base periods of 925.926 and 1,851.852 ps, come ahead of its
+own. For each clock the first entry that matches binds, so the revision's
+entries at 892.857 and 1,785.714 ps bound nothing. The sdc check's target
+items compare the SDC with design.json, but both are the revision's patched
+copies and move together. A partial run (``--only lock,sdc``) of the
+configuration of 5598b7e, pointed at the base's SDC and design.json as a
+revision built without eco/revision.patch would be, passed an SDC at the
+base periods::
+
+    PASS  sdc          22 of 22 items passed, 2969 s
+    pass period/func | holds at 3 corners
+    pass target/rclk | 0.92593 ns (at most 0.92593), the shortest period of any mode, against the design's target_ns
+    pass target/pclk | 1.8518 ns (at most 1.8518), the shortest period of any mode, against the design's target_ns
+
+Those entries were removed, and the revision's targets are goals on the
+figures of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Computed from
+     - Bound
+     - Revision
+   * - ``period_rclk_ns``
+     - the SDC's rclk period in func mode
+     - at most 0.892857 ns
+     - 0.892857 ns
+   * - ``period_pclk_ns``
+     - the SDC's pclk period in func mode
+     - at most 1.785714 ns
+     - 1.78571 ns
+   * - ``changed_cells_pct``
+     - 100 (``cells_added`` + ``cells_removed`` + ``cells_resized`` +
+       ``cells_moved``) / (``placed_cells`` - ``cells_added`` +
+       ``cells_removed``)
+     - at most 4
+     - 0.204 (170 of 83,242)
+
+The changed cells are counted by the frozen check against the repaired
+base. The denominator is the number of standard cells in the base, without fill,
+decap and taps, found from the revision's own count. The revision's figures are
+those of a partial run (``--only lock,design,bench,frozen,slack,placement,goals``)
+on the revision database of a0672ae, in which all ten goals passed. A copy of
+the configuration that reads the base's SDC and design.json, with the change
+bound cut to 0.1%, failed all three on the same database::
+
+    fail period_rclk_ns: 0.92593 (at most 0.89286)
+    fail period_pclk_ns: 1.8518 (at most 1.7857)
+    fail changed_cells_pct: 0.20422 (at most 0.1)
+
+The items that the specification freezes are held as follows. All ten
+frozen items of the same partial run passed with 0 changes (``placement``
+was added to the kept items after that run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frozen item
+     - Held by
+   * - function
+     - ``logic`` (only sizes, buffers and swaps may differ, registers keep
+       their names), with the equiv and rtl checks
+   * - outline
+     - ``outline``, and the locked goal on ``die_area_um2``
+   * - pins
+     - ``ports``, ``pins`` and ``pin_order``
+   * - clock-tree topology
+     - ``clock_tree`` (tree cells, their places and sinks)
+   * - macros
+     - ``logic`` (masters and connections), ``clock_tree`` (clock pins) and
+       ``placement``, which holds every start cell where it stands. The
+       revision's ECO only swaps threshold voltages, which move nothing.
+   * - power grid
+     - ``layers`` V7, M8, V8 and M9, which carry only the supply, wire for
+       wire. The rails and straps on M1 to M7 share their layers with
+       rerouted signal wires and are left to the grid and ir checks.
+
+``make checks-revision`` runs the project's own checks on the revision's
+final database. On the database of a0672ae, the four-state run on its final
+netlist found all 111 control output bits known, all 18 chains shifted, and
+the measurement gave 18.7% SLVT (15,573 of 83,242 cells) against 32%, with
+the port pairs held to 892.857 ps less 27.8 ps of uncertainty (worst margin
+320.7 ps, south to north). The whole revision sign-off with this
+configuration was not run, and runs/signoff.csv has no figures for
+houndfish-revision until ``make signoff SIGNOFF_ARGS=--record`` runs.

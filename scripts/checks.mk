@@ -94,3 +94,42 @@ measure-bad:
 			{ echo "FAIL measure-bad: $$check did not fail"; exit 1; }; \
 	done
 	echo "PASS measure-bad: each limit failed"
+
+# 1.12 GHz revision
+# The revision's final database gets the same shift, four-state and
+# measurement checks. Its port pairs must fit in its own rclk period, taken
+# from its copy of design.json, and its SLVT target is the limit itself.
+REVISION_ODB = $(REVISION_RESULTS)/6_final.odb
+REVISION_CHECKS_DIR := $(CHECKS_DIR)/revision
+REVISION_SCAN_DIR := $(REVISION_CHECKS_DIR)/scan
+REVISION_LIMITS := $(REVISION_CHECKS_DIR)/measure_limits.tcl
+
+.PHONY: checks-revision check-revision-reset-x check-revision-scan measure-revision
+
+checks-revision: check-revision-reset-x check-revision-scan measure-revision
+
+check-revision-reset-x: $(CELL_MODELS)
+	$(RESET_X_RUN) revision $(REVISION_CHECKS_DIR)/reset_x reset_x_tb -- scripts/reset_x_tb.sv \
+		$(REVISION_RESULTS)/6_final.v $(CELL_MODELS) models/fakeregfile_128x64.v
+
+check-revision-scan: $(CELL_MODELS)
+	mkdir -p $(REVISION_SCAN_DIR)
+	SCAN_OUT=$(REVISION_SCAN_DIR) SCAN_RESULTS=$(REVISION_RESULTS) SCAN_DB=$(REVISION_ODB) \
+		$(CHECKS_OPENROAD) $(CURDIR)/scripts/scan_chains.tcl > $(REVISION_SCAN_DIR)/trace.log 2>&1 || \
+		{ grep -v '^\[' $(REVISION_SCAN_DIR)/trace.log; exit 1; }
+	grep -v '^\[' $(REVISION_SCAN_DIR)/trace.log
+	$(RUN_ICARUS) check-scan revision $(REVISION_SCAN_DIR) scan_tb +chains=$(REVISION_SCAN_DIR)/chains.txt -- \
+		scripts/scan_tb.sv $(REVISION_SCAN_DIR)/houndfish_scan.v $(CELL_MODELS) models/fakeregfile_128x64.v
+
+REVISION_RCLK_PS = python3 -c 'import json, sys; \
+	print(next(1000 * clock["period_ns"] for clock in json.load(sys.stdin)["clocks"] if clock["port"] == "rclk"))'
+
+$(REVISION_LIMITS): $(REVISION_DIR)/constraints/houndfish.sdc
+	mkdir -p $(@D)
+	echo "set limit(rclk_period) $$($(REVISION_RCLK_PS) < $(REVISION_DIR)/design.json)" > $@
+	echo "set limit(slvt_target) 32.0" >> $@
+
+measure-revision: $(REVISION_LIMITS)
+	$(ORFS_CHECK) run FLOW_VARIANT=$(REVISION) RUN_SCRIPT=$(CURDIR)/scripts/measure.tcl RUN_LOG_NAME_STEM=measure \
+		MEASURE_RESULTS=$(FLOW_RESULTS) MEASURE_DB=$(REVISION_ODB) MEASURE_SDC=$(REVISION_DIR)/constraints/houndfish.sdc \
+		MEASURE_LIMITS=$(REVISION_LIMITS) MEASURE_REPORT=$(REVISION_CHECKS_DIR)/measure.txt
