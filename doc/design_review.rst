@@ -229,15 +229,108 @@ and the flow figures are recorded in ``runs/``.
        ejection lane reads busy in STATUS.
      - ``pinned`` (sequence ``pin_while_busy``: the old stream ends whole, no
        reserve gets the lane, and the new owner's words then pass)
+   * - R19
+     - E0 at (2,2) drains, and its last credit reaches ``e_credit_in`` in
+       cycle t. The reference model takes a lane freed by its last credit as
+       possibly free from 1 to 6 cycles later, and one freed by a negative
+       acknowledgment from 1 to 5 cycles later, so the bench passes an RTL
+       that grants E0 in the cycle it turns free, against the rule that a
+       reserve sees the state before the cycle, or a cycle late.
+     - medium
+     - None needed in the RTL. A reserve that reaches ``e_req_in`` in cycle t
+       is refused, and one that reaches it in cycle t + 1 claims E0, after a
+       last credit on ``e_credit_in`` and after a negative acknowledgment on
+       ``e_rsp_in`` alike. The Houndfish-RTR interface, Latency, names the
+       reserve stages but not the cycle in which the lane state is read. The
+       reading taken is that the allocator reads it while the reserve heads
+       its request buffer and loads the granted packet into the allocation
+       stage, which with Lane states gives t + 1. The other runs keep the
+       model's window.
+     - ``lane_reuse`` (sequence ``free_cycle``: a reserve at t and at t + 1
+       after the last credit and after a negative acknowledgment, with E1 to
+       E3 pinned)
+   * - R20
+     - EJ_WORDS[0] is read while 150 words wait in ejection lane 0 for a
+       stalled consumer. An RTL that counted words entering the ejection
+       buffer instead of beats delivered reads 150 instead of 0. The bench
+       passed it, because reads made during traffic were neither checked nor
+       counted, and every counter agrees again once the tile is quiet.
+     - medium
+     - None needed in the RTL. The scoreboard now takes every read. ID, the
+       configuration registers and unlisted addresses are compared exactly.
+       STATUS and the counters follow traffic at a latency that the
+       Houndfish-RTR interface, Registers, leaves open, so a read of them must
+       lie within the model's values from 12 cycles before its address is
+       accepted to 12 cycles after its data returns. A count that the model
+       sees only in part bounds the read from below. The injection busy bit
+       of a looped-back or torn stream, and the ejection busy bits while a
+       local grant is not yet identified, are not checked.
+     - ``registers`` (sequence ``counter_reads``: every counter and STATUS
+       read behind a stalled E and a stalled consumer, then while both drain
+       with R back-pressure), and every read of the other runs
+   * - R21
+     - E0 is reserved for W0 and waits for its answer from E when PIN[E0] is
+       enabled for W1. If the pin took the lane at once, the negative
+       acknowledgment from E would find no reservation and be dropped, W0
+       would never be answered, and W1's words would pass on a lane that
+       still owes a response.
+     - medium
+     - None needed in the RTL. The pin waits, and the lane turns pinned when
+       the reservation is refused, by a negative acknowledgment or by the
+       link of E falling. A refused injection lane retries on E1. The
+       reference model now also turns such a lane pinned when a link-down
+       refuses it.
+     - ``pinned`` (sequence ``pin_while_reserved``: refusals from E for W0
+       and for injection lane 0, a refusal by E falling, then pinned words on
+       E0 and the next reserve on E1)
+   * - R22
+     - ``w_link_up_in`` falls for one cycle while three streams from W cross
+       the tile. A tile that kept its link up through so short a drop would
+       keep three circuits whose words W, which saw the link down at its own
+       end, has already discarded. One that skipped the hold-off after it
+       would send before W takes words again.
+     - medium
+     - None needed in the RTL. A drop of one or two cycles takes the link
+       down, the circuits are torn down as after a long drop, and the link
+       is up again after the hold-off of 3 cycles. The bench now also checks
+       that a port sends nothing from the second cycle after ``*_link_up_in``
+       is low and from the first cycle after ``*_link_up_out`` is low, one
+       cycle earlier than before, which follows from the Houndfish-RTR
+       interface, Link state, and the port registers under Mesh ports.
+     - ``link_down`` (sequence ``link_glitch``: drops of one and two cycles on
+       W and on E in mid-traffic, on N and S while idle, and on E while E0
+       waits for its last credits)
+   * - R23
+     - An abort marker from W arrives with arbitrary bits on ``w_data_in``,
+       which carry no data. If only a teardown marker cleared the X register
+       and the ejection lane stored X as it is, the beat would leave
+       ``ls_out`` with non-zero ``tdata``. The bench sent every marker with a
+       zero word and held ``*_req_in`` and ``*_rsp_in`` at their last values,
+       so it passed such an RTL.
+     - low
+     - None needed in the RTL. The bench now drives random values on
+       ``*_req_in`` and ``*_rsp_in`` while their valid is low, on the word
+       under an abort marker, and on ``ls_in_tdest`` after the first beat.
+       The Houndfish-RTR interface defines no output field while its valid is
+       low, so only the encoding of valid and last and the zero word,
+       ``tlast`` and ``tuser`` of an abort beat on ``ls_out`` are checked.
+       ``*_data_out``, ``*_req_out``, ``*_rsp_out`` and the other ``ls_out``
+       fields are not.
+     - ``loopback`` (sequence ``valid_low_data``: six abort beats on
+       ``ls_out`` and two abort markers across the mesh, with random words
+       under them)
 
 Items R13 to R18 came from a second reading of the plan against the
 interface specification. Each case was driven on the frozen RTL and passed,
 and each was also shown to catch its fault in a copy of the RTL with the
 fault put in. The sequences run inside four of the twelve bench runs, because
 sign-off allows twelve runs, and each can also be started alone with its own
-``+test`` name. Two cases of this kind remain untested: a pin written while
-its lane is only reserved and then refused, and a link-up glitch of one or
-two cycles.
+``+test`` name.
+
+Items R19 to R23 came from a reading of the testbench against the interface
+specification and are handled in the same way, inside five more of the runs.
+Each sequence passed on the frozen RTL and failed on a copy of it with a
+fault put in, as recorded in RTL freeze, Bench sequences after the freeze.
 
 Two risks have no failing case. The SRAM inputs need 50 ps of hold at every
 corner from a typical-only view, so hold buffering around the macros may take

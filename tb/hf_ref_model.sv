@@ -40,6 +40,7 @@ package hf_ref_pkg;
   localparam int SURE_BUSY = 2;
 
   localparam int NEVER = 32'h3fff_ffff;
+  localparam longint NO_CEILING = 64'h1_0000_0000;
 
   // lane changes inside the tile show at the pins only within a few cycles,
   // so the model keeps each change as a window of cycles
@@ -209,6 +210,7 @@ package hf_ref_pkg;
     int unsigned ej_words [4];
     int unsigned ej_streams [4];
     int unsigned ej_aborts [4];
+    int unsigned inj_beats [4];
     bit nacks_exact [4];
     bit words_exact [4];
 
@@ -358,7 +360,12 @@ package hf_ref_pkg;
       return value;
     endfunction
 
-    // a counter that the model sees only in part is a lower bound
+    // STATUS and the counters move with traffic, so a read of them is judged
+    // by the scoreboard against the values around it
+    function bit windowed(int address);
+      return address == 'h010 || address >= 'h100 && address <= 'h14C && address % 4 == 0;
+    endfunction
+
     function bit [31:0] reg_expect(int address, int accepted, output bit [1:0] response, output bit exact);
       bit writable;
       response = 2'b00;
@@ -369,27 +376,72 @@ package hf_ref_pkg;
       end
       if (address == 'h000)
         return 32'h4846_0001;
-      if (address == 'h010)
-        return status();
-      if (address >= 'h100 && address < 'h140) begin
-        case (address % 16)
-          0: begin
-            exact = words_exact[(address - 'h100) / 16];
-            return inj_words[(address - 'h100) / 16];
-          end
-          4: begin
-            exact = nacks_exact[(address - 'h100) / 16];
-            return inj_nacks[(address - 'h100) / 16];
-          end
-          8: return ej_words[(address - 'h100) / 16];
-          default: return ej_streams[(address - 'h100) / 16];
-        endcase
+      if (windowed(address)) begin
+        exact = 0;
+        return 0;
       end
-      if (address >= 'h140)
-        return ej_aborts[(address - 'h140) / 4];
       if (reg_written.exists(address) && reg_written[address] >= accepted)
         return reg_before[address];
       return reg_value(address);
+    endfunction
+
+    // counters 0 to 15 are INJ_WORDS, INJ_NACKS, EJ_WORDS and EJ_STREAMS by lane, 16 to 19 EJ_ABORTS
+    function int counter_index(int address);
+      if (address >= 'h140)
+        return 16 + (address - 'h140) / 4;
+      return 4 * ((address % 16) / 4) + (address - 'h100) / 16;
+    endfunction
+
+    function bit [31:0] counter(int index);
+      int lane = index % 4;
+      case (index / 4)
+        0: return inj_words[lane];
+        1: return inj_nacks[lane];
+        2: return ej_words[lane];
+        3: return ej_streams[lane];
+        default: return ej_aborts[lane];
+      endcase
+    endfunction
+
+    // the model counts a sent word at the mesh pin, two cycles after it
+    // entered its X register, and a looped-back word only on ls_out
+    function longint counter_ceiling(int index);
+      int lane = index % 4;
+      longint backlog = 2;
+      if (index / 4 == 1)
+        return nacks_exact[lane] ? longint'(inj_nacks[lane]) : NO_CEILING;
+      if (index / 4 != 0)
+        return counter(index);
+      if (!words_exact[lane])
+        return inj_beats[lane];
+      foreach (streams[id]) begin
+        hf_stream stream = streams[id];
+        if (stream.src == 16 + lane && stream.fate == OPEN &&
+            (stream.out >= 16 || stream.out == -2 || stream.pinned && stream.out < 0 ||
+             !stream.pinned && stream.dest == stream.source))
+          backlog += stream.words_in - stream.words_out;
+      end
+      return inj_words[lane] + backlog;
+    endfunction
+
+    // busy bits that the model follows to within a few cycles. A looped-back
+    // or torn injection stream ends inside the tile, and an ejection lane may
+    // be granted to a local reserve before the model learns which one.
+    function bit [11:0] status_sure();
+      bit [11:0] sure = 12'h00F;
+      bit local_open = looping.size() > 0 || unknown_lanes.size() > 0;
+      for (int i = 0; i < 20; i++)
+        if (in_state[i] == PENDING && in_route[i] == L)
+          local_open = 1;
+      for (int l = 0; l < 4; l++) begin
+        hf_stream stream = in_stream[16 + l] > 0 ? streams[in_stream[16 + l]] : null;
+        sure[4 + l] = in_state[16 + l] != DISCARDING;
+        if (stream != null && (stream.pinned || stream.dest == stream.source || stream.out >= 16 ||
+                               stream.fate == DROPPED || stream.fate == ABORTED))
+          sure[4 + l] = 0;
+        sure[8 + l] = !local_open;
+      end
+      return sure;
     endfunction
 
     // lane table
@@ -552,6 +604,7 @@ package hf_ref_pkg;
         ej_words[l] = 0;
         ej_streams[l] = 0;
         ej_aborts[l] = 0;
+        inj_beats[l] = 0;
       end
       for (int l = 0; l < 4; l++) begin
         nacks_exact[l] = 1;
@@ -614,11 +667,7 @@ package hf_ref_pkg;
                 streams[lane_stream[index]].fate = DROPPED;
             end else
               refuse(owner, "link down");
-            lane_state[index] = FREE;
-            lane_owner[index] = -1;
-            lane_stream[index] = -1;
-            free_lo[index] = now;
-            free_hi[index] = now;
+            set_free(index, now, now);
           end
           COMMITTED: begin
             hf_stream stream = streams[lane_stream[index]];
@@ -786,6 +835,7 @@ package hf_ref_pkg;
       end else if (in_stream[index] != stream)
         fail($sformatf("bench: injection lane %0d mixed streams %0d and %0d", lane, in_stream[index], stream));
       record.words_in++;
+      inj_beats[lane]++;
       if (last) begin
         record.last_in = 1;
         in_open[index] = 0;
@@ -1130,6 +1180,12 @@ package hf_ref_pkg;
 
     // deadlines
     function void tick();
+      // a reserve that finds no free lane may be refused inside the tile, out of the bench's sight
+      for (int i = 16; i < 20; i++) begin
+        asking = i;
+        if (in_state[i] == PENDING && !any_free(in_route[i], now - FREE_SLACK, now))
+          nacks_exact[i - 16] = 0;
+      end
       for (int p = 0; p < 4; p++)
         if (owed_t[p].size() > 0 && now - owed_t[p][0] > 300)
           fail($sformatf("%s for %s was not forwarded", owed_ack[p][0] ? "acknowledgment" : "negative acknowledgment",

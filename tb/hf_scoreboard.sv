@@ -9,6 +9,13 @@ package hf_score_pkg;
 
   import hf_ref_pkg::*;
 
+  // the counters and STATUS follow traffic at a latency that the
+  // specification leaves open, so a read of them is judged against the
+  // model's values from READ_SLACK cycles before its address was accepted
+  // to READ_SLACK cycles after its data returned
+  localparam int READ_SLACK = 12;
+  localparam int HISTORY = 256;
+
   class hf_scoreboard;
 
     hf_ref_model model;
@@ -35,7 +42,18 @@ package hf_score_pkg;
     int checked_words;
     int checked_aborts;
     int responses_out;
+
+    // register reads
     int register_reads;
+    int moving_reads;
+    int read_address [$];
+    bit [31:0] read_value [$];
+    int read_accepted [$];
+    int read_returned [$];
+    bit [31:0] floor_seen [HISTORY][20];
+    longint ceiling_seen [HISTORY][20];
+    bit [11:0] status_seen [HISTORY];
+    bit [11:0] sure_seen [HISTORY];
 
     function new(hf_ref_model tile_model);
       model = tile_model;
@@ -77,6 +95,85 @@ package hf_score_pkg;
       flight_data[stream].push_back(data);
       flight_valid[stream].push_back(1);
       flight_last[stream].push_back(last);
+    endfunction
+
+    function void got_read(int address, logic [31:0] data, logic [1:0] response, int accepted);
+      bit [1:0] expected_response;
+      bit exact;
+      bit [31:0] expected = model.reg_expect(address, accepted, expected_response, exact);
+      register_reads++;
+      if (response !== expected_response)
+        fail($sformatf("AXI4-Lite read %03x: rresp %0d, expected %0d", address, response, expected_response));
+      if (^data === 1'bx)
+        fail($sformatf("AXI4-Lite read %03x returned %08x", address, data));
+      if (exact) begin
+        if (data !== expected)
+          fail($sformatf("AXI4-Lite read %03x: %08x, expected %08x", address, data, expected));
+        return;
+      end
+      read_address.push_back(address);
+      read_value.push_back(data);
+      read_accepted.push_back(accepted);
+      read_returned.push_back(now);
+    endfunction
+
+    function void judge_read();
+      int address = read_address.pop_front();
+      bit [31:0] value = read_value.pop_front();
+      int first = read_accepted.pop_front() - READ_SLACK;
+      int last = read_returned.pop_front() + READ_SLACK;
+      if (last > now)
+        last = now;
+      if (first < now - HISTORY + 1)
+        first = now - HISTORY + 1;
+      if (first < 1)
+        first = 1;
+      if (address == 'h010) begin
+        bit [11:0] ones = 0;
+        bit [11:0] zeros = 0;
+        bit [11:0] sure = 12'hFFF;
+        for (int c = first; c <= last; c++) begin
+          ones |= status_seen[c % HISTORY];
+          zeros |= ~status_seen[c % HISTORY];
+          sure &= sure_seen[c % HISTORY];
+        end
+        if (value[31:12] != 0)
+          fail($sformatf("STATUS read %08x sets bits that are not listed", value));
+        for (int b = 0; b < 12; b++)
+          if (sure[b] && !(value[b] ? ones[b] : zeros[b]))
+            fail($sformatf("STATUS read %08x: bit %0d was %0d in the model from cycle %0d to %0d", value, b, !value[b],
+                           first, last));
+        if ((ones & zeros) != 0)
+          moving_reads++;
+      end else begin
+        int index = model.counter_index(address);
+        longint floor = NO_CEILING;
+        longint ceiling = 0;
+        for (int c = first; c <= last; c++) begin
+          if (floor_seen[c % HISTORY][index] < floor)
+            floor = floor_seen[c % HISTORY][index];
+          if (ceiling_seen[c % HISTORY][index] > ceiling)
+            ceiling = ceiling_seen[c % HISTORY][index];
+        end
+        if (value < floor || value > ceiling)
+          fail($sformatf("AXI4-Lite read %03x: %0d, expected %0d to %0d from the model between cycles %0d and %0d",
+                         address, value, floor, ceiling, first, last));
+        if (floor != ceiling)
+          moving_reads++;
+      end
+    endfunction
+
+    // model values by cycle, and reads old enough to judge
+    function void tick();
+      int slot = now % HISTORY;
+      for (int index = 0; index < 20; index++) begin
+        floor_seen[slot][index] = model.counter(index);
+        ceiling_seen[slot][index] = model.counter_ceiling(index);
+      end
+      status_seen[slot] = model.status();
+      sure_seen[slot] = model.status_sure();
+      while (read_returned.size() > 0 && now >= read_returned[0] + READ_SLACK)
+        judge_read();
     endfunction
 
     // sink side
@@ -183,11 +280,14 @@ package hf_score_pkg;
         reserves += reserves_out[p];
       for (int m = 16; m < 20; m++)
         beats += words_out[m];
-      return $sformatf("%0d streams, %0d words and %0d abort markers checked (%0d of them ejection beats), %0d reserves, %0d responses, %0d register reads",
-                       model.next_id - 1, checked_words, checked_aborts, beats, reserves, responses_out, register_reads);
+      return $sformatf("%0d streams, %0d words and %0d abort markers checked (%0d of them ejection beats), %0d reserves, %0d responses, %0d register reads (%0d while their value moved)",
+                       model.next_id - 1, checked_words, checked_aborts, beats, reserves, responses_out, register_reads,
+                       moving_reads);
     endfunction
 
     function void final_check();
+      while (read_returned.size() > 0)
+        judge_read();
       foreach (model.streams[id]) begin
         hf_stream record = model.streams[id];
         if (record.fate == OPEN && !may_stay_open.exists(id))

@@ -39,7 +39,6 @@ package hf_axil_pkg;
     bit [11:0] address;
     bit [31:0] value;
     bit [3:0] strobe;
-    bit check_read;
     bit aw_done;
     bit w_done;
     bit ar_done;
@@ -83,7 +82,7 @@ package hf_axil_pkg;
       w_lag = 0;
     endfunction
 
-    function void start(int what, bit [11:0] where, bit [31:0] data, bit [3:0] strobes, bit check);
+    function void start(int what, bit [11:0] where, bit [31:0] data, bit [3:0] strobes);
       if (busy)
         fail("bench: AXI4-Lite master started a second operation");
       busy = 1;
@@ -91,7 +90,6 @@ package hf_axil_pkg;
       address = where;
       value = data;
       strobe = strobes;
-      check_read = check;
       aw_done = (what & DO_WRITE) == 0;
       w_done = (what & DO_WRITE) == 0;
       b_done = (what & DO_WRITE) == 0;
@@ -156,19 +154,9 @@ package hf_axil_pkg;
         if (!busy || !ar_done || r_done)
           fail("AXI4-Lite R with no read outstanding");
         if (rready) begin
-          bit [1:0] response;
-          bit exact;
-          bit [31:0] expected = board.model.reg_expect(address, read_t, response, exact);
           read_data = rdata;
           read_resp = rresp;
-          if (check_read)
-            board.register_reads++;
-          if (rresp !== response)
-            fail($sformatf("AXI4-Lite read %03x: rresp %0d, expected %0d", address, rresp, response));
-          if (check_read && exact && rdata !== expected)
-            fail($sformatf("AXI4-Lite read %03x: %08x, expected %08x", address, rdata, expected));
-          if (check_read && !exact && (^rdata === 1'bx || rdata < expected))
-            fail($sformatf("AXI4-Lite read %03x: %08x, expected at least %08x", address, rdata, expected));
+          board.got_read(address, rdata, rresp, read_t);
           r_done = 1;
         end else begin
           r_pending = 1;

@@ -111,6 +111,7 @@ package hf_mesh_pkg;
 
     bit garbage;
     bit noise;
+    bit random_idle;
 
     function new(int which);
       port = which;
@@ -125,6 +126,7 @@ package hf_mesh_pkg;
       nacks_first = 0;
       garbage = 0;
       noise = 0;
+      random_idle = 0;
       req_stall = 0;
       rsp_stall = 0;
       for (int l = 0; l < 4; l++) begin
@@ -268,6 +270,12 @@ package hf_mesh_pkg;
         rsp_credit_in = 1'($urandom);
         return;
       end
+
+      // packet fields mean nothing while their valid is low
+      if (random_idle) begin
+        req_in = 14'($urandom);
+        rsp_in = 3'($urandom);
+      end
       if (!link)
         return;
 
@@ -369,7 +377,7 @@ package hf_mesh_pkg;
       send_last[lane].delete();
       for (int k = 0; k < words; k++) begin
         if (k == abort_after) begin
-          send_data[lane].push_back(0);
+          send_data[lane].push_back(random_idle ? {$urandom, $urandom} : 64'd0);
           send_valid[lane].push_back(0);
           send_last[lane].push_back(1);
           break;

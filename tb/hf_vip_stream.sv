@@ -25,6 +25,7 @@ package hf_stream_pkg;
     int beat_stream [4][$];
     int gap_pct [4];
     int accepted [4];
+    bit random_idle;
 
     function new();
       tdata = 0;
@@ -40,7 +41,7 @@ package hf_stream_pkg;
       for (int k = 0; k < words; k++) begin
         beat_data[lane].push_back(make_word(stream, k));
         beat_last[lane].push_back(k == words - 1);
-        beat_dest[lane].push_back(dest);
+        beat_dest[lane].push_back(k == 0 || !random_idle ? dest : 6'($urandom));
         beat_stream[lane].push_back(stream);
       end
       return stream;

@@ -417,6 +417,7 @@ module houndfish_tb;
       fail("scan_out is not 0 in functional mode");
 
     model.tick();
+    board.tick();
     if (now > limit)
       fail($sformatf("watchdog: run %s passed %0d cycles", test, limit));
   endtask
@@ -444,8 +445,9 @@ module houndfish_tb;
       model.link_up(p);
 
     // up three cycles after both wires rise, down the cycle after either
-    // falls, plus one cycle for the output register
-    if (now > 6 && !(out_history[p][2] && out_history[p][3] && in_history[p][3] && in_history[p][4]))
+    // falls, each one cycle later at the output register
+    if (now > 6 && !(out_history[p][1] && out_history[p][2] && out_history[p][3] && in_history[p][2] &&
+                     in_history[p][3] && in_history[p][4]))
       if (valid_out[p] !== 0 || last_out[p] !== 0 || credit_out[p] !== 0 || req_valid_out[p] !== 0 ||
           req_credit_out[p] !== 0 || rsp_valid_out[p] !== 0 || rsp_credit_out[p] !== 0)
         fail($sformatf("port %s sends while its link is down", port_name(p)));
@@ -597,13 +599,13 @@ module houndfish_tb;
   endtask
 
   task automatic axi_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
-    axil.start(DO_WRITE, address, data, strobe, 0);
+    axil.start(DO_WRITE, address, data, strobe);
     while (axil.busy)
       step();
   endtask
 
-  task automatic axi_read(bit [11:0] address, output bit [31:0] data, input bit check = 1);
-    axil.start(DO_READ, address, 0, 0, check);
+  task automatic axi_read(bit [11:0] address, output bit [31:0] data);
+    axil.start(DO_READ, address, 0, 0);
     while (axil.busy)
       step();
     data = axil.read_data;
@@ -611,7 +613,7 @@ module houndfish_tb;
 
   task automatic axi_check(bit [11:0] address);
     bit [31:0] data;
-    axi_read(address, data, 1);
+    axi_read(address, data);
   endtask
 
   function automatic bit [11:0] pin_address(int index);
@@ -911,9 +913,9 @@ module houndfish_tb;
 
     // register traffic
     while (board.open_streams() > 0 && now < limit - 2000) begin
-      axi_read(12'h100 + 12'($urandom_range(3) * 16), data, 0);
-      axi_read(12'h108 + 12'($urandom_range(3) * 16), data, 0);
-      axi_read(STATUS, data, 0);
+      axi_read(12'h100 + 12'($urandom_range(3) * 16), data);
+      axi_read(12'h108 + 12'($urandom_range(3) * 16), data);
+      axi_read(STATUS, data);
     end
     wait_quiet();
     for (int k = 0; k < 4; k++) begin
@@ -1022,7 +1024,7 @@ module houndfish_tb;
       int stream;
       int first;
       axi_write(BACKOFF, backoff);
-      axi_read(12'h104, nacks_before, 0);
+      axi_read(12'h104, nacks_before);
       board.req_times[E].delete();
       neighbour[E].answer_delay = 2;
       neighbour[E].nacks_first = 2;
@@ -1036,7 +1038,7 @@ module houndfish_tb;
         if (gap > backoff + 16)
           fail($sformatf("retry came %0d cycles after the negative acknowledgment with BACKOFF %0d", gap, backoff));
       end
-      axi_read(12'h104, nacks_after, 0);
+      axi_read(12'h104, nacks_after);
       if (nacks_after - nacks_before != 2)
         fail($sformatf("INJ_NACKS[0] rose by %0d for two negative acknowledgments", nacks_after - nacks_before));
       wait_quiet();
@@ -1379,7 +1381,7 @@ module houndfish_tb;
     // reset under traffic
     rrst_request = 12;
     step(6);
-    axil.start(DO_READ, COORD, 0, 0, 1);
+    axil.start(DO_READ, COORD, 0, 0);
     while (axil.busy)
       step();
     if (axil.accepted_t < rrst_high_t + 2)
@@ -1421,7 +1423,7 @@ module houndfish_tb;
     // reset under traffic
     prst_request = 6;
     step(8);
-    axil.start(DO_WRITE, BACKOFF, 33, 4'hF, 0);
+    axil.start(DO_WRITE, BACKOFF, 33, 4'hF);
     while (axil.busy)
       step();
     if (axil.accepted_t < prst_high_t + 4)
@@ -1435,7 +1437,7 @@ module houndfish_tb;
     for (int i = 0; i < 20; i += 3)
       axi_check(pin_address(i));
     step(20);
-    axi_read(STATUS, data, 0);
+    axi_read(STATUS, data);
     if (data[3:0] != 0)
       fail($sformatf("STATUS %08x shows links up while ENABLE is clear", data));
 
@@ -1444,7 +1446,7 @@ module houndfish_tb;
     neighbour[E].ready_pct = 100;
     wait_done(streams[1]);
     step(60);
-    axi_read(STATUS, data, 0);
+    axi_read(STATUS, data);
     if (data[3:0] != 0)
       fail($sformatf("STATUS %08x shows links up while ENABLE is clear", data));
     for (int a = 12'h100; a < 12'h150; a += 4)
@@ -1823,13 +1825,13 @@ module houndfish_tb;
     axi_check(pin_address(5));
 
     // read with write
-    axil.start(DO_READ | DO_WRITE, COORD, 6'o13, 4'hF, 1);
+    axil.start(DO_READ | DO_WRITE, COORD, 6'o13, 4'hF);
     while (axil.busy)
       step();
     $display("read of COORD accepted in cycle %0d, write in cycle %0d", axil.read_t, axil.write_t);
     axi_check(COORD);
     axil.w_lag = 3;
-    axil.start(DO_READ | DO_WRITE, BACKOFF, 77, 4'hF, 1);
+    axil.start(DO_READ | DO_WRITE, BACKOFF, 77, 4'hF);
     while (axil.busy)
       step();
     axi_check(BACKOFF);
@@ -1869,7 +1871,7 @@ module houndfish_tb;
     void'(neighbour[N].add_stream(0, HERE, xy(2, 4), 12));
     step(60);
     axi_check(STATUS);
-    axi_read(STATUS, data, 0);
+    axi_read(STATUS, data);
     if (data[6] !== 1 || data[8] !== 1)
       fail($sformatf("STATUS %08x does not show the busy injection and ejection lanes", data));
     neighbour[E].answer = ANSWER_ACK;
@@ -2107,15 +2109,15 @@ module houndfish_tb;
     if (neighbour[W].refused.size() != 4)
       fail($sformatf("%0d of 4 reserves refused by E", neighbour[W].refused.size()));
     seen = neighbour[E].reserves_seen;
-    axi_read(12'h104, earlier, 0);
+    axi_read(12'h104, earlier);
     stream = source.add_stream(0, xy(3, 0), 20);
     step(40);
-    axi_read(12'h104, later, 0);
+    axi_read(12'h104, later);
     if (neighbour[E].reserves_seen != seen || later != earlier)
       fail("a reserve with a free lane but no request credit did not wait in its buffer");
     neighbour[E].up_drive = 0;
     step(40);
-    axi_read(12'h104, later, 0);
+    axi_read(12'h104, later);
     if (later == earlier)
       fail("a reserve waiting for a request credit was not refused when its link fell");
     neighbour[E].req_stall = 0;
@@ -2129,11 +2131,11 @@ module houndfish_tb;
     neighbour[E].up_drive = 0;
     step(10);
     axi_write(COORD, {26'd0, xy(0, 0)});
-    axi_read(12'h114, earlier, 0);
+    axi_read(12'h114, earlier);
     beats = source.accepted[1];
     stream = source.add_stream(1, xy(3, 0), 40);
     step(80);
-    axi_read(12'h114, later, 0);
+    axi_read(12'h114, later);
     $display("injection lane 1 took %0d negative acknowledgments in 80 cycles with E down and BACKOFF 6",
              later - earlier);
     if (later - earlier < 3)
@@ -2249,7 +2251,7 @@ module houndfish_tb;
     // pclk reset alone
     prst_request = 4;
     step(30);
-    axi_read(STATUS, data, 0);
+    axi_read(STATUS, data);
     if (data[3:0] != 0)
       fail($sformatf("STATUS %08x shows links up after the pclk reset", data));
     step(30);
@@ -2350,7 +2352,7 @@ module houndfish_tb;
     axi_write(INJ_PIN, 4'b0010);
     axi_write(pin_address(16 + 2), pin_value(1, L, 1, HERE));
     step(4);
-    axi_read(12'h12C, earlier, 0);
+    axi_read(12'h12C, earlier);
     sink.stall[2] = 1;
     first = source.add_stream(1, 0, 4);
     second = source.add_stream(1, 0, 4);
@@ -2365,7 +2367,7 @@ module houndfish_tb;
     sink.stall[2] = 0;
     wait_done(first);
     wait_done(second);
-    axi_read(12'h12C, later, 0);
+    axi_read(12'h12C, later);
     if (later - earlier != 2 || model.streams[first].fate != DONE || model.streams[second].fate != DONE)
       fail($sformatf("ejection lane 2 ended %0d streams for two pinned streams of four words", later - earlier));
 
@@ -2377,14 +2379,14 @@ module houndfish_tb;
     sink.stall[2] = 0;
     for (int k = 0; k < 3; k++)
       wait_done(single[k]);
-    axi_read(12'h12C, earlier, 0);
+    axi_read(12'h12C, earlier);
     if (earlier - later != 3)
       fail($sformatf("ejection lane 2 ended %0d streams for three one-word streams", earlier - later));
 
     // west lane 2 to ejection lane 3, the second stream held in W2
     axi_write(pin_address(16 + 3), pin_value(1, W, 2, xy(1, 2)));
     step(4);
-    axi_read(12'h13C, earlier, 0);
+    axi_read(12'h13C, earlier);
     sink.stall[3] = 1;
     first = neighbour[W].add_pinned(2, 4);
     second = neighbour[W].add_pinned(2, 4);
@@ -2401,13 +2403,13 @@ module houndfish_tb;
     sink.stall[3] = 0;
     wait_done(first);
     wait_done(second);
-    axi_read(12'h13C, later, 0);
+    axi_read(12'h13C, later);
     if (later - earlier != 2 || model.streams[first].fate != DONE || model.streams[second].fate != DONE)
       fail($sformatf("ejection lane 3 ended %0d streams for two pinned streams of four words", later - earlier));
     sink.ready_pct[3] = 100;
 
     // an abort marker from upstream ends a stream on the pinned lane as well
-    axi_read(12'h14C, earlier, 0);
+    axi_read(12'h14C, earlier);
     sink.stall[3] = 1;
     first = neighbour[W].add_pinned(2, 4, 2);
     second = neighbour[W].add_pinned(2, 4);
@@ -2422,7 +2424,7 @@ module houndfish_tb;
     sink.stall[3] = 0;
     wait_done(first);
     wait_done(second);
-    axi_read(12'h14C, later, 0);
+    axi_read(12'h14C, later);
     if (model.streams[first].fate != ABORTED || model.streams[second].fate != DONE || later - earlier != 1)
       fail($sformatf("pinned streams ended with fates %0d and %0d and %0d aborts, expected one abort then one whole stream",
                      model.streams[first].fate, model.streams[second].fate, later - earlier));
@@ -2468,10 +2470,10 @@ module houndfish_tb;
       lanes[neighbour[E].held[k][1:0]] = 1;
     if (lanes != 4'b1110)
       fail($sformatf("reserves held at E claimed lanes %b, expected E1 to E3", lanes));
-    axi_read(12'h104, earlier, 0);
+    axi_read(12'h104, earlier);
     injected = source.add_stream(0, xy(5, 2), 10);
     step(60);
-    axi_read(12'h104, later, 0);
+    axi_read(12'h104, later);
     if (later == earlier || neighbour[E].held.size() != 3)
       fail("a reserve was not refused while the only lane left was waiting for its pin");
 
@@ -2483,9 +2485,9 @@ module houndfish_tb;
     step(30);
     if (model.lane_state[4 * E] != PINNED)
       fail($sformatf("E0 is in state %0d after its stream drained, expected pinned", model.lane_state[4 * E]));
-    axi_read(12'h104, earlier, 0);
+    axi_read(12'h104, earlier);
     step(60);
-    axi_read(12'h104, later, 0);
+    axi_read(12'h104, later);
     if (later == earlier || neighbour[E].held.size() != 3)
       fail("a reserve was not refused while every dynamic lane of E was held and E0 was pinned");
     if (model.streams[south].words_out != 0 || neighbour[S].lane_credits[1] != MESH_CREDITS - 6)
@@ -2524,6 +2526,373 @@ module houndfish_tb;
     check_credits(E);
   endtask
 
+  // the last credit of a draining E0, or the negative acknowledgment that
+  // frees a reserved E0, reaches its pin in cycle t. A reserve that reaches
+  // req_in in cycle t is refused, and one that reaches it in t + 1 claims E0.
+  task automatic run_free_cycle();
+    int carried;
+    int probe;
+    int freed;
+    clear_pins();
+    bring_up(HERE);
+
+    // only E0 dynamic
+    for (int m = 1; m < 4; m++)
+      axi_write(pin_address(4 * E + m), pin_value(1, 7, 0, 0));
+    step(4);
+
+    for (int offset = 0; offset < 2; offset++) begin
+      // freed by its last credit
+      neighbour[E].stall[0] = 1;
+      carried = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 4);
+      wait_done(carried);
+      neighbour[E].stall[0] = 0;
+      while (neighbour[E].arrivals[0].size() > 0)
+        step();
+      freed = neighbour[E].credit_due[0][$];
+      while (now < freed + offset - 1)
+        step();
+      probe = neighbour[W].add_stream(1, xy(5, 2), xy(1, 2), 6);
+      step();
+      if (neighbour[E].credit_times[0][$] != freed)
+        fail("bench: the last credit of E0 missed its cycle");
+      check_claim(probe, freed, offset, "the last credit");
+      wait_quiet();
+
+      // freed by a negative acknowledgment
+      neighbour[E].answer = ANSWER_HOLD;
+      carried = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 4);
+      wait_held(E, 1);
+      neighbour[E].release_held(0);
+      freed = now + 1;
+      if (offset > 0)
+        step();
+      neighbour[E].answer = ANSWER_ACK;
+      probe = neighbour[W].add_stream(1, xy(5, 2), xy(1, 2), 6);
+      step();
+      if (board.rsp_in_t[E] != freed)
+        fail("bench: the negative acknowledgment for E0 missed its cycle");
+      check_claim(probe, freed, offset, "the negative acknowledgment");
+      wait_quiet();
+    end
+
+    for (int m = 1; m < 4; m++)
+      axi_write(pin_address(4 * E + m), 0);
+    step(8);
+  endtask
+
+  task automatic check_claim(int probe, int freed, int offset, string what);
+    bit claimed;
+    string outcome;
+    if (model.streams[probe].reserve_in_t != freed + offset)
+      fail($sformatf("bench: the reserve reached req_in in cycle %0d, not %0d", model.streams[probe].reserve_in_t,
+                     freed + offset));
+    wait_done(probe);
+    claimed = model.streams[probe].fate == DONE && model.streams[probe].out == 4 * E;
+    outcome = claimed ? "granted E0" : "refused";
+    $display("reserve at req_in %0d cycle(s) after %s for E0: %s", offset, what, outcome);
+    if (claimed != (offset > 0))
+      fail($sformatf("a reserve at req_in %0d cycle(s) after %s for E0 reached its pin was %s", offset, what,
+                     outcome));
+  endtask
+
+  function automatic bit [11:0] counter_address(int index);
+    if (index >= 16)
+      return 12'h140 + 12'(4 * (index - 16));
+    return 12'h100 + 12'(16 * (index % 4) + 4 * (index / 4));
+  endfunction
+
+  task automatic read_counters(inout int reads);
+    bit [31:0] data;
+    for (int index = 0; index < 20; index++)
+      axi_read(counter_address(index), data);
+    axi_read(STATUS, data);
+    reads += 21;
+  endtask
+
+  // counters and STATUS read while words wait behind stalled consumers and while they move
+  task automatic run_counter_reads();
+    int issued = 0;
+    int first_reads;
+    int first_moving;
+    bit [31:0] data;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(BACKOFF, 4);
+    first_reads = board.register_reads;
+    first_moving = board.moving_reads;
+
+    // injection lanes fill behind a stalled E, ejection lanes behind a stalled sink
+    stall_port(E, 1);
+    sink.stall[0] = 1;
+    sink.stall[1] = 1;
+    neighbour[E].nacks_first = 2;
+    void'(source.add_stream(0, far_tile(E, 0), 160));
+    void'(source.add_stream(1, far_tile(E, 1), 160));
+    void'(neighbour[W].add_stream(0, HERE, xy(0, 2), 150));
+    step(40);
+    void'(neighbour[S].add_stream(1, HERE, xy(2, 0), 150, 100));
+    step(300);
+    read_counters(issued);
+    axi_read(STATUS, data);
+    issued++;
+    if (data[11:0] != 12'h33F)
+      fail($sformatf("STATUS %08x with injection and ejection lanes 0 and 1 held, expected 0000033f", data));
+
+    // released while the reads go on
+    stall_port(E, 0);
+    sink.stall[0] = 0;
+    sink.stall[1] = 0;
+    sink.ready_pct[0] = 40;
+    sink.every[1] = 3;
+    for (int k = 0; board.open_streams() > 0; k++) begin
+      axil.rready_delay = k % 4;
+      axi_read(counter_address(k % 20), data);
+      issued++;
+      if (k % 5 == 0) begin
+        axi_read(STATUS, data);
+        issued++;
+      end
+      if (now > limit - 1500)
+        fail("streams did not finish while the counters were read");
+    end
+    axil.rready_delay = 0;
+    sink.ready_pct[0] = 100;
+    sink.every[1] = 1;
+    wait_quiet();
+    read_counters(issued);
+
+    $display("%0d register reads, %0d of them while the value moved", board.register_reads - first_reads,
+             board.moving_reads - first_moving);
+    if (board.register_reads - first_reads != issued)
+      fail($sformatf("the scoreboard took %0d of %0d register reads", board.register_reads - first_reads, issued));
+    if (board.moving_reads == first_moving)
+      fail("no register read met a moving value");
+    axi_write(BACKOFF, 16);
+  endtask
+
+  // E0 reserved when its PIN register is written, then refused
+  task automatic run_pin_while_reserved();
+    int held;
+    int other;
+    int injected;
+    int pinned;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(BACKOFF, 8);
+
+    // refused by a negative acknowledgment from E
+    neighbour[E].answer = ANSWER_HOLD;
+    held = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 20);
+    wait_held(E, 1);
+    if (board.req_packets[E][$][1:0] != 0)
+      fail("the reserve from W0 did not claim E0");
+    axi_write(pin_address(4 * E), pin_value(1, W, 1, 0));
+    step(10);
+    neighbour[W].refused.delete();
+    neighbour[E].release_held(0);
+    wait_refused(W, held);
+    other = neighbour[W].add_stream(2, far_tile(E, 2), far_tile(W, 2), 10);
+    wait_held(E, 1);
+    if (board.req_packets[E][$][1:0] != 1)
+      fail($sformatf("a reserve after the refusal claimed E%0d, expected E1 beside the pinned E0",
+                     board.req_packets[E][$][1:0]));
+    pinned = neighbour[W].add_pinned(1, 20);
+    wait_done(pinned);
+    if (model.streams[pinned].out != 4 * E || model.streams[pinned].fate != DONE)
+      fail("the pinned stream from W1 did not pass on E0 after the refusal");
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].release_held(1);
+    wait_done(other);
+    wait_quiet();
+    axi_write(pin_address(4 * E), 0);
+    step(12);
+
+    // the refused injection lane retries and must leave the pinned E0 alone
+    neighbour[E].answer = ANSWER_HOLD;
+    injected = source.add_stream(0, xy(4, 2), 30);
+    wait_held(E, 1);
+    if (board.req_packets[E][$][1:0] != 0)
+      fail("the reserve from injection lane 0 did not claim E0");
+    axi_write(INJ_PIN, 4'b0100);
+    axi_write(pin_address(4 * E), pin_value(1, L, 2, 0));
+    step(10);
+    neighbour[E].release_held(0);
+    wait_held(E, 1);
+    if (board.req_packets[E][$][1:0] != 1)
+      fail($sformatf("the retry of injection lane 0 claimed E%0d, expected E1 beside the pinned E0",
+                     board.req_packets[E][$][1:0]));
+    pinned = source.add_stream(2, 0, 20);
+    wait_done(pinned);
+    if (model.streams[pinned].out != 4 * E || model.streams[pinned].fate != DONE)
+      fail("the pinned stream from injection lane 2 did not pass on E0 after the refusal");
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].release_held(1);
+    wait_done(injected);
+    wait_quiet();
+    axi_write(pin_address(4 * E), 0);
+    axi_write(INJ_PIN, 0);
+    step(12);
+
+    // refused because E falls
+    neighbour[E].answer = ANSWER_HOLD;
+    held = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 20);
+    wait_held(E, 1);
+    if (board.req_packets[E][$][1:0] != 0)
+      fail("the reserve from W0 did not claim E0");
+    axi_write(pin_address(4 * E), pin_value(1, W, 1, 0));
+    step(10);
+    neighbour[W].refused.delete();
+    neighbour[E].up_drive = 0;
+    step(20);
+    if (!neighbour[W].was_refused(held))
+      fail("the reserve on E0 was not refused when E fell");
+    pinned = neighbour[W].add_pinned(1, 20);
+    step(20);
+    neighbour[E].answer = ANSWER_ACK;
+    neighbour[E].up_drive = 1;
+    wait_links();
+    other = neighbour[W].add_stream(2, far_tile(E, 2), far_tile(W, 2), 10);
+    wait_done(pinned);
+    wait_done(other);
+    if (model.streams[pinned].out != 4 * E || model.streams[pinned].fate != DONE)
+      fail("the pinned stream from W1 did not pass on E0 after the link came back");
+    if (model.streams[other].out != 4 * E + 1)
+      fail($sformatf("a reserve after the link came back took lane %0d, expected E1 beside the pinned E0",
+                     model.streams[other].out));
+    axi_write(pin_address(4 * E), 0);
+    axi_write(BACKOFF, 16);
+    step(12);
+    wait_quiet();
+    check_credits(E);
+  endtask
+
+  task automatic drop_link(int port, int cycles);
+    neighbour[port].up_drive = 0;
+    step(cycles);
+    neighbour[port].up_drive = 1;
+  endtask
+
+  // link-up from a neighbour low for one or two cycles
+  task automatic run_link_glitch();
+    int cut [3];
+    int beside;
+    int carried;
+    int probe;
+    clear_pins();
+    bring_up(HERE);
+    for (int cycles = 1; cycles <= 2; cycles++) begin
+      // on W in mid-traffic, lanes fed from W end with abort markers
+      sink.every[1] = 2;
+      cut[0] = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 200);
+      cut[1] = neighbour[W].add_stream(1, HERE, xy(1, 2), 200);
+      cut[2] = neighbour[W].add_stream(2, xy(2, 4), xy(0, 2), 200);
+      beside = source.add_stream(0, xy(3, 2), 200);
+      for (int k = 0; k < 3; k++)
+        wait_out(cut[k], 20);
+      drop_link(W, cycles);
+      for (int k = 0; k < 3; k++) begin
+        wait_done(cut[k]);
+        if (model.streams[cut[k]].fate != ABORTED)
+          fail($sformatf("stream %0d cut by a %0d-cycle drop of W did not end with an abort marker", cut[k], cycles));
+      end
+      wait_done(beside);
+      if (model.streams[beside].fate != DONE)
+        fail($sformatf("the injected stream beside W was cut by a %0d-cycle drop of W", cycles));
+      sink.every[1] = 1;
+      wait_links();
+      wait_quiet();
+      check_credits(E);
+      check_credits(W);
+
+      // on E in mid-traffic, lanes into E are released and their feeders discard
+      neighbour[E].ready_pct = 50;
+      carried = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 200);
+      beside = source.add_stream(1, xy(5, 2), 150);
+      wait_out(carried, 20);
+      wait_out(beside, 20);
+      drop_link(E, cycles);
+      for (int wait_cycles = 0; !neighbour[W].lane_idle(0) || !source.lane_idle(1); wait_cycles++) begin
+        if (wait_cycles > 600)
+          fail($sformatf("streams cut by a %0d-cycle drop of E were not discarded", cycles));
+        step();
+      end
+      if (model.streams[carried].fate != DROPPED || model.streams[beside].fate != DROPPED)
+        fail($sformatf("streams into E ended with fates %0d and %0d after a %0d-cycle drop, expected dropped",
+                       model.streams[carried].fate, model.streams[beside].fate, cycles));
+      neighbour[E].ready_pct = 100;
+      wait_links();
+      wait_quiet();
+      check_credits(E);
+
+      // while idle
+      drop_link(cycles == 1 ? N : S, cycles);
+      wait_links();
+      check_credits(cycles == 1 ? N : S);
+
+      // while E0 waits for credits that the drop discards
+      neighbour[E].credit_lag = 40;
+      carried = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 6);
+      wait_done(carried);
+      step(4);
+      drop_link(E, cycles);
+      neighbour[E].credit_lag = 3;
+      wait_links();
+      probe = neighbour[W].add_stream(1, xy(4, 2), xy(1, 2), 10);
+      wait_done(probe);
+      if (model.streams[probe].out != 4 * E)
+        fail($sformatf("the first reserve after a %0d-cycle drop of E took lane %0d, expected the drained E0",
+                       cycles, model.streams[probe].out));
+      wait_quiet();
+    end
+  endtask
+
+  // random values on every field whose valid is low, under abort markers and
+  // on tdest after the first beat. The specification defines none of the
+  // tile's outputs while their valid is low, so only the ejection beat of an
+  // abort marker is checked for its word of zeros, tlast and tuser.
+  task automatic run_valid_low_data();
+    int aborts = 0;
+    int markers = 0;
+    clear_pins();
+    bring_up(HERE);
+    for (int p = 0; p < 4; p++)
+      neighbour[p].random_idle = 1;
+    source.random_idle = 1;
+    for (int l = 0; l < 4; l++)
+      aborts -= model.ej_aborts[l];
+    for (int l = 0; l < 4; l++)
+      markers -= neighbour[S].markers[l];
+
+    // reserves and responses cross ports whose idle fields change every cycle
+    neighbour[E].nacks_first = 2;
+    for (int l = 0; l < 4; l++) begin
+      void'(neighbour[W].add_stream(l, HERE, far_tile(W, l), 30, 5 + 4 * l));
+      void'(neighbour[N].add_stream(l, xy(2, 0), far_tile(N, l), 30, l < 2 ? 8 + l : -1));
+      void'(source.add_stream(l, l < 3 ? xy(3 + l, 2) : xy(2, 4), 25 + l));
+    end
+    void'(neighbour[E].add_stream(0, xy(0, 2), xy(4, 2), 40));
+    wait_quiet();
+    void'(neighbour[E].add_stream(1, HERE, xy(5, 2), 20, 2));
+    void'(neighbour[S].add_stream(2, HERE, xy(2, 1), 12, 11));
+    void'(neighbour[W].add_stream(0, HERE, xy(1, 2), 12));
+    wait_quiet();
+
+    for (int l = 0; l < 4; l++)
+      aborts += model.ej_aborts[l];
+    for (int l = 0; l < 4; l++)
+      markers += neighbour[S].markers[l];
+    $display("%0d abort beats left ls_out and %0d abort markers left on S with random words under them", aborts,
+             markers);
+    if (aborts != 6 || markers != 2)
+      fail($sformatf("%0d abort beats and %0d abort markers on S, expected 6 and 2", aborts, markers));
+    for (int index = 16; index < 20; index++)
+      axi_check(counter_address(index));
+    for (int p = 0; p < 4; p++)
+      neighbour[p].random_idle = 0;
+    source.random_idle = 0;
+  endtask
+
   initial begin
     step();
     while (now < 24)
@@ -2532,11 +2901,15 @@ module houndfish_tb;
       "workload": run_workload();
       "latency": run_latency();
       "collide": run_collide();
-      "loopback": run_loopback();
+      "loopback": begin
+        run_loopback();
+        run_valid_low_data();
+      end
       "pinned": begin
         run_pinned();
         run_pinned_ejection_ends();
         run_pin_while_busy();
+        run_pin_while_reserved();
       end
       "rclk_reset": begin
         run_rclk_reset();
@@ -2551,16 +2924,28 @@ module houndfish_tb;
         run_link_down();
         run_orphan_reserve();
         run_down_link_refusal();
+        run_link_glitch();
       end
-      "registers": run_registers();
+      "registers": begin
+        run_registers();
+        run_counter_reads();
+      end
       "tid_reuse": run_tid_reuse();
-      "lane_reuse": run_lane_reuse();
+      "lane_reuse": begin
+        run_lane_reuse();
+        run_free_cycle();
+      end
       "down_link_refusal": run_down_link_refusal();
       "short_rclk_reset": run_short_rclk_reset();
       "pclk_reset_credits": run_pclk_reset_credits();
       "orphan_reserve": run_orphan_reserve();
       "pinned_ejection_ends": run_pinned_ejection_ends();
       "pin_while_busy": run_pin_while_busy();
+      "free_cycle": run_free_cycle();
+      "counter_reads": run_counter_reads();
+      "pin_while_reserved": run_pin_while_reserved();
+      "link_glitch": run_link_glitch();
+      "valid_low_data": run_valid_low_data();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
