@@ -177,6 +177,65 @@ if {$::env(ECO_REPAIR)} {
     }
     swap_rounds $setup_margin $hold_margin $slvt_cap
 
+    # late capture clocks
+    # Hold misses on input ports whose data path holds only the slowest
+    # flavours come from capture registers clocked well after the port's
+    # reference register, behind a slow branch of the tree. The leaf buffer
+    # and the buffer above it on such a register's clock path take the faster
+    # flavour where that helps the miss and adds no failing endpoint in
+    # either check. A register file's clock pins share one net, so its read
+    # clock stands for both. A swap keeps the outline and the wires of the
+    # tree.
+    proc clock_buffers_of {pin_name} {
+        set buffers {}
+        set cell [get_cells -of_objects [get_pins $pin_name]]
+        set pin [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+        if {![llength $pin]} {
+            set pin [get_pins -quiet -of_objects $cell -filter "name == rclk"]
+        }
+        for {set level 0} {$level < 2 && [llength $pin]} {incr level} {
+            set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {![llength $driver_pin]} break
+            set driver [get_cells -of_objects $driver_pin]
+            if {![string match BUF* [get_property $driver ref_name]]} break
+            lappend buffers $driver
+            set pin [get_pins -quiet -of_objects $driver -filter "direction == input"]
+        }
+        return $buffers
+    }
+
+    set clock_swaps 0
+    set tried {}
+    foreach entry [failing_paths min fast 0] {
+        set end_name [lindex $entry 0]
+        if {[string first / $end_name] < 0} continue
+        foreach cell [clock_buffers_of $end_name] {
+            set buffer [get_full_name $cell]
+            if {[dict exists $tried $buffer]} continue
+            dict set tried $buffer 1
+            set master [get_property $cell ref_name]
+            set parts [flavor_of $master]
+            if {![llength $parts] || [lindex $parts 1] eq "SL"} continue
+            set target [lindex $parts 0]_ASAP7_75t_[dict get {R L L SL} [lindex $parts 1]]
+            set end_pin [get_pins $end_name]
+            set before [get_property $end_pin slack_min]
+            set setup_before [llength [failing_paths max slow 0]]
+            set hold_before [llength [failing_paths min fast 0]]
+            replace_cell $cell $target
+            if {[get_property $end_pin slack_min] <= $before
+                    || [llength [failing_paths max slow 0]] > $setup_before
+                    || [llength [failing_paths min fast 0]] > $hold_before} {
+                replace_cell $cell $master
+            } else {
+                incr clock_swaps
+                incr ::slvt_cells [expr {[string match *_SL $target] - [string match *_SL $master]}]
+            }
+        }
+    }
+    utl::info FLW 958 "ECO: $clock_swaps clock buffers swapped to a faster flavour,\
+        [llength [failing_paths max slow 0]] setup and [llength [failing_paths min fast 0]] hold endpoints failing."
+    swap_rounds $setup_margin $hold_margin $slvt_cap
+
     # buffers and sizing
     # Slew and capacitance need drivers sized up or buffers, and only what
     # the swaps leave of setup and hold goes that way too, because every new
