@@ -193,23 +193,76 @@ the tile around the register files but not inside them.
 Hand-off views
 --------------
 
-The views below are produced by ``make handoff`` once the layout is complete,
-for both the 1.08 GHz base and the 1.12 GHz revision.
+``make handoff`` writes the views of both steppings, each from its own final
+database and constraints and into a folder of its own.
 
-===========  ========  ================================================================
-View         Format    Content
-===========  ========  ================================================================
-layout       GDS       routed tile merged with the standard cells, macros as abstracts
-abstract     LEF       outline, pin order with layers and positions, obstructions,
-                       supply pins on M9
-timing       Liberty   interface timing of the tile at the sign-off corners
-netlist      Verilog   gate-level netlist with scan chains stitched and the macros as
-                       instances
-parasitics   SPEF      extraction of the routed layout
-constraints  SDC       ``func`` and ``shift`` modes
-pin order    text      every signal pin with its edge, order, layer and centre, written
-                       by ``make pin-order``
-===========  ========  ================================================================
+=========  ========  ============================  ===============================  ================================
+Stepping   ``rclk``  Folder                        Constraints                      Parasitics
+=========  ========  ============================  ===============================  ================================
+base       1.08 GHz  ``build/handoff/base``        the project's SDC                sign-off run in
+                                                                                    ``build/signoff/full``
+revision   1.12 GHz  ``build/handoff/revision``    the SDC with the revision's      sign-off run in
+                                                   periods (892.857 ps and          ``build/signoff/revision_full``
+                                                   1,785.714 ps)
+=========  ========  ============================  ===============================  ================================
+
+Each folder holds the files below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 37 35
+
+   * - File
+     - Content
+     - How it is made
+   * - ``houndfish.gds``
+     - routed tile merged with the standard cells, macros as abstracts
+     - copy of the stepping's final GDS
+   * - ``houndfish.lef``
+     - outline, pins with their layers and positions, obstructions, supply
+       pins on M9
+     - ``write_abstract_lef`` on the final database
+   * - ``houndfish.v``
+     - gate-level netlist with the scan chains stitched and the macros as
+       instances, without fill, tap and decap cells
+     - ``write_verilog`` on the final database
+   * - ``houndfish_slow.lib``, ``houndfish_fast.lib``
+     - interface timing of the tile in the ``func`` mode at SS and at FF
+     - ``write_timing_model`` on the final database and the flow's
+       extraction, in a session of its own for each corner
+   * - ``houndfish_SS.spef``, ``houndfish_FF.spef``, ``houndfish_TT.spef``
+     - parasitics of the routed layout at each sign-off corner
+     - copies of the sign-off run's extraction
+   * - ``houndfish_func.sdc``, ``houndfish_shift.sdc``
+     - constraints of each mode in plain SDC
+     - the stepping's SDC read with the final database, the flow's extraction
+       at SS and FF and the tree built, then ``write_sdc``, in a session of
+       its own for each mode
+
+The pin order is the same for both steppings, and ``make pin-order`` writes
+it once into ``build/handoff``.
+
+Each Liberty view is written with only its own corner loaded, because with
+both loaded the fast view took the slow clock-to-output delays. The views are
+written without the SDC's driving cell on the inputs, so the chip timing
+supplies the input transitions from its own drivers.
+
+The SPEF files are the extraction that sign-off times the stepping with,
+made with the kit's extraction rules and the via resistances of the sign-off
+IR check. ASAP7 has one set of rules, so the three files hold the same values.
+``make handoff`` stops with a message when one of them is missing, so
+``make signoff`` must have run on the same databases first. It also stops when
+the ``*DESIGN`` line of a file does not name the design of the database.
+
+The SDC files are written by OpenSTA from the constraints as read, so they
+need none of the project's Tcl and no mode variable. Every port delay is given
+port by port against the clock pin of the register nearest the mean arrival
+of its clock at both corners (``-reference_pin``), and the clocks are
+propagated. Times are in ps and loads in fF, as the first line states. The
+``func`` file holds ``scan_en`` and ``test_mode`` at 0, and the ``shift`` file
+holds them at 1 with every clock at 100 MHz. Each file is read back with the
+netlist view alone in a fresh session, where it must give no message and the
+clock periods of the stepping's SDC.
 
 The SDC constrains the mesh ports at 65% and the sample bus at 55% of their
 periods, which is tighter than the required budgets so that two copies close

@@ -151,16 +151,36 @@ $(REVISION_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(REVISION_DIR)/cons
 	cp $(REVISION_RESULTS)/6_1_fill.sdc $(REVISION_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=$(REVISION) do-6_report do-gds
 
-# hand-off views of the routed and repaired block
-# Each corner's timing view is written in a session of its own.
+# hand-off views of both steppings
+# Each stepping's views go to a folder of their own. Every timing view and
+# every mode's SDC is written in a session of its own, and each SDC is then
+# read back in a fresh one. The SPEF of each corner is copied from the
+# stepping's sign-off run, which extracts one per corner.
 HANDOFF_DIR := $(CURDIR)/build/handoff
-HANDOFF_RUN = $(ORFS_CHECK) run FLOW_VARIANT=$(ECO_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
-	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=$(CURDIR)/constraints/houndfish.sdc FREE_TEST_PINS=0
+HANDOFF_PARASITICS ?= $(CURDIR)/build/signoff/full/parasitics
+HANDOFF_REVISION_PARASITICS ?= $(CURDIR)/build/signoff/revision_full/parasitics
+HANDOFF_RUN = $(ORFS_CHECK) run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl FREE_TEST_PINS=0
 
-handoff: $(ECO_RESULTS)/6_final.gds
-	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_RUN) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
-	$(HANDOFF_RUN) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+HANDOFF_BASE = $(HANDOFF_RUN) FLOW_VARIANT=$(ECO_VARIANT) HANDOFF_VIEWS=$(HANDOFF_DIR)/base \
+	HANDOFF_SDC=$(CURDIR)/constraints/houndfish.sdc HANDOFF_SPEF=$(HANDOFF_PARASITICS)
+HANDOFF_REVISION = $(HANDOFF_RUN) FLOW_VARIANT=$(REVISION) HANDOFF_VIEWS=$(HANDOFF_DIR)/revision \
+	HANDOFF_SDC=$(REVISION_DIR)/constraints/houndfish.sdc HANDOFF_SPEF=$(HANDOFF_REVISION_PARASITICS)
+
+# $(call handoff_views,folder,session)
+define handoff_views
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(2) CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
+	$(2) CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+	$(2) CORNERS="slow fast" HANDOFF_MODE=func RUN_LOG_NAME_STEM=handoff_func
+	$(2) CORNERS="slow fast" HANDOFF_MODE=shift RUN_LOG_NAME_STEM=handoff_shift
+	$(2) CORNERS=slow HANDOFF_CHECK=func RUN_LOG_NAME_STEM=handoff_check_func
+	$(2) CORNERS=slow HANDOFF_CHECK=shift RUN_LOG_NAME_STEM=handoff_check_shift
+endef
+
+handoff: $(ECO_RESULTS)/6_final.gds $(REVISION_RESULTS)/6_final.gds
+	$(call handoff_views,$(HANDOFF_DIR)/base,$(HANDOFF_BASE))
+	$(call handoff_views,$(HANDOFF_DIR)/revision,$(HANDOFF_REVISION))
 
 # sign-off reads the routed databases and GDS, so it builds them first
 signoff: final eco
