@@ -234,7 +234,96 @@ if {$::env(ECO_REPAIR)} {
     }
     utl::info FLW 958 "ECO: $clock_swaps clock buffers swapped to a faster flavour,\
         [llength [failing_paths max slow 0]] setup and [llength [failing_paths min fast 0]] hold endpoints failing."
+
+    # A hold miss that the capture side cannot clear may take a later launch
+    # clock, from the slower flavour of the launch register's leaf buffer and
+    # the buffer above it, under the same conditions.
+    set launch_swaps 0
+    set tried {}
+    foreach entry [failing_paths min fast 0] {
+        lassign $entry end_name outputs
+        if {[string first / $end_name] < 0} continue
+        set launch {}
+        foreach pin_name $outputs {
+            set launch [clock_buffers_of $pin_name]
+            if {[llength $launch]} break
+        }
+        foreach cell $launch {
+            set buffer [get_full_name $cell]
+            if {[dict exists $tried $buffer]} continue
+            dict set tried $buffer 1
+            set master [get_property $cell ref_name]
+            set parts [flavor_of $master]
+            if {![llength $parts] || [lindex $parts 1] eq "R"} continue
+            set target [lindex $parts 0]_ASAP7_75t_[dict get {SL L L R} [lindex $parts 1]]
+            set end_pin [get_pins $end_name]
+            set before [get_property $end_pin slack_min]
+            set setup_before [llength [failing_paths max slow 0]]
+            set hold_before [llength [failing_paths min fast 0]]
+            replace_cell $cell $target
+            if {[get_property $end_pin slack_min] <= $before
+                    || [llength [failing_paths max slow 0]] > $setup_before
+                    || [llength [failing_paths min fast 0]] > $hold_before} {
+                replace_cell $cell $master
+            } else {
+                incr launch_swaps
+                incr ::slvt_cells [expr {[string match *_SL $target] - [string match *_SL $master]}]
+            }
+        }
+    }
+    utl::info FLW 959 "ECO: $launch_swaps launch clock buffers swapped to a slower flavour,\
+        [llength [failing_paths max slow 0]] setup and [llength [failing_paths min fast 0]] hold endpoints failing."
     swap_rounds $setup_margin $hold_margin $slvt_cap
+
+    # slew by driver flavour
+    # A faster flavour of a net's driver drives harder, so a slew miss on
+    # its net can go without new cells. The swap stays if the net's slew
+    # misses fall and no endpoint starts failing.
+    proc slew_pins {} {
+        set report [file join $::env(REPORTS_DIR) 6_eco_slew.rpt]
+        report_check_types -max_slew -violators > $report
+        set pins {}
+        set channel [open $report]
+        foreach line [split [read $channel] \n] {
+            if {[string match *VIOLATED* $line]} {
+                lappend pins [lindex $line 0]
+            }
+        }
+        close $channel
+        return [lsort -unique $pins]
+    }
+    set slew_swaps 0
+    for {set round 0} {$round < 2} {incr round} {
+        set drivers {}
+        foreach pin_name [slew_pins] {
+            set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+            if {[llength $driver_pin]} {
+                dict set drivers [get_full_name [get_cells -of_objects $driver_pin]] [get_cells -of_objects $driver_pin]
+            }
+        }
+        set swapped 0
+        dict for {name cell} $drivers {
+            set master [get_property $cell ref_name]
+            set parts [flavor_of $master]
+            if {![llength $parts] || [lindex $parts 1] eq "SL"} continue
+            set target [lindex $parts 0]_ASAP7_75t_[dict get {R L L SL} [lindex $parts 1]]
+            set misses_before [llength [slew_pins]]
+            set setup_before [llength [failing_paths max slow 0]]
+            set hold_before [llength [failing_paths min fast 0]]
+            replace_cell $cell $target
+            if {[llength [slew_pins]] >= $misses_before
+                    || [llength [failing_paths max slow 0]] > $setup_before
+                    || [llength [failing_paths min fast 0]] > $hold_before} {
+                replace_cell $cell $master
+            } else {
+                incr swapped
+                incr ::slvt_cells [expr {[string match *_SL $target] - [string match *_SL $master]}]
+            }
+        }
+        incr slew_swaps $swapped
+        if {!$swapped} break
+    }
+    utl::info FLW 960 "ECO: $slew_swaps drivers swapped to a faster flavour for slew, [llength [slew_pins]] slew misses left."
 
     # buffers and sizing
     # Slew and capacitance need drivers sized up or buffers, and only what

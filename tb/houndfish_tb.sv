@@ -381,7 +381,9 @@ module houndfish_tb;
     sink.tlast = ls_out_tlast;
     sink.tid = ls_out_tid;
     sink.tuser = ls_out_tuser;
-    sink.in_reset = now >= rrst_low_t + 2 && now <= rrst_high_t + 3;
+    // flops power up anywhere, so the cycles ahead of the first reset are
+    // ignored as well as the reset itself
+    sink.in_reset = now <= rrst_high_t + 3 && (now >= rrst_low_t + 2 || rrst_low_t == 1);
     sink.sample();
 
     source.tready = ls_in_tready;
