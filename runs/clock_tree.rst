@@ -168,3 +168,23 @@ repaired base of the third routing run:
 The gated and free branches of ``rclk`` meet in the mean (0.9 ps apart), but
 the gated branches spread twice as wide, and their earliest pins set the
 spread of 70.7 ps (7.6% of the period).
+
+On the repaired base of the fourth routing run (2f97131, ECO of cb0b5ac),
+after 14 leaf buffers were moved and 5 leaves split:
+
+.. code-block:: text
+
+   clock            pins      min      max     mean   spread
+   rclk            17017    315.3    406.2    369.4     90.9
+   rclk gated      11776    315.3    406.2    374.5     90.9
+   rclk free        5241    340.9    377.6    357.8     36.7
+   pclk              326    376.1    384.2    379.7      8.1
+   sclk              262    147.9    162.0    151.5     14.1
+
+The gated branches now arrive 16.7 ps after the free ones on average, and the
+spread of ``rclk`` grew to 90.9 ps (9.8% of the period). A moved leaf buffer
+hangs farther from its parent, and the parent nets of the gated branches
+were not rebalanced, so the fix of the clock slew cost skew. That skew comes
+out of the setup margin of paths from free to gated registers, which the
+1.12 GHz revision needs. The worst clock pin slew at TT fell from 104.8 to
+34.7 ps.

@@ -113,3 +113,75 @@ of the crossbar lanes.
    * - detailed route
      - 1 h 48 min, 8 iterations
      - 2 h 11 min, 9 iterations
+
+Fourth routing run (2f97131)
+----------------------------
+
+The rebuild from the floorplan carries the power grid of the Power grid
+record, the clock leaf fix of the Clock trees record and slew repair before
+routing. Placement repaired slew and load with 20% margins (21 slew and one
+load miss, 37 buffers). After the timing repairs of route_prepare.tcl, a first
+global route gave the parasitics for a slew repair with a 30% margin:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 124 slew violations.
+   [INFO RSZ-0039] Resized 34 instances.
+   [INFO RSZ-0038] Inserted 164 buffers in 96 nets.
+
+The slew report on global-route parasitics was empty after it, and the
+stage's own global route ended with 0 overflow (1,032 mm). On the same
+parasitics, with the slow corner only, setup read -11.4 ps on north mesh
+inputs. Detailed routing took 2 h 15 min on 12 threads and ended clean
+after eight iterations (42,834, 8,744, 7,218, 341, 29, 3, 3 and 0
+violations), with 867 mm of wire and 1,063,318 vias.
+
+The flow's final report reads setup -47.5 ps on the scan enable tree, which
+sign-off holds at 0 in func, and hold -10.5 ps at FF on north mesh inputs
+and register-file inputs. The hold misses come from capture registers
+clocked up to 47 ps after the port's reference register: the level-6 net
+above them (``clknet_6_53_0_rclk_regs``) also drives the clock buffers of two
+register files 40 um to the west, which slows its eleven leaves. Their data
+paths hold only RVT hold buffers, so no data-path swap is left. The ECO stage
+therefore gives the leaf buffer and the buffer above it on such a register's
+clock path the faster flavour where that helps and adds no failing endpoint.
+
+.. code-block:: text
+
+   [INFO FLW-0955] ECO round 0: 26 swaps for setup, 86 for hold, 0 setup and 32 hold endpoints failing.
+   [INFO FLW-0958] ECO: 11 clock buffers swapped to a faster flavour, 0 setup and 1 hold endpoints failing.
+   [INFO FLW-0951] ECO: 124 threshold voltage swaps, 0 cells added or resized.
+
+The repaired base reads setup +10.1 ps and hold -0.9 ps in the flow's
+report, the hold miss on one read address input of a register file
+(estimate). On the flow's SPEF, one corner per session, no signal pin
+exceeds 320 ps at SS, TT or FF (178, 70 and 73 before), and the worst clock
+pin slew at TT is 34.7 ps (104.8 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Repaired base (fecda03)
+     - Repaired base (2f97131, ECO of cb0b5ac)
+   * - setup WNS at SS, flow
+     - +11.9 ps
+     - +10.1 ps
+   * - hold WNS at FF, flow
+     - +2.2 ps
+     - -0.9 ps, 1 endpoint
+   * - signal pins over 320 ps, SS / TT / FF
+     - 178 / 70 / 73
+     - 0 / 0 / 0
+   * - worst clock pin slew at TT
+     - 104.8 ps
+     - 34.7 ps
+   * - cells, utilization, SLVT
+     - 82,074, 51.9%, 18.9%
+     - 82,474, 52.4%, 18.9%
+   * - ECO swaps
+     - 150
+     - 113 on data paths, 11 on clock buffers
+   * - detailed route
+     - 2 h 11 min, 9 iterations
+     - 2 h 15 min, 8 iterations

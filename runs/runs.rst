@@ -266,3 +266,51 @@ from the register-file model.
      - n/a
      - 28 of 30 and 18 of 20 mutants caught, 99.5% of lines and 98.5% of
        branches covered
+   * - power grid options on the third sign-off database
+     - 2f97131
+     - static drop only (scripts/grid_drop.tcl)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Power grid. VSS 58.6 to 17.6 mV and VDD 28.0 to 11.0 mV with the
+       chosen grid (estimate).
+   * - clock tree and global route of the closure rebuild
+     - 2f97131
+     - global route after slew repair on global-route parasitics
+     - -11.4 (global route, SS only)
+     - -61.0
+     - repaired before global route
+     - 0
+     - n/a
+     - 164 buffers added by the slew repair
+     - n/a
+     - Routing, Fourth routing run (2f97131)
+   * - routed base of the closure rebuild (fourth routing run)
+     - 2f97131
+     - detailed route (no violation after eight iterations), fill, final
+       report
+     - -47.5 (scan enable tree, held at 0 in func)
+     - -862.2
+     - -10.5
+     - 0
+     - 0 (router)
+     - 82,474 (SLVT 18.9%)
+     - utilization 52.4%
+     - Routing, Fourth routing run (2f97131)
+   * - ECO on the fourth routed base
+     - 325aad7
+     - 126 swaps (113 data-path cells, 11 capture and 1 launch clock
+       buffers, 1 driver for slew), no new wires, final report, GDS
+     - +10.1 (flow's report)
+     - 0
+     - +2.0 (flow's report)
+     - 0
+     - 0 (router)
+     - 82,474 (SLVT 18.9%)
+     - utilization 52.4%
+     - Routing, Fourth routing run (2f97131). No slew miss at SS, TT or FF
+       and 34.7 ps worst clock slew at TT on the flow's SPEF.
