@@ -234,3 +234,46 @@ the port pairs held to 892.857 ps less 27.8 ps of uncertainty (worst margin
 320.7 ps, south to north). The whole revision sign-off with this
 configuration was not run, and runs/signoff.csv has no figures for
 houndfish-revision until ``make signoff SIGNOFF_ARGS=--record`` runs.
+
+Revision on the rebuilt base
+----------------------------
+
+``make revision`` on the repaired base of the fourth routing run (ECO stage
+of 325aad7) made 156 threshold voltage swaps for setup at 892.857 ps and no
+other change::
+
+    [INFO FLW-0955] ECO round 0: 149 swaps for setup, 0 for hold, 4 setup and 0 hold endpoints failing.
+    [INFO FLW-0955] ECO round 3: 1 swaps for setup, 0 for hold, 0 setup and 0 hold endpoints failing.
+    [INFO FLW-0951] ECO: 156 threshold voltage swaps, 0 cells added or resized.
+
+Its full sign-off (``signoff run signoff/houndfish_revision.toml --record``,
+out folder build/signoff/revision_full) gave::
+
+    SIGNOFF FAIL houndfish-revision (not signed off): 28 passed; failed: clocks;
+    not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision
+   * - setup WNS at SS, hold WNS at FF
+     - +10.7 ps at 892.9 ps, +1.1 ps
+   * - frozen
+     - 11 of 11 items, 0 changes (placement and V7 to M9 included)
+   * - ``changed_cells_pct``
+     - 0.187 (156 resized of 83,642, none added, removed or moved)
+   * - SLVT share (``make checks-revision``)
+     - 18.7% (15,633 of 83,642)
+   * - static drop, VDD / VSS (estimate)
+     - 1.63% / 2.61%
+   * - power on the workload at TT (estimate)
+     - 143.7 mW
+   * - port register skew, rclk at SS
+     - 54.1 ps against 44.6 ps, 128 of 3,026 port registers over
+
+The port register skew is the base's, since the revision keeps its tree, and
+it stands in signoff/pending for both configurations. The own checks on the
+revision's database passed: the four-state run on its netlist, all 18 chains
+shifting, and the measurements, with the worst port pair N to S at 496.3 of
+865.1 ps.

@@ -314,3 +314,29 @@ from the register-file model.
      - utilization 52.4%
      - Routing, Fourth routing run (2f97131). No slew miss at SS, TT or FF
        and 34.7 ps worst clock slew at TT on the flow's SPEF.
+   * - fourth sign-off run, on the ECO database of 325aad7
+     - 325aad7
+     - whole sign-off with --record, SIGNOFF FAIL (27 checks pass, clocks
+       fails on the port register skew at SS)
+     - +10.4 (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 83,642 placed (SLVT 18.6%, ``make measure``)
+     - utilization 52.6%
+     - Sign-off runs, Fourth run. IR drop 1.58% and 2.53% (estimate),
+       139.5 mW (estimate), no slew miss, clock slew 35.0 ps at TT, port
+       register skew 54.1 ps at SS against 46.3 ps.
+   * - 1.12 GHz revision on the fourth base, and its sign-off
+     - 325aad7
+     - 156 swaps, whole sign-off with --record, SIGNOFF FAIL (28 checks
+       pass, clocks fails on the port register skew at SS)
+     - +10.7 at 892.9 ps (sign-off)
+     - 0
+     - +1.1 (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 83,642 placed (SLVT 18.7%)
+     - 0.19% of the cells changed
+     - ECO on the routed base, Revision on the rebuilt base

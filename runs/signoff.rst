@@ -227,3 +227,82 @@ of 139.3 mW. The IR drop is computed at that power, not at 1.5 mW per
 register file as the specification assumes. The worst slack of paths into and
 out of the register files is not reported by the run, since none of its
 worst paths touches them.
+
+Fourth run
+----------
+
+The fourth run (``signoff run --record``, out folder build/signoff/full)
+judged the closure rebuild: the database of the fourth routing run
+(2f97131) repaired by the ECO stage of 325aad7, with the bench of 325aad7::
+
+    SIGNOFF FAIL houndfish (not signed off): 27 passed; failed: clocks;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The three classes that the third run left open now pass. The only miss is
+the port register skew of ``rclk`` at SS::
+
+    fail port_skew/func/SS/rclk: 0.054081 ns (at most 0.046296),
+    u_local_port.g_lane[3].u_inject/beat_data[0]$_DFF_P_/CLK at 0.3153,
+    mean 0.3694; 115 of 3026 port registers over
+
+At TT (39.2 ps) and FF (31.3 ps) it is within the limit. It was 41.8 ps on
+the third run's database. The rebuilt tree spreads ``rclk`` over 90.9 ps at SS
+against 70.7 ps (Clock trees, Insertion spread), and the earliest port
+registers hang on the gated beat clock of injection lane 3, whose leaf buffer
+was moved to its sinks by the leaf fix. It stands in signoff/pending. The
+pending list held no row when the run started, so the verdict is FAIL and
+not OPEN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Third run
+     - Fourth run
+   * - setup WNS at SS (func)
+     - +11.9 ps
+     - +10.4 ps
+   * - hold WNS at FF (func)
+     - +0.7 ps
+     - +1.1 ps
+   * - signal pins over 320 ps
+     - 178 (worst 488 ps)
+     - 0 (worst 319.2 ps at SS)
+   * - clock pin slew at TT
+     - 104.8 ps on 13 pins
+     - 35.0 ps
+   * - port register skew, rclk at SS
+     - 41.8 ps
+     - 54.1 ps (limit 46.3 ps)
+   * - static drop, VDD / VSS (estimate)
+     - 3.99% / 8.38%
+     - 1.58% / 2.53% (11.1 / 17.7 mV)
+   * - power on the workload at TT (estimate)
+     - 139.3 mW
+     - 139.5 mW
+   * - placed cells, utilization
+     - 83,242, 52.4%
+     - 83,642, 52.6%
+   * - wire, vias
+     - 864.7 mm, 1,055,796
+     - 867.0 mm, 1,063,318
+   * - lines, branches covered
+     - 99.5%, 98.5%
+     - 99.7%, 98.8%
+   * - gatesim
+     - 24 of 24
+     - 24 of 24
+
+The power splits into 89.6 mW for the register files (estimate), 19.9 mW
+sequential, 15.3 mW combinational and 14.7 mW in the clock network; 99.5 mW
+is internal, 20.3 mW switching and 1.8 mW leakage. The drop figures are
+computed at 7.46 mW per register file, as in the third run. The DRC deck
+ran on 68 of 340 windows and found no marker outside the 18 rules that stock
+blocks break too.
+
+The project's own checks passed on the same database (``make checks
+checks-bad checks-revision check-pin-order check-pin-order-bad``): the
+four-state run on the RTL and the final netlist, all 18 chains shifting on
+the final netlist, the measurements (starting utilization 46.2%, SLVT 18.6%,
+worst port pair N to S 506.2 of 898.1 ps), the pin order as committed, and
+each failing case.
