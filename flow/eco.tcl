@@ -273,6 +273,129 @@ if {$::env(ECO_REPAIR)} {
     }
     utl::info FLW 959 "ECO: $launch_swaps launch clock buffers swapped to a slower flavour,\
         [llength [failing_paths max slow 0]] setup and [llength [failing_paths min fast 0]] hold endpoints failing."
+
+    # port register skew
+    # The specification's clock limits hold the registers on port paths
+    # within 5% of the period of the mean clock arrival at every corner, and
+    # the slow corner binds. On the rebuilt base the gated branches of a few
+    # lanes (the beat clock of injection lane 3, the data clock of west lane
+    # 3, part of the head clock of ejection lane 3) reach their registers up
+    # to 54 ps before the mean, from the root buffer under their clock gate.
+    # A slower flavour of that root buffer, and then of its leaves, delays
+    # the whole branch evenly (9 and 7 ps at SS for BUFx12). A buffer is
+    # taken only if every port register below it arrives before the mean,
+    # so a branch is never pushed past the mean, and the swap stays if no
+    # endpoint starts failing in either check. Times are read at the slow
+    # corner, midway between early and late, as the port budgets count them.
+    # The mean arrival comes from the same procedure that sets the port
+    # budgets in constraints/houndfish.sdc, which the written SDC leaves out.
+    if {[info commands ::clock_arrival::measure] eq ""} {
+        source /opt/signoff/sdc.tcl
+    }
+    set port_pins {}
+    set inputs [get_ports -quiet [lsearch -all -inline -not -regexp \
+        [lmap port [all_inputs] {get_full_name $port}] {^(rclk|pclk|sclk)$}]]
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        dict set port_pins [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        dict set port_pins [get_full_name [get_cells -of_objects $pin]] 1
+    }
+
+    # the slow corner's arrival at each clock pin of a clock, and their mean
+    proc slow_arrivals {clock} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        set times {}
+        dict for {pin corners} $pins {
+            if {[dict exists $corners slow]} {
+                dict set times $pin [sta::time_sta_ui [dict get $corners slow]]
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / max(1, [dict size $times])}]
+        return [list $times $mean]
+    }
+
+    # the buffers above a clock pin, leaf first, up to the first other cell
+    proc clock_chain {pin} {
+        set chain {}
+        for {set level 0} {$level < 12} {incr level} {
+            set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+            if {![llength $driver_pin]} break
+            set driver [get_cells -of_objects $driver_pin]
+            if {![string match BUF* [get_property $driver ref_name]]} break
+            lappend chain [get_full_name $driver]
+            set pin [get_pins -quiet -of_objects $driver -filter "direction == input"]
+        }
+        return $chain
+    }
+
+    set port_margin 6
+    set skew_swaps 0
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        set limit [expr {0.05 * [get_property [get_clocks $clock] period] - $port_margin}]
+        set tried {}
+        for {set round 0} {$round < 4} {incr round} {
+            lassign [slow_arrivals $clock] times mean
+            set below {}
+            set early {}
+            dict for {pin time} $times {
+                set cell_name [get_full_name [get_cells -of_objects $pin]]
+                if {![dict exists $port_pins $cell_name]} continue
+                set chain [clock_chain $pin]
+                foreach buffer $chain {
+                    dict lappend below $buffer $time
+                }
+                if {$time < $mean - $limit} {
+                    lappend early [list $time $cell_name $chain]
+                }
+            }
+            utl::info FLW 961 "ECO: $clock round $round, [llength $early] port registers more than\
+                [format %.1f $limit] ps before the mean of [format %.1f $mean] ps."
+            if {![llength $early]} break
+
+            # the buffer nearest the root whose port registers all arrive
+            # before the mean and that has a slower flavour left
+            set candidates {}
+            foreach entry [lsort -real -index 0 $early] {
+                foreach buffer [lreverse [lindex $entry 2]] {
+                    if {[dict exists $tried $buffer]} continue
+                    if {[tcl::mathfunc::max {*}[dict get $below $buffer]] >= $mean} continue
+                    set parts [flavor_of [get_property [get_cells $buffer] ref_name]]
+                    if {![llength $parts] || [lindex $parts 1] eq "R"} continue
+                    if {$buffer ni $candidates} {
+                        lappend candidates $buffer
+                    }
+                    break
+                }
+            }
+            if {![llength $candidates]} break
+            set swapped 0
+            foreach buffer $candidates {
+                dict set tried $buffer 1
+                set cell [get_cells $buffer]
+                set master [get_property $cell ref_name]
+                set target [lindex [flavor_of $master] 0]_ASAP7_75t_[dict get {SL L L R} [lindex [flavor_of $master] 1]]
+                set setup_before [llength [failing_paths max slow 0]]
+                set hold_before [llength [failing_paths min fast 0]]
+                replace_cell $cell $target
+                if {[llength [failing_paths max slow 0]] > $setup_before
+                        || [llength [failing_paths min fast 0]] > $hold_before} {
+                    replace_cell $cell $master
+                    utl::info FLW 962 "ECO: $buffer kept as $master, $target fails timing."
+                } else {
+                    incr swapped
+                    incr skew_swaps
+                    incr ::slvt_cells [expr {[string match *_SL $target] - [string match *_SL $master]}]
+                    utl::info FLW 963 "ECO: $buffer $master to $target for port register skew."
+                }
+            }
+            if {!$swapped} break
+        }
+    }
+    utl::info FLW 964 "ECO: $skew_swaps clock buffers swapped to a slower flavour for port register skew,\
+        [llength [failing_paths max slow 0]] setup and [llength [failing_paths min fast 0]] hold endpoints failing."
     swap_rounds $setup_margin $hold_margin $slvt_cap
 
     # slew by driver flavour

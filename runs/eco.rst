@@ -277,3 +277,50 @@ it stands in signoff/pending for both configurations. The own checks on the
 revision's database passed: the four-state run on its netlist, all 18 chains
 shifting, and the measurements, with the worst port pair N to S at 496.3 of
 865.1 ps.
+
+Port register skew
+------------------
+
+The fourth sign-off runs of both steppings failed one item,
+``port_skew/func/SS/rclk``: 54.1 ps against 46.3 ps (base) and 44.6 ps
+(revision). The registers on port paths were read from the ECO database of
+325aad7 with sign-off's SS parasitics (OpenROAD, SS Liberty only, the
+project's SDC; the port registers as the fan-out of every data input and the
+fan-in of every output, 3,026 on ``rclk``, the same count as sign-off's).
+Those that arrive early fall into whole gated branches, each behind its own
+clock gate, a root buffer and eight leaves::
+
+    branch (gate, root buffer)                     port registers   arrival at SS
+    injection lane 3 beat clock                    64               315.3 to 316.9 ps
+    west port lane 3 data clock                    64               321.6 to 323.4 ps
+    ejection lane 3 head clock, two of its leaves  18               325.3 to 331.8 ps
+    mean of all 17,017 rclk register pins                           369.4 ps
+
+Every branch arrives early as a whole, so the fix is at its root buffer. A
+slower flavour of a BUFx12 delays its whole subtree evenly: in the same
+session, the root buffer of injection lane 3 from LVT to RVT moved the
+branch from 315.3 to 324.1 ps, and its eight leaves then to 331.2 ps.
+
+The ECO stage (flow/eco.tcl, "port register skew") now does this after the
+clock swaps for hold and before the last swap rounds: it reads the slow
+corner's arrivals with the same procedure that sets the port budgets, finds
+the port registers more than 5% of the period less 6 ps before the mean,
+and takes for each the buffer nearest the root whose port registers all
+arrive before the mean and that has a slower flavour left. A swap stays if
+no endpoint starts failing in either check. On the fourth routed base::
+
+    [INFO FLW-0961] ECO: rclk round 0, 275 port registers more than 40.3 ps before the mean of 369.4 ps.
+    [INFO FLW-0961] ECO: rclk round 1, 64 port registers more than 40.3 ps before the mean of 369.6 ps.
+    [INFO FLW-0961] ECO: rclk round 2, 0 port registers more than 40.3 ps before the mean of 369.6 ps.
+    [INFO FLW-0964] ECO: 14 clock buffers swapped to a slower flavour for port register skew, 0 setup and 0 hold endpoints failing.
+    [INFO FLW-0951] ECO: 141 threshold voltage swaps, 0 cells added or resized.
+
+Six root buffers (injection lane 3 beat clock, west lane 3 data clock,
+ejection lane 3 head and stream clocks, injection lane 2 head clock,
+ejection lane 2 stream clock) and the eight leaves of injection lane 3's beat
+clock took RVT. The flow's final report is unchanged at setup +10.1 ps (SS)
+and hold +2.0 ps (FF). A swap changes no wire, so sign-off's SS parasitics of
+the fourth run still hold: read with them, the earliest port register of
+``rclk`` is now injection lane 0's ``beat_data[43]`` at 330.0 ps against a
+mean of 369.6 ps, a port register skew of 39.6 ps (limit 46.3 ps, 44.6 ps for
+the revision). This figure is the project's own reading, not sign-off's.
