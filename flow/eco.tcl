@@ -177,6 +177,12 @@ if {$::env(ECO_REPAIR)} {
     }
     swap_rounds $setup_margin $hold_margin $slvt_cap
 
+    # clock tree cells
+    # A revision keeps the base's clock tree, its cells' masters included
+    # ([frozen] clock_tree in the revision's configuration), so the three
+    # clock buffer steps below swap nothing there and only report.
+    set clock_cells_free [expr {!$revision}]
+
     # late capture clocks
     # Hold misses on input ports whose data path holds only the slowest
     # flavours come from capture registers clocked well after the port's
@@ -206,7 +212,11 @@ if {$::env(ECO_REPAIR)} {
 
     set clock_swaps 0
     set tried {}
-    foreach entry [failing_paths min fast 0] {
+    set hold_entries [failing_paths min fast 0]
+    if {!$clock_cells_free} {
+        set hold_entries {}
+    }
+    foreach entry $hold_entries {
         set end_name [lindex $entry 0]
         if {[string first / $end_name] < 0} continue
         foreach cell [clock_buffers_of $end_name] {
@@ -240,7 +250,11 @@ if {$::env(ECO_REPAIR)} {
     # the buffer above it, under the same conditions.
     set launch_swaps 0
     set tried {}
-    foreach entry [failing_paths min fast 0] {
+    set hold_entries [failing_paths min fast 0]
+    if {!$clock_cells_free} {
+        set hold_entries {}
+    }
+    foreach entry $hold_entries {
         lassign $entry end_name outputs
         if {[string first / $end_name] < 0} continue
         set launch {}
@@ -369,6 +383,9 @@ if {$::env(ECO_REPAIR)} {
                     }
                     break
                 }
+            }
+            if {!$clock_cells_free} {
+                set candidates {}
             }
             if {![llength $candidates]} break
             set swapped 0

@@ -188,3 +188,24 @@ were not rebalanced, so the fix of the clock slew cost skew. That skew comes
 out of the setup margin of paths from free to gated registers, which the
 1.12 GHz revision needs. The worst clock pin slew at TT fell from 104.8 to
 34.7 ps.
+
+After the ECO stage of c5d2ace, which gives six early gated branches a
+slower root buffer and injection lane 3's beat clock slower leaves too (ECO
+on the routed base, Port register skew), read the same way with the fourth
+sign-off run's SS parasitics (a swap changes no wire):
+
+.. code-block:: text
+
+   clock            pins      min      max     mean   spread
+   rclk            17017    330.0    406.2    369.6     76.2
+   rclk gated      11776    330.0    406.2    374.9     76.2
+   rclk free        5241    340.9    377.6    357.8     36.7
+   pclk              326    376.1    384.2    379.7      8.1
+   sclk              262    147.9    162.0    151.5     14.1
+
+The early end moved from 315.3 to 330.0 ps, and the spread of ``rclk`` fell
+from 90.9 to 76.2 ps. The gated branches still arrive 17.1 ps after the free
+ones on average: the ECO only delays branches that are early, and the late
+end (406.2 ps) is unchanged. Rebalancing the gated branches in the clock-tree
+stage itself, so that moved leaves are compensated at their parents, is left
+for a later rebuild; it needs a new detailed route.
