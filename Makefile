@@ -2,7 +2,7 @@ CONFIG  := signoff/houndfish.toml
 JOBS    ?= 8
 SIGNOFF := signoff run $(CONFIG) -j $(JOBS)
 
-.PHONY: ci ci-function ci-flow bench mutants coverage early model signoff clean
+.PHONY: ci ci-function ci-flow bench mutants coverage early model signoff release clean
 
 # The function checks and the flow run side by side. The four-state check
 # follows the flow, so that it always finds the synthesized netlist.
@@ -56,6 +56,23 @@ signoff: final eco revision
 	for run in full revision_full; do \
 		$(VERDICT) build/signoff/$$run/report.json 2>/dev/null || echo "build/signoff/$$run: no report"; \
 	done; \
+	exit $$status
+
+# release bars
+# signoff run --release judges both steppings against the release bars, and
+# compares their figures with runs/signoff.csv, which `make signoff
+# SIGNOFF_ARGS=--record` writes first. A release run writes no record, so the
+# two run side by side, each on half of JOBS.
+RELEASE_JOBS = $(shell echo $$(( ($(JOBS) + 1) / 2 )))
+
+release: final eco revision
+	status=0; \
+	signoff run $(CONFIG) -j $(RELEASE_JOBS) --release --out build/signoff/release > build/release.log 2>&1 & base=$$!; \
+	signoff run signoff/houndfish_revision.toml -j $(RELEASE_JOBS) --release --out build/signoff/release_revision \
+		> build/release_revision.log 2>&1 & revision=$$!; \
+	wait $$base || status=1; \
+	wait $$revision || status=1; \
+	tail -n 3 build/release.log build/release_revision.log; \
 	exit $$status
 
 clean:
