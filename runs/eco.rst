@@ -324,3 +324,30 @@ the fourth run still hold: read with them, the earliest port register of
 ``rclk`` is now injection lane 0's ``beat_data[43]`` at 330.0 ps against a
 mean of 369.6 ps, a port register skew of 39.6 ps (limit 46.3 ps, 44.6 ps for
 the revision). This figure is the project's own reading, not sign-off's.
+
+The revision runs the same ECO stage on the repaired base with its own SDC,
+so on c5d2ace it applied the port register skew step at its own period
+(44.6 ps less the 6 ps margin) and swapped 16 more clock buffers: the roots
+of the beat and head clocks of injection and ejection lane 0, and leaves of
+the stream clock of ejection lane 2 and of the west port's lane 3 data clock.
+``signoff run signoff/houndfish_revision.toml --only frozen`` then failed::
+
+    fail clock_tree: 16 changes: clkbuf_0_u_local_port.g_lane[0].u_eject.h_clk
+    (was BUFx12_ASAP7_75t_L on ... at 7.452 136.62 R0, is BUFx12_ASAP7_75t_R
+    on ... at 7.452 136.62 R0), ... and 11 more
+
+``[frozen] clock_tree`` holds the masters of the base's tree cells as well as
+their places and sinks. Since 3f76fe6 a revision's ECO swaps no clock tree
+cell: the capture, launch and port register skew steps only report there.
+The revision rebuilt at 3f76fe6 made 157 threshold voltage swaps on data
+paths and none on the tree::
+
+    [INFO FLW-0961] ECO: rclk round 0, 129 port registers more than 38.6 ps before the mean of 369.6 ps.
+    [INFO FLW-0964] ECO: 0 clock buffers swapped to a slower flavour for port register skew, 0 setup and 0 hold endpoints failing.
+    [INFO FLW-0951] ECO: 157 threshold voltage swaps, 0 cells added or resized.
+
+The 129 registers lie within the revision's limit of 44.6 ps, but within its
+6 ps margin, in the flow's parasitics; with sign-off's SS parasitics the
+base's tree gives 39.6 ps. The base's ECO database rebuilt at 3f76fe6 is
+byte-identical to that of c5d2ace (database, DEF and netlist; the GDS differs
+only in its dates), since the change acts only in a revision.

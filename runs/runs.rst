@@ -340,3 +340,43 @@ from the register-file model.
      - 83,642 placed (SLVT 18.7%)
      - 0.19% of the cells changed
      - ECO on the routed base, Revision on the rebuilt base
+   * - ECO with the port register skew step, on the fourth routed base
+     - c5d2ace
+     - 141 swaps (14 of them clock buffers to RVT for port register skew:
+       six roots of gated branches and the eight leaves of injection lane
+       3's beat clock), no new wires, final report, GDS
+     - +10.1 (flow's report)
+     - 0
+     - +2.0 (flow's report)
+     - 0
+     - 0 (router)
+     - 82,474 (SLVT 18.9%)
+     - utilization 52.4%
+     - ECO on the routed base, Port register skew. rclk port register skew
+       39.6 ps at SS with the fourth run's parasitics (own reading).
+   * - fifth sign-off run, on the ECO database of c5d2ace
+     - c5d2ace
+     - whole sign-off with --record, SIGNOFF PASS (28 checks pass)
+     - +10.4 (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 83,642 placed (SLVT 18.6%, ``make measure``)
+     - utilization 52.6%
+     - Sign-off runs, Fifth run. Port register skew 39.6 ps at SS against
+       46.3 ps, IR drop 1.58% and 2.52% (estimate), 139.5 mW (estimate),
+       no slew miss, clock slew 35.0 ps at TT.
+   * - 1.12 GHz revision on the base of c5d2ace, and its sign-off
+     - 3f76fe6 (revision), ce9758f (run)
+     - 157 swaps on data paths, none on the clock tree; whole sign-off
+       with --record, SIGNOFF PASS (29 checks pass)
+     - +10.1 at 892.9 ps (sign-off)
+     - 0
+     - +1.3 (sign-off)
+     - 0
+     - 0, DRC and LVS pass
+     - 83,642 placed (SLVT 18.7%)
+     - 0.19% of the cells changed
+     - Sign-off runs, Fifth run; ECO on the routed base, Port register
+       skew. Port register skew 39.6 ps against 44.6 ps.

@@ -306,3 +306,123 @@ four-state run on the RTL and the final netlist, all 18 chains shifting on
 the final netlist, the measurements (starting utilization 46.2%, SLVT 18.6%,
 worst port pair N to S 506.2 of 898.1 ps), the pin order as committed, and
 each failing case.
+
+Fifth run
+---------
+
+The fifth run (``signoff run signoff/houndfish.toml -j 8 --record``, out
+folder build/signoff/full, from a clean clone of c5d2ace whose build/ kept the
+stages with unchanged inputs) judged the closure rebuild's routed base (the
+fourth routing run, 2f97131) repaired by the ECO stage of c5d2ace, which adds
+the port register skew step (ECO on the routed base, Port register skew). The
+ECO database that 3f76fe6 and later build is byte-identical to it::
+
+    SIGNOFF PASS houndfish: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The pending list was empty. The clocks item that failed the fourth run::
+
+    port_skew/func/SS/rclk 0.039561 ns (at most 0.046296),
+    u_local_port.g_lane[0].u_inject/beat_data[43]$_DFF_P_/CLK at 0.33,
+    mean 0.3696; 0 of 3026 port registers over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run
+     - Fifth run
+   * - setup WNS at SS (func)
+     - +10.4 ps
+     - +10.4 ps
+   * - hold WNS at FF (func)
+     - +1.1 ps
+     - +1.3 ps
+   * - port register skew, rclk at SS / TT / FF
+     - 54.1 / 39.2 / 31.3 ps
+     - 39.6 / 30.1 / 26.2 ps (limit 46.3 ps)
+   * - clock pin slew at TT
+     - 35.0 ps
+     - 35.0 ps
+   * - signal pins over 320 ps
+     - 0 (worst 319.2 ps at SS)
+     - 0 (worst 319.2 ps at SS)
+   * - static drop, VDD / VSS (estimate)
+     - 1.58% / 2.53%
+     - 1.58% / 2.52% (11.1 / 17.6 mV)
+   * - power on the workload at TT (estimate)
+     - 139.5 mW
+     - 139.5 mW
+   * - placed cells, utilization
+     - 83,642, 52.6%
+     - 83,642, 52.6%
+   * - wire, vias
+     - 867.0 mm, 1,063,318
+     - 867.0 mm, 1,063,318
+   * - gatesim, mutants, coverage
+     - 24 of 24; 28 of 30, 18 of 20; 99.7%, 98.8%
+     - 24 of 24; 28 of 30, 18 of 20; 99.7%, 98.8%
+
+The power splits into 89.6 mW for the register files (estimate), 19.9 mW
+sequential, 15.3 mW combinational and 14.7 mW in the clock network; 99.5 mW
+is internal, 20.3 mW switching and 1.8 mW leakage. runs/signoff.csv holds the
+run's 17 figures.
+
+The revision's fifth run (``signoff run signoff/houndfish_revision.toml -j 7
+--record``, out folder build/signoff/revision_full, at ce9758f) judged
+``make revision`` on that base as built at 3f76fe6 (157 threshold voltage
+swaps on data paths, none on the clock tree)::
+
+    SIGNOFF PASS houndfish-revision: 29 passed; not applicable: antenna,
+    rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision, fourth run
+     - Revision, fifth run
+   * - setup WNS at SS (func), at 892.9 ps
+     - +10.7 ps
+     - +10.1 ps
+   * - hold WNS at FF (func)
+     - +1.1 ps
+     - +1.3 ps
+   * - port register skew, rclk at SS (limit 44.6 ps)
+     - 54.1 ps
+     - 39.6 ps (30.1 at TT, 26.2 at FF)
+   * - frozen
+     - 11 of 11, 0 changes
+     - 11 of 11, 0 changes
+   * - goals
+     - 10 of 10
+     - 10 of 10 (changed_cells_pct 0.1877: 157 resized of 83,642)
+   * - static drop, VDD / VSS (estimate)
+     - 1.63% / 2.61%
+     - 1.63% / 2.59% (11.4 / 18.1 mV)
+   * - power on the workload at TT (estimate)
+     - 143.7 mW
+     - 143.7 mW
+   * - signal slew, clock slew at TT
+     - 0 over (319.2 ps), 35.0 ps
+     - 0 over (319.2 ps), 35.0 ps
+
+The project's own checks passed on both final databases (``make checks
+checks-bad checks-revision check-pin-order check-pin-order-bad``, the same
+commands as ``make signoff``): the four-state run on the RTL and both final
+netlists (111 control output bits known), all 18 chains shifting on both,
+the measurements (base: starting utilization 46.2%, SLVT 18.6%, 15,578 of
+83,642, worst port pair N to S 506.2 of 898.1 ps; revision: SLVT 18.7%,
+15,634 of 83,642, worst pair N to S 496.3 of 865.1 ps), the pin order as
+committed (3,578 pins), and each failing case.
+
+The two runs and the checks were started by hand from a clean clone, with
+the commands that ``make signoff`` runs, because the first ``make signoff``
+was given ``--record --release`` together, which signoff refuses ("CI and
+releases compare figures with the record; write it in a run of your own").
+The clone's build/ was the kept build folder, whose stages up to the routed
+base (the fourth routing run) had unchanged inputs. The base's ECO stage was
+built at c5d2ace as a test variant and copied to the ``eco`` variant with its
+content stamp; at 3f76fe6 it was built again as another variant, which gave
+the same database, DEF and netlist byte for byte, and the revision was built
+on that.

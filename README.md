@@ -14,7 +14,8 @@ pipeline stage of the 260-bit fronthaul sample bus on its own clock.
 <img src="runs/images/route_layout.png" width="360" alt="routed tile, M4 to M7 and the M9 straps">
 
 The routed and repaired tile of the closure rebuild (routed from 2f97131,
-ECO stage of 325aad7): M4 in blue, M5 in green, M6 in orange, M7 in red (the
+ECO stage of 325aad7; the later ECO stages swap threshold voltages only and
+change no wire): M4 in blue, M5 in green, M6 in orange, M7 in red (the
 crossbar's vertical bundles in the centre, the grid's straps on a 10.8 um
 pitch and the denser straps over the two rows of register files) and the M9
 supply straps in grey. runs/images/place_units.png shows the placement by
@@ -30,45 +31,49 @@ register-file model). Older figures stand in the table of runs in runs/.
 
 | Target | Specification | 1.08 GHz base | Run | 1.12 GHz revision | Run |
 |---|---|---|---|---|---|
-| setup at SS, every mode | slack at least 0 | +10.4 ps | fourth sign-off run, 325aad7 | +10.7 ps at 892.9 ps | revision sign-off, 325aad7 |
-| hold at FF, every mode | slack at least 0 | +1.1 ps | fourth sign-off run, 325aad7 | +1.1 ps | revision sign-off, 325aad7 |
-| clock relations | `pclk` = `rclk`/2 synchronous, `sclk` asynchronous | 0 unlisted crossings | fourth sign-off run, 325aad7 | 0 unlisted crossings | revision sign-off, 325aad7 |
-| port delays | mesh 35%, stream port 45%, AXI4-Lite 50%, sample bus 45% | met: output setup +72.4 ps, output hold +46.6 ps at SS | fourth sign-off run, 325aad7 | met: output setup +60.9 ps, output hold +46.6 ps at SS | revision sign-off, 325aad7 |
-| port paths of two abutting copies | within one period | worst pair N to S, 506.2 of 898.1 ps | `make measure`, 325aad7 | worst pair N to S, 496.3 of 865.1 ps | `make checks-revision`, 325aad7 |
-| port register skew, `rclk` | at most 5% of the period (46.3 ps) | 54.1 ps at SS (miss), 39.2 ps at TT, 31.3 ps at FF | fourth sign-off run, 325aad7 | 54.1 ps at SS (miss, limit 44.6 ps) | revision sign-off, 325aad7 |
-| data word per hop, lane buffer empty | at most 4 cycles | 4 | bench, fourth sign-off run, 325aad7 | logic frozen | revision sign-off, 325aad7 |
-| reserve packet per hop | at most 4 cycles | 4 | bench, fourth sign-off run, 325aad7 | logic frozen | revision sign-off, 325aad7 |
-| sample bus | exactly 1 `sclk` cycle | 1 | bench, fourth sign-off run, 325aad7 | logic frozen | revision sign-off, 325aad7 |
-| link throughput, one output link | 256 bits per cycle | 256 | bench, fourth sign-off run, 325aad7 | logic frozen | revision sign-off, 325aad7 |
-| modes | functional, and scan shift at 100 MHz | shift setup +5,474 ps at SS, hold +1.1 ps at FF | fourth sign-off run, 325aad7 | shift setup +5,474 ps at SS, hold +1.1 ps at FF | revision sign-off, 325aad7 |
-| full scan | every flop on a chain | 18 chains shift on the final netlist | `make checks`, 325aad7 | 18 chains shift | `make checks-revision`, 325aad7 |
-| SLVT share | at most 32% of cells | 18.6% | `make measure`, 325aad7 | 18.7% | `make checks-revision`, 325aad7 |
-| outline aspect | within 1.2 | 1.17 (die 197.325 x 168.326 um) | fourth sign-off run, 325aad7 | outline frozen | revision sign-off, 325aad7 |
-| die area, locked at RTL freeze | 33,150 to 33,215 um2 | 33,214.9 um2 | fourth sign-off run, 325aad7 | outline frozen | revision sign-off, 325aad7 |
-| starting utilization | 46% | 46.2% | `make measure`, 325aad7 | outline frozen | revision sign-off, 325aad7 |
-| pin sides and mirroring | mesh ports on their own edges and mirrored, stream port and AXI4-Lite west, sample bus in north and out south | 3,578 pins on their edges, 1,420 mirrored pairs, as in doc/pin_order.txt | `make check-pin-order`, 325aad7 | pins and pin order frozen | revision sign-off, 325aad7 |
-| layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | fourth sign-off run, 325aad7 | V7 to M9 frozen | revision sign-off, 325aad7 |
-| static IR drop (estimate) | at most 3% per rail at 1.5 mW per SRAM | VDD 1.58%, VSS 2.53% at 7.46 mW per register file | fourth sign-off run, 325aad7 | VDD 1.63%, VSS 2.61% | revision sign-off, 325aad7 |
-| changed instances | at most 4% in the revision | | | 156 swaps, 0 added, removed or moved: 0.19% of 83,642 cells | revision sign-off, 325aad7 |
-| cells | about 50,000 placed, at most 100,000 (locked) | 71,125 synthesized, 83,642 placed | fourth sign-off run, 325aad7 | 83,642 placed, none added | revision sign-off, 325aad7 |
-| signal slew | at most 320 ps | 0 pins over, worst 319.2 ps at SS | fourth sign-off run, 325aad7 | 0 pins over, worst 319.2 ps at SS | revision sign-off, 325aad7 |
-| clock slew at TT | at most 60 ps | 35.0 ps | fourth sign-off run, 325aad7 | 35.0 ps | revision sign-off, 325aad7 |
-| DRC, LVS and routing | no class of error beyond a stock block's | pass | fourth sign-off run, 325aad7 | pass | revision sign-off, 325aad7 |
-| gate-level bench | every run passes on both netlists | 24 of 24 | fourth sign-off run, 325aad7 | 24 of 24 | revision sign-off, 325aad7 |
-| coverage | 90% of lines and of branches | 99.7% and 98.8% | fourth sign-off run, 325aad7 | 99.7% and 98.8% | revision sign-off, 325aad7 |
-| mutants | 85% of all, 70% of control | 28 of 30, 18 of 20 | fourth sign-off run, 325aad7 | 28 of 30, 18 of 20 | revision sign-off, 325aad7 |
-| power, workload at TT (estimate) | none given | 139.5 mW | fourth sign-off run, 325aad7 | 143.7 mW | revision sign-off, 325aad7 |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass, clocks fails on the port register skew at SS | fourth sign-off run, 325aad7 | SIGNOFF FAIL, 28 checks pass (frozen and goals among them), clocks fails on the port register skew at SS | revision sign-off, 325aad7 |
+| setup at SS, every mode | slack at least 0 | +10.4 ps | fifth sign-off run, c5d2ace | +10.1 ps at 892.9 ps | revision sign-off, ce9758f |
+| hold at FF, every mode | slack at least 0 | +1.3 ps | fifth sign-off run, c5d2ace | +1.3 ps | revision sign-off, ce9758f |
+| clock relations | `pclk` = `rclk`/2 synchronous, `sclk` asynchronous | 0 unlisted crossings | fifth sign-off run, c5d2ace | 0 unlisted crossings | revision sign-off, ce9758f |
+| port delays | mesh 35%, stream port 45%, AXI4-Lite 50%, sample bus 45% | met: output setup +74.2 ps, output hold +55.8 ps at SS | fifth sign-off run, c5d2ace | met: output setup +62.6 ps, output hold +55.8 ps at SS | revision sign-off, ce9758f |
+| port paths of two abutting copies | within one period | worst pair N to S, 506.2 of 898.1 ps | `make measure`, c5d2ace | worst pair N to S, 496.3 of 865.1 ps | `make checks-revision`, 3f76fe6 |
+| port register skew, `rclk` | at most 5% of the period (46.3 ps; 44.6 ps in the revision) | 39.6 ps at SS, 30.1 ps at TT, 26.2 ps at FF | fifth sign-off run, c5d2ace | 39.6 ps at SS, 30.1 ps at TT, 26.2 ps at FF | revision sign-off, ce9758f |
+| data word per hop, lane buffer empty | at most 4 cycles | 4 | bench, fifth sign-off run, c5d2ace | 4 | revision sign-off, ce9758f |
+| reserve packet per hop | at most 4 cycles | 4 | bench, fifth sign-off run, c5d2ace | 4 | revision sign-off, ce9758f |
+| sample bus | exactly 1 `sclk` cycle | 1 | bench, fifth sign-off run, c5d2ace | 1 | revision sign-off, ce9758f |
+| link throughput, one output link | 256 bits per cycle | 256 | bench, fifth sign-off run, c5d2ace | 256 | revision sign-off, ce9758f |
+| modes | functional, and scan shift at 100 MHz | shift setup +5,474 ps at SS, hold +1.3 ps at FF | fifth sign-off run, c5d2ace | shift setup +5,474 ps at SS, hold +1.3 ps at FF | revision sign-off, ce9758f |
+| full scan | every flop on a chain | 18 chains shift on the final netlist | `make checks`, c5d2ace | 18 chains shift | `make checks-revision`, 3f76fe6 |
+| SLVT share | at most 32% of cells | 18.6% (15,578 of 83,642) | `make measure`, c5d2ace | 18.7% (15,634 of 83,642) | `make checks-revision`, 3f76fe6 |
+| outline aspect | within 1.2 | 1.17 (die 197.325 x 168.326 um) | fifth sign-off run, c5d2ace | outline frozen | revision sign-off, ce9758f |
+| die area, locked at RTL freeze | 33,150 to 33,215 um2 | 33,214.9 um2 | fifth sign-off run, c5d2ace | outline frozen | revision sign-off, ce9758f |
+| starting utilization | 46% | 46.2% | `make measure`, c5d2ace | outline frozen | revision sign-off, ce9758f |
+| pin sides and mirroring | mesh ports on their own edges and mirrored, stream port and AXI4-Lite west, sample bus in north and out south | 3,578 pins on their edges, 1,420 mirrored pairs, as in doc/pin_order.txt | `make check-pin-order`, c5d2ace | pins and pin order frozen | revision sign-off, ce9758f |
+| layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | fifth sign-off run, c5d2ace | V7 to M9 frozen | revision sign-off, ce9758f |
+| static IR drop (estimate) | at most 3% per rail at 1.5 mW per SRAM | VDD 1.58%, VSS 2.52% at 7.46 mW per register file | fifth sign-off run, c5d2ace | VDD 1.63%, VSS 2.59% | revision sign-off, ce9758f |
+| changed instances | at most 4% in the revision |  |  | 157 swaps, 0 added, removed or moved: 0.19% of 83,642 cells | revision sign-off, ce9758f |
+| cells | about 50,000 placed, at most 100,000 (locked) | 71,125 synthesized, 83,642 placed | fifth sign-off run, c5d2ace | 83,642 placed, none added | revision sign-off, ce9758f |
+| signal slew | at most 320 ps | 0 pins over, worst 319.2 ps at SS | fifth sign-off run, c5d2ace | 0 pins over, worst 319.2 ps at SS | revision sign-off, ce9758f |
+| clock slew at TT | at most 60 ps | 35.0 ps | fifth sign-off run, c5d2ace | 35.0 ps | revision sign-off, ce9758f |
+| DRC, LVS and routing | no class of error beyond a stock block's | pass | fifth sign-off run, c5d2ace | pass | revision sign-off, ce9758f |
+| gate-level bench | every run passes on both netlists | 24 of 24 | fifth sign-off run, c5d2ace | 24 of 24 | revision sign-off, ce9758f |
+| coverage | 90% of lines and of branches | 99.7% and 98.8% | fifth sign-off run, c5d2ace | 99.7% and 98.8% | revision sign-off, ce9758f |
+| mutants | 85% of all, 70% of control | 28 of 30, 18 of 20 | fifth sign-off run, c5d2ace | 28 of 30, 18 of 20 | revision sign-off, ce9758f |
+| power, workload at TT (estimate) | none given | 139.5 mW | fifth sign-off run, c5d2ace | 143.7 mW | revision sign-off, ce9758f |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | fifth sign-off run, c5d2ace | SIGNOFF PASS, 29 checks pass (frozen and goals among them) | revision sign-off, ce9758f |
 
-The fourth sign-off run judged the database of the fourth routing run
-(2f97131, the closure rebuild) repaired by the ECO stage of 325aad7. The
-revision's run judged `make revision`'s ECO on that database.
+The fifth sign-off run judged the routed base of the fourth routing run
+(2f97131, the closure rebuild) repaired by the ECO stage of c5d2ace; the ECO
+stage of 3f76fe6 and later builds the same database byte for byte. The
+revision's run judged `make revision` of 3f76fe6 on that database, with the
+checkout of ce9758f.
 
 ## Closed and open
 
-Nothing is signed off. The fourth sign-off run of the base gave SIGNOFF FAIL
-on one item, the port register skew of `rclk` at SS, which now stands in
-signoff/pending with its figure. The revision's run gave SIGNOFF FAIL on the same item against its own limit of 44.6 ps, and that row stands in signoff/pending too. Both runs started with an empty pending list.
+Both steppings are signed off. The fifth sign-off runs gave SIGNOFF PASS for
+`houndfish` (28 checks pass) and for `houndfish-revision` (29 checks pass,
+frozen and goals among them), with an empty pending list, and the project's
+own checks pass on both final databases (Sign-off runs, Fifth run). Release
+1.0 has not been made yet: `make release` runs the release bars of both.
 
 Closed: the interface specification and the plan, the design review table
 (R1 to R23), the protocol model (`make model`, three sizes pass), the full RTL
@@ -76,30 +81,23 @@ at `LANES` = 4, frozen at 7a3650c, the reference model and self-checking
 testbench (twelve runs, with the eleven sequences of R13 to R23 inside them),
 constraints for `func` and `shift`, the flow from synthesis through detailed
 routing, fill and GDS with 18 scan chains, three clock trees and the power
-grid to M9, the ECO stage of threshold voltage swaps, the hand-off views of
-both steppings and the pin order, and the project's own checks with their
-failing cases. The three classes that the third sign-off run left open are
-closed on the rebuilt base: static drop 1.58% and 2.53% per rail (Power
-grid), no signal slew over 320 ps at any corner, and 35.0 ps of clock slew at
-TT (Routing, Fourth routing run). Timing is met in every mode and corner of
-the base.
+grid to M9, the ECO stage, the hand-off views of both steppings and the pin
+order, and the project's own checks with their failing cases. On the rebuilt
+base: static drop 1.58% and 2.52% per rail (Power grid), no signal slew over
+320 ps at any corner, 35.0 ps of clock slew at TT (Routing, Fourth routing
+run), and a port register skew of 39.6 ps at SS (ECO on the routed base, Port
+register skew), where the fourth run had 54.1 ps. The 1.12 GHz revision
+changes 157 cells by threshold voltage swaps (0.19%), keeps the base's clock
+tree, placement and the supply layers V7 to M9, and meets setup by +10.1 ps
+at 892.9 ps.
 
 Open:
 
-- port register skew of `rclk` at SS: 54.1 ps against 46.3 ps, 115 of 3,026
-  port registers over (Sign-off runs, Fourth run). The rebuilt tree spreads
-  `rclk` over 90.9 ps at SS against 70.7 ps before, and `make measure` gives
-  an insertion range of 292.7 to 435.0 ps. Rebalancing the gated branches in
-  the clock-tree stage, or ECO swaps of the branch that clocks these
-  registers early, is the next step; either needs a new sign-off run of both
-  steppings.
-- the 1.12 GHz revision (`make revision`, 156 threshold voltage swaps on the
-  repaired base, 0.19% of the cells) meets setup (+10.7 ps at 892.9 ps) and
-  hold (+1.1 ps) and passes frozen (logic, ports, pins, pin order, outline,
-  clock tree, placement and the layers V7 to M9) and its goals on the
-  periods and the changed share, but fails the same port register skew
-  (54.1 ps against 44.6 ps). Its ECO keeps the base's tree, so the fix
-  belongs to the base.
+- the port register skew is met by delaying early gated branches in the ECO
+  stage (14 clock buffers of the base to RVT). The clock-tree stage itself
+  still leaves the gated branches 17.1 ps later than the free ones on average
+  and spreads `rclk` over 76.2 ps at SS (Clock trees, Insertion spread);
+  rebalancing them there needs a new detailed route.
 - four mutants survive the bench, none of which a legal stimulus within a
   short run can expose: an inverted clock at one buffer slot's clock gate,
   the reset term of one slot's gate enable, bit 25 of the `EJ_STREAMS`
@@ -115,7 +113,9 @@ Open:
   5.96 mW of its typical Liberty view plus the configuration's 1.5 mW, while
   the specification assumes 1.5 mW per SRAM. At 1.5 mW per register file the
   chosen grid gives 5.7 and 8.8 mV (Power grid).
-- release 1.0 has not been made, since neither stepping is signed off.
+- hold at FF has +1.3 ps in both steppings, on the north mesh input
+  `n_data_in[43]`; a block-level figure that leaves little for flat timing
+  at the top.
 
 ## Use
 
@@ -138,6 +138,7 @@ case `check-floorplan-bad`) and `signoff run --early` on the placed database.
 | `make pin-order`, `make check-pin-order`, `make check-pin-order-bad` | pin order of the ECO stage's database in build/handoff, its comparison with doc/pin_order.txt, and the failing case |
 | `make checks`, `make checks-bad`, `make checks-revision` | own checks: four-state reset, scan shift, measurements, and their failing cases; the same on the revision's database |
 | `make signoff` | builds both steppings to GDS, runs the sign-off of each (build/signoff/full and build/signoff/revision_full), the own checks on both final databases and the pin-order check, and prints both verdicts (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
+| `make release` | the release bars of both steppings (`signoff run --release`, build/signoff/release and build/signoff/release_revision), side by side, against the record that `make signoff SIGNOFF_ARGS=--record` wrote |
 
 The routed databases are not committed. `make eco` rebuilds the repaired
 base from a clean checkout (synthesis, floorplan, placement, clock trees,
