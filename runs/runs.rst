@@ -380,3 +380,16 @@ from the register-file model.
      - 0.19% of the cells changed
      - Sign-off runs, Fifth run; ECO on the routed base, Port register
        skew. Port register skew 39.6 ps against 44.6 ps.
+   * - release runs of both steppings
+     - db5eefe
+     - ``make release``: signoff run --release on both, SIGNOFF PASS
+       (houndfish 29 checks, houndfish-revision 30 checks, record among
+       them)
+     - +10.4; +10.1 at 892.9 ps
+     - 0
+     - +1.3
+     - 0
+     - 0, DRC and LVS pass
+     - 83,642 placed
+     - utilization 52.6%
+     - Sign-off runs, Release runs

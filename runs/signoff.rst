@@ -426,3 +426,29 @@ built at c5d2ace as a test variant and copied to the ``eco`` variant with its
 content stamp; at 3f76fe6 it was built again as another variant, which gave
 the same database, DEF and netlist byte for byte, and the revision was built
 on that.
+
+``make handoff`` then wrote the views of both steppings from these databases
+and the fifth runs' extraction (build/handoff/base and build/handoff/revision:
+GDS, LEF, netlist, Liberty at SS and FF, SPEF at SS, TT and FF, SDC for
+``func`` and ``shift``). Each written SDC read back in a fresh session with
+its periods (base ``func``: rclk 925.926, pclk 1,851.852, sclk 1,017.253 ps;
+revision ``func``: rclk 892.857, pclk 1,785.714 ps; ``shift``: 10,000 ps).
+The Liberty views differ by corner as they should: the clock-to-output of
+``n_data_out[20]`` starts its table at 555.2 ps at SS and 313.9 ps at FF in
+both steppings.
+
+Release runs
+------------
+
+``make release`` at db5eefe ran ``signoff run --release`` on both
+configurations side by side (``-j 7`` each, out folders
+build/signoff/release and build/signoff/release_revision), on the same
+databases as the fifth runs and against the record that they wrote::
+
+    SIGNOFF PASS houndfish: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    SIGNOFF PASS houndfish-revision: 30 passed; not applicable: antenna,
+    rebuilt, levels, faults
+
+The record check passed in both (19 and 20 figures within 2% of
+runs/signoff.csv), and every other check as in the fifth runs.

@@ -21,6 +21,20 @@ pitch and the denser straps over the two rows of register files) and the M9
 supply straps in grey. runs/images/place_units.png shows the placement by
 unit, with the register files in two rows on the north and south edges.
 
+## Release 1.0
+
+Release 1.0 (tag `v1.0`) delivers both steppings signed off. Its figures come
+from the fifth sign-off runs (base at c5d2ace, revision of 3f76fe6 judged at
+ce9758f), and `make release` at db5eefe gave:
+
+    SIGNOFF PASS houndfish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS houndfish-revision: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Rebuild from a clean checkout: `make signoff SIGNOFF_ARGS=--record`, then
+`make release`. The first builds both steppings to GDS (about 3 h 30 min to
+the repaired base, detailed routing pinned to 12 threads) and runs both
+sign-offs and the own checks; the second runs the release bars of both.
+
 ## Targets and results
 
 Each row is a target of the specification or a limit of the sign-off
@@ -72,8 +86,12 @@ checkout of ce9758f.
 Both steppings are signed off. The fifth sign-off runs gave SIGNOFF PASS for
 `houndfish` (28 checks pass) and for `houndfish-revision` (29 checks pass,
 frozen and goals among them), with an empty pending list, and the project's
-own checks pass on both final databases (Sign-off runs, Fifth run). Release
-1.0 has not been made yet: `make release` runs the release bars of both.
+own checks pass on both final databases (Sign-off runs, Fifth run). The
+release bars pass for both (`make release`, Sign-off runs, Release runs).
+These runs were made from a clean clone whose build/ kept the stages with
+unchanged inputs, so the routed base is that of the fourth routing run; a
+`make signoff` from an empty build/ (about 6 h with both sign-offs) was not
+run for this release.
 
 Closed: the interface specification and the plan, the design review table
 (R1 to R23), the protocol model (`make model`, three sizes pass), the full RTL
