@@ -339,3 +339,78 @@ the first place to look in the IR analysis.
 
 A later change to the architecture is reviewed in the same way before it is
 built.
+
+Clock-tree rebuild (release 1.1)
+--------------------------------
+
+The plan to rebuild the clock trees of the 1.08 GHz base in the clock-tree
+stage (Clock trees, Release 1.1) was reviewed in the same way before
+its runs. Each item names the run or record that answers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 34 19
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Answered by
+   * - C1
+     - Rerunning the clock-tree stage overwrites the only routed 1.0
+       databases, and both configurations name the same result paths.
+     - high
+     - The 1.1 trees are built in flow variants of their own (``base11b``),
+       so the 1.0 results are never overwritten. The build folder of 1.0
+       was not on the machine of these runs; the 1.0 base was rebuilt from
+       6505e0e to the routed stage (detailed routing through the same
+       iterations as its record) and to the unrepaired and repaired ECO
+       stages, and copied outside the checkout with its sign-off
+       extraction, to be kept until 1.1 is released.
+     - Clock trees, Release 1.1: diagnosis of the 1.0 tree
+   * - C2
+     - A failed or half-passed job must leave main building and judging 1.0.
+     - high
+     - flow/ and runs/signoff.csv on main keep 1.0's content until both
+       steppings pass on the new tree. The 1.1 flow changes are kept as
+       runs/clock_tree_1.1.patch (``git apply``), and the README says that
+       1.0 stays released.
+     - README, Release 1.1; runs/clock_tree_1.1.patch
+   * - C3
+     - The base's ECO clock steps swap clock buffers for any hold miss at
+       FF, which a new route undoes and the revision may not touch.
+     - high
+     - In the 1.1 flow the ECO stage's three clock steps only report
+       (``ECO_CLOCK_SWAPS=0``) and its slew step leaves clock net drivers
+       alone; hold is repaired once more on global-route parasitics in a
+       step of its own (flow/route_hold.tcl), with a gate of +5 ps at FF
+       before detailed routing. On ``base11b`` the ECO stage swapped no
+       clock cell; the gate read -0.5 ps (north mesh inputs), 5.5 ps short,
+       and stays open.
+     - Clock trees, Release 1.1: stage runs (hold gate at global route)
+   * - C4
+     - Smaller leaf buffers, larger clusters or delayed free branches raise
+       insertion, which the 5% derates charge to port paths (hold +1.3 ps,
+       revision setup +10.1 ps).
+     - medium
+     - Insertion is judged at every stage against 1.0's at the same stage:
+       the trunk is SLVT, the gated branches are sped up (hung higher)
+       where late, and only early gated branches get a delay buffer; larger
+       free clusters were tried (t12) and left out because they spread the
+       free branch. Routed, the mean ``rclk`` insertion fell from 369.5 to
+       324.5 ps at SS and from 219.0 to 204.8 ps at FF (sign-off
+       parasitics).
+     - Clock trees, Release 1.1: trials and stage runs (table 1.0 against
+       1.1)
+   * - C5
+     - scripts/clock_spread.tcl needs a SPEF; the stage gates need the
+       flow's own arrivals, and the clock wire estimates must follow the
+       routed clock layers.
+     - medium
+     - scripts/clock_tree_summary.tcl reads the arrivals as the port
+       budgets count them with whatever parasitics the session holds
+       (placement, global route or SPEF), for the stage gates and for
+       scripts/clock_tree_report.tcl. The routed 1.0 clock nets lie 87% on
+       M2 to M4, about 33 ohm/um by length against the 19.3 ohm/um of the
+       M5 estimate; the estimate is not yet changed (open).
+     - Clock trees, Release 1.1: diagnosis (clock wire layers)

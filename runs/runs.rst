@@ -393,3 +393,70 @@ from the register-file model.
      - 83,642 placed
      - utilization 52.6%
      - Sign-off runs, Release runs
+   * - 1.0 rebuilt on this machine, unrepaired (``ECO_REPAIR=0``)
+     - 6505e0e
+     - synthesis to detailed route (8 iterations: 42,834, 8,744, 7,218,
+       341, 29, 3, 3, 0 violations), ECO stage without repair, sign-off
+       ``--only parasitics,power``
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0 (router)
+     - 83,642 placed
+     - n/a
+     - Clock trees, Release 1.1: diagnosis of the 1.0 tree. ``rclk`` mean
+       369.5 ps at SS and 219.0 ps at FF, spread 90.9 ps, gated branches
+       +16.4 ps (sign-off parasitics); clock power 14.70 mW of 139.49 mW.
+   * - clock tree trials t0 to t16 on the 1.0 placement
+     - 6505e0e with runs/clock_tree_1.1.patch
+     - trees only, no repair (scripts/clock_tree_trial.tcl)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Clock trees, Release 1.1: trials at the clock-tree stage
+   * - 1.1 trees, variant ``base11b``
+     - 6505e0e with runs/clock_tree_1.1.patch
+     - clock-tree stage
+     - -1.4 (placement)
+     - -5.0
+     - -0.1 (placement)
+     - n/a
+     - n/a
+     - 80,370
+     - n/a
+     - Clock trees, Release 1.1: stage runs. ``rclk`` mean 341.7 ps at SS
+       and 212.3 ps at FF, spread 26.9 ps, gated branches -0.1 ps.
+   * - 1.1 trees, variant ``base11b``
+     - 6505e0e with runs/clock_tree_1.1.patch
+     - global route and hold on global-route parasitics
+     - -15.1 with scan_en and test_mode at 0 (global route)
+     - -151.0
+     - -0.5 (global route)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - Clock trees, Release 1.1: stage runs. Hold gate of +5 ps missed by
+       5.5 ps on north mesh inputs; ``rclk`` mean 357.4 ps at SS and
+       223.5 ps at FF, spread 29.0 ps.
+   * - 1.1 trees, variant ``base11b``, routed, and its ECO stage ``eco11b``
+     - 6505e0e with runs/clock_tree_1.1.patch
+     - detailed route (8 iterations, 1 h 33 min), final report, ECO stage
+       (62 swaps, no clock cell); sign-off ``--only parasitics,power`` on
+       the unrepaired base
+     - +10.9 (flow's report after the ECO stage)
+     - 0
+     - -3.0 (flow's report, ``scan_in[0]`` shift path)
+     - 0
+     - 0 (router)
+     - 79,514 besides taps (1.0: 82,474)
+     - 16,229 um2 design area (1.0: 16,686)
+     - Clock trees, Release 1.1: stage runs. ``rclk`` mean 324.5 ps at SS
+       and 204.8 ps at FF, spread 34.0 ps, gated branches -1.5 ps (sign-off
+       parasitics); clock power 10.93 mW of 135.58 mW (1.0: 14.70 of
+       139.49). Not signed off.

@@ -23,17 +23,73 @@ unit, with the register files in two rows on the north and south edges.
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) delivers both steppings signed off. Its figures come
-from the fifth sign-off runs (base at c5d2ace, revision of 3f76fe6 judged at
-ce9758f), and `make release` at db5eefe gave:
+Release 1.0 is commit 6505e0e on main and delivers both steppings signed
+off. Its figures come from the fifth sign-off runs (base at c5d2ace, revision
+of 3f76fe6 judged at ce9758f), and `make release` at db5eefe gave:
 
     SIGNOFF PASS houndfish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS houndfish-revision: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Rebuild from a clean checkout: `make signoff SIGNOFF_ARGS=--record`, then
-`make release`. The first builds both steppings to GDS (about 3 h 30 min to
-the repaired base, detailed routing pinned to 12 threads) and runs both
-sign-offs and the own checks; the second runs the release bars of both.
+Rebuild from a clean checkout of 6505e0e, or of any later commit on main
+until release 1.1 (flow/ and runs/signoff.csv are unchanged since):
+`make signoff SIGNOFF_ARGS=--record`, then `make release`. The first builds
+both steppings to GDS (about 3 h 30 min to the repaired base on the machine
+of the records, detailed routing pinned to 12 threads; a rebuild elsewhere
+took 4 h 40 min for detailed routing alone) and runs both sign-offs and the
+own checks; the second runs the release bars of both. The figures of 1.0
+come from a build/ that kept the routed stages of an earlier run; a
+`make signoff` from an empty build/ has not been run to the end for 1.0.
+
+## Release 1.1: clock trees (in progress, not released)
+
+Release 1.1 is to rebuild the clock trees of the base in the clock-tree stage
+itself, shorter, balanced and at lower clock power, and the 1.12 GHz
+revision on them, with RTL, placement, outline, pins, macros and grid as
+released. It is not released: 1.0 stays the release, and `make signoff` and
+`make release` on main build and judge 1.0. The flow changes of 1.1 are kept
+as runs/clock_tree_1.1.patch (`git apply runs/clock_tree_1.1.patch` on this
+commit gives the flow of the 1.1 runs); the run record Clock trees (Release 1.1)
+holds the diagnosis of the 1.0 tree, the plan, the trials and the stage
+runs.
+
+State of release 1.1's targets after the runs of this commit (base only;
+the 1.12 GHz revision has not been rebuilt on the new tree, so each of its
+rows is not run). Figures at SS and FF come from sign-off's extraction of
+the 1.1 base (`signoff run --only parasitics,power`), read by
+scripts/clock_tree_report.tcl, unless the row says otherwise; the runs are
+recorded in Clock trees, Release 1.1.
+
+| Target of 1.1 | 1.0 | 1.1 base, figure | Run | State |
+|---|---|---|---|---|
+| SIGNOFF PASS, both steppings | PASS (6505e0e) | whole sign-off not run | | open |
+| ECO stage changes no clock-tree cell | 26 swaps | 0 (62 swaps on data paths) | ECO stage `eco11b` | met in the base; revision not run |
+| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | every `rclk` register within 19.3 ps of the mean (own reading; sign-off's clocks check not run) | routed `base11b` | met by own reading, sign-off open |
+| `rclk` gated and free branches within 5 ps at SS | +16.4 ps | -1.5 ps | routed `base11b` | met |
+| `rclk` spread at most 50 ps at SS | 90.9 ps | 34.0 ps | routed `base11b` | met |
+| mean `rclk` insertion below 1.0's unrepaired, SS / FF | 369.5 / 219.0 ps | 324.5 / 204.8 ps | routed `base11b` | met |
+| `pclk`, `sclk` reported | 379.7, 151.5 ps at SS | 342.7, 135.5 ps at SS; 180.1, 82.9 ps at FF | routed `base11b` | reported |
+| clock power at most 12.5 mW, workload at TT | 14.70 mW | 10.93 mW (sign-off power check) | `base11b` unrepaired | met (base) |
+| total power at most 1.0's | 139.49 mW (base) | 135.58 mW (estimate) | `base11b` unrepaired | met (base) |
+| setup at SS at least +10 ps | +10.4 ps (sign-off) | +10.9 ps in the flow's own report; sign-off not run | ECO stage `eco11b` | open |
+| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | -3.0 ps in the flow's own report (`scan_in[0]` shift path); needs a hold buffer | ECO stage `eco11b` | open |
+| hold at FF at least +5 ps on global-route parasitics before detailed routing | -20.2 ps | -0.5 ps (north mesh inputs) | global route `base11b` | missed by 5.5 ps |
+| hold buffers, cells, area against 1.0 | 4,415 hold cells, 82,474 cells besides taps, 16,686 um2 | 3,605, 79,514, 16,229 um2 | ECO stage `eco11b` | reported |
+| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in the base (flow's report); revision not run | ECO stage `eco11b` | open for the revision |
+| everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | not run | | open |
+| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | not run | | open |
+
+The 1.1 runs used the placement of 1.0 rebuilt on this machine from
+6505e0e with the flow of runs/clock_tree_1.1.patch; the 1.0 figures of this
+table are those of that rebuild (unrepaired base, `make eco ECO_REPAIR=0`,
+and its sign-off extraction and power check), which match the records of
+1.0. The layout of the routed and repaired 1.1 base (`eco11b`, same colours
+as above) is runs/images/route_layout_1.1.png.
+
+Rebuild commands: release 1.0 as above. The 1.1 runs: on a clean checkout
+of this commit, `git apply runs/clock_tree_1.1.patch`, then `make eco`
+(routing pinned to 12 threads) and `signoff run signoff/houndfish.toml
+--only parasitics,power`.
+
 
 ## Targets and results
 
@@ -111,11 +167,13 @@ at 892.9 ps.
 
 Open:
 
-- the port register skew is met by delaying early gated branches in the ECO
-  stage (14 clock buffers of the base to RVT). The clock-tree stage itself
-  still leaves the gated branches 17.1 ps later than the free ones on average
-  and spreads `rclk` over 76.2 ps at SS (Clock trees, Insertion spread);
-  rebalancing them there needs a new detailed route.
+- release 1.1 (clock trees rebuilt in the clock-tree stage) is in progress
+  and not released; see Release 1.1 above for each target's state. In 1.0
+  the port register skew is met by 26 clock buffer swaps in the ECO stage
+  (14 of them delay early gated branches), and the clock-tree stage leaves
+  the gated branches 16.4 ps after the free ones and spreads `rclk` over
+  90.9 ps at SS on the unrepaired base (Clock trees, Release 1.1: diagnosis
+  of the 1.0 tree).
 - four mutants survive the bench, none of which a legal stimulus within a
   short run can expose: an inverted clock at one buffer slot's clock gate,
   the reset term of one slot's gate enable, bit 25 of the `EJ_STREAMS`
@@ -165,7 +223,9 @@ build/flow/results/asap7/houndfish/eco/6_final.odb with its GDS, and
 `make revision` then builds the 1.12 GHz revision into
 build/flow/results/asap7/houndfish/revision/6_final.odb. Detailed routing is
 pinned to 12 threads (`ROUTE_THREADS`), since its result depends on the thread
-count, and takes about 2 h 15 min of the 3 h 30 min to the repaired base.
+count, and took about 2 h 15 min of the 3 h 30 min to the repaired base on the
+machine of the records (2 h on the one of the 1.1 runs, 4 h 40 min on
+another); the times are those of one machine each.
 
 Tools the project needs: `signoff` (the machine's sign-off command, which
 judges every result), OpenROAD-flow-scripts with OpenROAD and Yosys (with
@@ -184,6 +244,6 @@ as installed in `$FLOW_HOME/platforms/asap7`.
 | flow/ | ORFS configuration and the project's Tcl hooks |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | interface specification, plan, design review, integration notes, pin order |
-| runs/ | run table and run records |
-| scripts/ | the project's own checks and the pin order script |
+| runs/ | run table and run records, and the flow changes of release 1.1 as a patch (clock_tree_1.1.patch) |
+| scripts/ | the project's own checks, the pin order script, and the clock tree and clock power reports |
 | tests/cases/ | inputs written for the project's own checks |
