@@ -385,9 +385,14 @@ its runs. Each item names the run or record that answers it.
        alone; hold is repaired once more on global-route parasitics in a
        step of its own (flow/route_hold.tcl), with a gate of +5 ps at FF
        before detailed routing. On ``base11b`` the ECO stage swapped no
-       clock cell; the gate read -0.5 ps (north mesh inputs), 5.5 ps short,
-       and stays open.
-     - Clock trees, Release 1.1: stage runs (hold gate at global route)
+       clock cell, and the gate read -0.5 ps (north mesh inputs, where the
+       resizer stopped with RSZ-0064). A delay cell at each register pin
+       that the resizer leaves within its margin (flow/hold_cells.tcl)
+       raised the gate to +9.5 ps in the release run, and its ECO stage
+       swapped no clock cell either; hold misses left after routing take
+       hold buffers there (``ECO_SIZING=1``) instead of clock swaps.
+     - Clock trees, Release 1.1: stage runs, hold after the tree, release
+       run
    * - C4
      - Smaller leaf buffers, larger clusters or delayed free branches raise
        insertion, which the 5% derates charge to port paths (hold +1.3 ps,

@@ -654,6 +654,193 @@ gate-level runs, coverage, mutants), the revision, ``make handoff``, and
 the global-route hold gate (missed by 5.5 ps) are open, as is the clock wire
 estimate on M5 against clock nets routed 87% on M2 to M4.
 
+Release 1.1: hold after the tree
+--------------------------------
+
+Two hold misses were left on the routed 1.1 base: the global-route gate
+(-0.5 ps on north mesh inputs, repair stopped with RSZ-0064) and -3.0 ps at
+FF after the ECO stage on the shift path from ``scan_in[0]``. Both were read
+on the databases of ``base11b`` and ``eco11b`` before any change.
+
+The path from ``scan_in[0]`` (``eco11b``, flow's report) starts at the
+ports' reference register ``u_lane_table/g_lane[5].owner_port_q[1]``,
+clocked at 193.7 ps at FF, and runs through the port's buffer (BUFx2 RVT,
+18.5 ps) to the scan input of ``u_local_port.g_lane[0].u_inject/beat_data[44]``,
+whose clock arrives at 220.3 ps through injection lane 0's beat clock gate
+and one of the tree stage's delay buffers. The data path has no slower
+flavour left. Swapping the capture register itself (a trial in its own
+session on ``eco11b``) gave +0.2 ps with SDFHx1 RVT, -7.1 ps with SLVT,
+and -4.1 to +4.8 ps with the x2 to x4 sizes, none of which keeps the
+outline; a delay cell is needed. On the global route the same path had
+more than +10 ps (it was not in the repair's list), so it lost about 13 ps
+from global route to the routed base.
+
+The north mesh inputs (``u_n_port/rx_data[26]``, ``[29]`` and others) are
+captured at 235 to 236 ps at FF, 42 ps after the reference register,
+through an HB4xp67 hold cell that the clock-tree stage's repair put there,
+and have about 100 ps of setup. The resizer stopped at -0.5 ps on them on
+global-route parasitics, and at +1.9 ps (margin 5 ps) after routing.
+
+Changes (flow/hold_cells.tcl, called by flow/route_hold.tcl and by the ECO
+stage): each register pin that the resizer leaves within its hold margin
+gets a delay cell of its own, the smallest of HB1xp67 to HB4xp67 RVT that
+clears the margin while the pin keeps its setup margin. The base's ECO
+stage sizes and buffers (``ECO_SIZING=1``) whenever an endpoint has less
+than 5 ps of hold at FF, since sign-off read hold 0.7 ps below the flow's
+report on release 1.0. The revision keeps to swaps.
+
+Trials on copies of the 1.1 databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Run
+     - Result
+   * - ``grt11t``
+     - flow/route_hold.tcl again on the global route of ``base11b`` (its
+       own session, 4 threads)
+     - 167 delay cells (HB1xp67 RVT), all on mesh inputs within 10 ps;
+       hold at FF +10.0 ps on global-route parasitics (before: -0.5 ps),
+       setup unchanged (-15.1 ps with scan_en and test_mode at 0, 0
+       overflow)
+   * - ``eco11s``
+     - ECO stage with ``ECO_SIZING=1`` on ``base11b``, 4 threads
+     - 2 hold buffers from the resizer; its route was stopped at 40% of
+       the first iteration after 18 minutes, no figure
+   * - ``eco11s2``
+     - the same with flow/hold_cells.tcl, 12 threads
+     - 2 hold buffers and 9 delay cells (north mesh inputs, +1.9 to +4.8 ps
+       raised to +14.2 to +17.9 ps, setup 65 to 73 ps left); 0 hold
+       endpoints failing, 0 within 5 ps. The ECO route stopped at 40% of
+       its first iteration with DRT-1231 on the scan enable pin of
+       ``g_buffer[4].u_buffer/head_data[43]``, a flop that had not
+       changed, and the stage's retry did not find the cell: it looked the
+       router's name up with its escaped brackets removed. Fixed in the
+       ECO stage.
+   * - ``eco11s3``
+     - ``eco11s2`` with the retry fixed and two sites of padding around
+       new cells
+     - DRT-1231 on the same pin at the same point, then, after the retry
+       had destroyed that flop's wires, on the scan enable pin of
+       ``g_buffer[12].u_buffer/g_slot[1].data_q[12]``; the third attempt
+       passed its first iteration (2,874 violations, counting those left
+       by the stopped attempts) and was stopped there, so that the release
+       run's detailed route could have the memory. Padding went back to one
+       site, since two did not change the outcome.
+
+The ECO's route takes its first iteration over the whole die (17 minutes at
+12 threads, 36 GB; the full route's first iteration took 22 minutes), so an
+ECO with new cells costs about as much routing as a full detailed route.
+The nearest swapped cells to the two flops above lie 5.6 and 18.3 um away,
+so the threshold voltage swaps are not the cause of their lost access.
+
+Release 1.1: release run
+------------------------
+
+The release run is ``make signoff SIGNOFF_ARGS=--record JOBS=12`` on a clone
+of this commit with runs/clock_tree_1.1.patch applied (the flow above, with
+flow/hold_cells.tcl and ``ECO_SIZING=1`` for the base), from an empty build/.
+The patch as committed here differs from the one the run started with only
+in the ECO route's retry, described below, which no stage before the ECO
+stage reads.
+Synthesis, floorplan and placement gave the released placement again, and
+the clock-tree and global-route stages the tree of ``base11b`` again: the
+gate's arrivals on global-route parasitics are those of ``base11b`` to the
+tenth of a picosecond (``rclk`` mean 357.4 ps at SS, 223.5 ps at FF, spread
+29.0 ps).
+
+Global-route gate (``5_grt_summary.txt``): the hold step inserted 127 hold
+buffers for 348 endpoints and then 167 delay cells at mesh inputs that the
+resizer had left within 10 ps::
+
+    setup WNS slow -38.9 ps
+    hold WNS fast 9.5 ps
+    setup WNS slow, scan_en and test_mode at 0 -15.1 ps
+    congestion report lines 0
+
+so detailed routing started with the gate of +5 ps met (``base11b``: -0.5
+ps). Detailed routing (12 threads) ended clean after eight iterations
+(41,624, 8,587, 7,572, 391, 19, 2, 2 and 0 violations), 868,470 um of wire
+and 1,053,550 vias, in 1 h 59 min, of which about 5 minutes were spent
+stopped while a trial above held the memory; peak 38.5 GB.
+
+The final report of the routed base (flow's own extraction) read setup
+-33.9 ps at SS, on scan enable paths that the flow times at the ``rclk``
+period and sign-off holds at 0 in func (``base11b``: -26.5 ps), and hold
+-3.1 and -1.7 ps at FF, on the shift paths from ``scan_in[0]`` and
+``scan_in[1]`` into injection and ejection lane 0; 79,681 cells, SLVT 19.0%,
+``rclk`` mean 324.6 ps at SS and 204.9 ps at FF.
+
+ECO stage (``eco``, 12 threads)::
+
+    [INFO FLW-0955] ECO round 0: 43 swaps for setup, 6 for hold, 0 setup and 2 hold endpoints failing.
+    [INFO FLW-0958] ECO: 0 clock buffers swapped to a faster flavour, 0 setup and 2 hold endpoints failing.
+    [INFO FLW-0959] ECO: 0 launch clock buffers swapped to a slower flavour, 0 setup and 2 hold endpoints failing.
+    [INFO FLW-0961] ECO: rclk round 0, 0 port registers more than 40.3 ps before the mean of 324.6 ps.
+    [INFO FLW-0964] ECO: 0 clock buffers swapped to a slower flavour for port register skew, 0 setup and 2 hold endpoints failing.
+    [INFO FLW-0960] ECO: 0 drivers swapped to a faster flavour for slew, 2 slew misses left.
+    [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    [INFO FLW-0967] ECO: 0 delay cells at register pins, 0 hold endpoints failing, 0 within 5 ps.
+    [INFO FLW-0951] ECO: 49 threshold voltage swaps, 3 cells added or resized.
+
+The slew miss that the swaps left is on ``u_crossbar/place12097/A`` (377 ps
+against the limit of 320 ps); the resizer buffered its net. The ECO's route passed
+its first iteration (3,349 violations after it) and
+its second (1,302), and stopped at the start of its third with DRT-1231 on
+two pins at once, ``g_buffer[1].u_buffer/g_slot[1].data_q[5]`` (scan input)
+and ``g_buffer[11].u_buffer/g_slot[1].data_q[34]`` (data input), flops that
+had not changed. The stage's retry took the last of them only; its second
+attempt started again from the first iteration (1,302 violations carried
+over) and was stopped at 40% of it, together with the run, so that a
+revision trial and a partial sign-off of ``eco11b`` could have the memory
+before this record was written. The retry now routes the nets of every
+cell that DRT-1231 names in an attempt again, with at most eight attempts;
+the ECO stage runs again with it in the next ``make signoff`` on the kept
+build/ (the stamps of the stages before it are unchanged).
+
+Times of the stages (12 threads for detailed routing, 8 otherwise):
+synthesis 2 min, floorplan 1 min, placement 8 min, clock-tree stage 13 min,
+global route 12 min and the hold step, detailed route 1 h 59 min, final
+report 7 min, ECO stage about 67 min until it was stopped.
+
+Trials on the stage runs' repaired base after the release run stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the memory free, two trials ran on ``eco11b`` (the repaired base of
+the stage runs, which has no hold buffer for the ``scan_in`` paths):
+
+- Sign-off, ``signoff run signoff/houndfish.toml --only
+  parasitics,slack,clocks,electrical,corners`` from a checkout whose build/
+  names ``eco11b`` as the ECO stage's result: parasitics, electrical
+  (13 of 13) and corners (11 of 11) pass; slack fails on hold only, 30 of
+  36 items: at FF in func and shift 4 endpoints miss, ``scan_in[0]`` into
+  injection lane 0 by 5.4 ps, ``scan_in[1]`` into ejection lane 0 by
+  2.4 ps, and ``n_data_in[29]`` and ``[12]`` by 0.6 and 0.1 ps; at SS and
+  TT only the first misses, by 3.4 and 3.1 ps. Setup in func is +11.8 ps at SS, +105.6 ps at TT and
+  +153.5 ps at FF; shift setup +5,487 ps at SS. Sign-off reads these input
+  paths about 2.4 ps below the flow's report of the same database (-3.0
+  ps for ``scan_in[0]``), more than the 0.7 ps of release 1.0; the ECO
+  stage's hold margin of 5 ps leaves about 2.6 ps at sign-off on them, and
+  the release run's global-route delay cells give the north mesh inputs
+  about 12 ps more. The clocks check passes all 22 items on the tree as
+  built, with no clock cell swapped: port register skew of ``rclk`` 19.2
+  ps at SS, 18.6 ps at TT and 19.3 ps at FF (limit 46.3 ps, 44.6 ps in the
+  revision; 0 of 3,026 port registers over, the farthest
+  ``u_n_port/rx_data[53]``), ``pclk`` 7.6 ps and ``sclk`` 10.7 ps at SS,
+  clock slew 33.5 ps at TT (limit 60 ps; 1.0: 35.0 ps), clock skew 34.1
+  ps; mean arrivals ``rclk`` 324.5, 246.2 and 204.8 ps, ``pclk`` 342.7,
+  238.9 and 180.1 ps, ``sclk`` 135.5, 100.7 and 82.9 ps at SS, TT and FF.
+  The check took 36 minutes on 6 jobs.
+- Revision (``make revision``'s ECO with the revision's settings on
+  ``eco11b``, variant ``rev11t``): 141 threshold voltage swaps and no
+  clock cell, setup +10.1 ps at 892.9 ps (flow's report), SLVT 19.1%,
+  79,514 cells; hold -5.5, -2.5, -0.7 and -0.2 ps on the four inputs
+  above, which the revision cannot mend with swaps and which the base
+  must therefore carry with margin. The flow's report of the revision
+  reads them as sign-off reads the base.
+
 Release 1.0 against the 1.1 runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -460,3 +460,59 @@ from the register-file model.
        and 204.8 ps at FF, spread 34.0 ps, gated branches -1.5 ps (sign-off
        parasitics); clock power 10.93 mW of 135.58 mW (1.0: 14.70 of
        139.49). Not signed off.
+   * - hold step again on the global route of ``base11b``, variant ``grt11t``
+     - a3d38e6 with flow/hold_cells.tcl
+     - global route, hold step with delay cells
+     - -15.1 with scan_en and test_mode at 0 (global route)
+     - -151.0
+     - +10.0 (global route)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - Clock trees, Release 1.1: hold after the tree. 167 delay cells at
+       mesh inputs.
+   * - ECO stage with sizing on ``base11b``, variants ``eco11s2`` and
+       ``eco11s3``
+     - a3d38e6 with flow/hold_cells.tcl and ``ECO_SIZING=1``
+     - ECO stage up to its detailed route, stopped
+     - 0 failing endpoints (ECO's own timing)
+     - 0
+     - 0 within 5 ps (ECO's own timing)
+     - n/a
+     - DRT-1231 twice
+     - n/a (not written)
+     - n/a
+     - Clock trees, Release 1.1: hold after the tree. 2 hold buffers and
+       9 delay cells; the ECO route stopped with DRT-1231 on unchanged
+       flops, the third attempt was stopped for memory.
+   * - release run, ``make signoff SIGNOFF_ARGS=--record JOBS=12`` from an
+       empty build/
+     - a3d38e6 with runs/clock_tree_1.1.patch as committed with this row
+     - synthesis to the routed base and its final report; stopped in the
+       base's ECO stage (second attempt of its detailed route)
+     - -33.9 (routed base, flow's report, scan enable paths at the rclk
+       period); -15.1 at global route with scan_en and test_mode at 0
+     - -601.0
+     - +9.5 (global route); -3.1 (routed base, flow's report)
+     - 0
+     - 0 (router, 8 iterations, 1 h 59 min)
+     - 79,681 besides taps and fill (routed base)
+     - 12,642.6 um2 of standard cells
+     - Clock trees, Release 1.1: release run. Not signed off.
+   * - sign-off ``--only parasitics,slack,clocks,electrical,corners`` on
+       ``eco11b``, and revision trial ``rev11t`` on ``eco11b``
+     - a3d38e6 with runs/clock_tree_1.1.patch as committed with this row
+     - sign-off checks on the stage runs' repaired base; revision ECO
+     - +11.8 (sign-off, func, SS); revision +10.1 at 892.9 ps (flow's
+       report)
+     - 0
+     - -5.4 (sign-off, ``scan_in[0]``, no hold buffer in ``eco11b``);
+       revision -5.5 (flow's report)
+     - n/a
+     - n/a
+     - 79,514 besides taps; revision 141 swaps
+     - n/a
+     - Clock trees, Release 1.1: trials after the release run stopped.
+       Clocks check 22 of 22 (``rclk`` port register skew 19.2 ps at SS,
+       clock slew 33.5 ps at TT); slack fails on hold only.

@@ -40,55 +40,68 @@ own checks; the second runs the release bars of both. The figures of 1.0
 come from a build/ that kept the routed stages of an earlier run; a
 `make signoff` from an empty build/ has not been run to the end for 1.0.
 
-## Release 1.1: clock trees (in progress, not released)
+## Release 1.1: clock trees (release run in progress, not released)
 
 Release 1.1 is to rebuild the clock trees of the base in the clock-tree stage
 itself, shorter, balanced and at lower clock power, and the 1.12 GHz
 revision on them, with RTL, placement, outline, pins, macros and grid as
 released. It is not released: 1.0 stays the release, and `make signoff` and
-`make release` on main build and judge 1.0. The flow changes of 1.1 are kept
-as runs/clock_tree_1.1.patch (`git apply runs/clock_tree_1.1.patch` on this
-commit gives the flow of the 1.1 runs); the run record Clock trees (Release 1.1)
-holds the diagnosis of the 1.0 tree, the plan, the trials and the stage
-runs.
+`make release` on main build and judge 1.0. The flow of 1.1 is kept as
+runs/clock_tree_1.1.patch, the `git diff` of the release run's flow/ and
+scripts/ against this commit (`git apply runs/clock_tree_1.1.patch` gives
+it); the run record Clock trees (Release 1.1) holds the diagnosis of the 1.0
+tree, the plan, the trials, the stage runs, the hold work after the tree and
+the release run.
 
-State of release 1.1's targets after the runs of this commit (base only;
-the 1.12 GHz revision has not been rebuilt on the new tree, so each of its
-rows is not run). Figures at SS and FF come from sign-off's extraction of
-the 1.1 base (`signoff run --only parasitics,power`), read by
-scripts/clock_tree_report.tcl, unless the row says otherwise; the runs are
-recorded in Clock trees, Release 1.1.
+The release run is `make signoff SIGNOFF_ARGS=--record JOBS=12` from an
+empty build/ on this commit with the patch applied. At this commit it has
+been through synthesis, placement, the clock-tree and global-route stages,
+detailed routing and the final report of the base. Its ECO stage was
+stopped in the second attempt of its detailed route, after the router had
+stopped with DRT-1231 on two pins of unchanged flops at once and the
+stage's retry had taken only one of them; the retry now takes every such
+pin, so the ECO stage runs again with the committed patch. The sign-off of
+either stepping has not been run on the release run. Its build/ is kept
+outside the checkout, and the next step is `make signoff
+SIGNOFF_ARGS=--record JOBS=12` there again (the content stamps leave every
+finished stage as it is, so it starts at the base's ECO stage), then
+`make release` and `make handoff`.
 
-| Target of 1.1 | 1.0 | 1.1 base, figure | Run | State |
+State of release 1.1's targets. Rows marked `base11b` come from the stage
+runs of the previous commit (a3d38e6), whose tree the release run rebuilt
+unchanged (same arrivals at global route); figures at SS and FF there come
+from sign-off's extraction of that base read by scripts/clock_tree_report.tcl.
+Rows marked release run come from the flow's own reports of the release run.
+
+| Target of 1.1 | 1.0 | 1.1, figure | Run | State |
 |---|---|---|---|---|
-| SIGNOFF PASS, both steppings | PASS (6505e0e) | whole sign-off not run | | open |
-| ECO stage changes no clock-tree cell | 26 swaps | 0 (62 swaps on data paths) | ECO stage `eco11b` | met in the base; revision not run |
-| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | every `rclk` register within 19.3 ps of the mean (own reading; sign-off's clocks check not run) | routed `base11b` | met by own reading, sign-off open |
+| SIGNOFF PASS, both steppings | PASS (6505e0e) | sign-off not yet run on the release run | | open |
+| ECO stage changes no clock-tree cell | 26 swaps | 0 in the base (49 swaps and 3 added cells on data paths) | release run, ECO stage; revision trial `rev11t` on `eco11b`: 0 | met in the base; revision of the release run not yet built |
+| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | 19.2 ps at SS (sign-off's clocks check, 22 of 22 items pass, no clock cell swapped; clock slew 33.5 ps at TT); the release run's ECO finds no port register more than 40.3 ps before the mean | `signoff --only ...,clocks` on `eco11b`; release run, ECO stage | met on the stage runs' tree, which the release run rebuilt; release run's sign-off open |
 | `rclk` gated and free branches within 5 ps at SS | +16.4 ps | -1.5 ps | routed `base11b` | met |
 | `rclk` spread at most 50 ps at SS | 90.9 ps | 34.0 ps | routed `base11b` | met |
-| mean `rclk` insertion below 1.0's unrepaired, SS / FF | 369.5 / 219.0 ps | 324.5 / 204.8 ps | routed `base11b` | met |
+| mean `rclk` insertion below 1.0's unrepaired, SS / FF | 369.5 / 219.0 ps | 324.5 / 204.8 ps (release run, flow's extraction: 324.6 / 204.9 ps) | routed `base11b` | met |
 | `pclk`, `sclk` reported | 379.7, 151.5 ps at SS | 342.7, 135.5 ps at SS; 180.1, 82.9 ps at FF | routed `base11b` | reported |
-| clock power at most 12.5 mW, workload at TT | 14.70 mW | 10.93 mW (sign-off power check) | `base11b` unrepaired | met (base) |
-| total power at most 1.0's | 139.49 mW (base) | 135.58 mW (estimate) | `base11b` unrepaired | met (base) |
-| setup at SS at least +10 ps | +10.4 ps (sign-off) | +10.9 ps in the flow's own report; sign-off not run | ECO stage `eco11b` | open |
-| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | -3.0 ps in the flow's own report (`scan_in[0]` shift path); needs a hold buffer | ECO stage `eco11b` | open |
-| hold at FF at least +5 ps on global-route parasitics before detailed routing | -20.2 ps | -0.5 ps (north mesh inputs) | global route `base11b` | missed by 5.5 ps |
-| hold buffers, cells, area against 1.0 | 4,415 hold cells, 82,474 cells besides taps, 16,686 um2 | 3,605, 79,514, 16,229 um2 | ECO stage `eco11b` | reported |
-| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in the base (flow's report); revision not run | ECO stage `eco11b` | open for the revision |
+| clock power at most 12.5 mW, workload at TT | 14.70 mW | 10.93 mW (sign-off power check) | `base11b` unrepaired | met (base); release run open |
+| total power at most 1.0's | 139.49 mW (base) | 135.58 mW (estimate) | `base11b` unrepaired | met (base); release run open |
+| setup at SS at least +10 ps | +10.4 ps (sign-off) | -33.9 ps in the flow's report of the routed base, on scan enable paths that the flow times at the `rclk` period and sign-off holds at 0 in func; the ECO stage's swaps left no setup endpoint failing in its own timing; after the ECO route not yet read. Sign-off's slack check on `eco11b`: +11.8 ps in func at SS; revision trial on `eco11b`: +10.1 ps at 892.9 ps (flow's report) | release run, ECO stage; `eco11b`, `rev11t` | open (sign-off) |
+| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | -3.1 ps in the flow's report of the routed base (`scan_in[0]` shift path); the ECO stage's 2 hold buffers raise it to +5.1 ps in the resizer's timing before the ECO route. Sign-off's slack check on `eco11b` (no hold buffer there) reads -5.4 ps on the same path, 2.4 ps below the flow's report | release run, ECO stage; `eco11b` | open (sign-off) |
+| hold at FF at least +5 ps on global-route parasitics before detailed routing | -20.2 ps | +9.5 ps (`base11b`: -0.5 ps) | release run, global route | met |
+| hold buffers, cells, area against 1.0 | 4,415 HB hold cells, 82,474 cells besides taps and fill, 13,089.7 um2 of those cells (repaired base, same count) | routed base before the ECO stage: 3,772, 79,681, 12,642.6 um2 (`base11b` after its ECO: 3,605, 79,514, 12,632.9 um2) | release run, routed base | reported |
+| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in the routed base (flow's report); revision not yet built | release run | open |
 | everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | not run | | open |
-| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | not run | | open |
+| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | `make signoff` from an empty build/ through the routed base; stopped in the base's ECO stage | release run | open |
 
-The 1.1 runs used the placement of 1.0 rebuilt on this machine from
-6505e0e with the flow of runs/clock_tree_1.1.patch; the 1.0 figures of this
-table are those of that rebuild (unrepaired base, `make eco ECO_REPAIR=0`,
-and its sign-off extraction and power check), which match the records of
-1.0. The layout of the routed and repaired 1.1 base (`eco11b`, same colours
+The 1.0 figures of this table are those of the rebuild of 6505e0e on this
+machine (unrepaired base, `make eco ECO_REPAIR=0`, and its sign-off
+extraction and power check), which match the records of 1.0. The layout of
+the routed and repaired 1.1 base of the stage runs (`eco11b`, same colours
 as above) is runs/images/route_layout_1.1.png.
 
-Rebuild commands: release 1.0 as above. The 1.1 runs: on a clean checkout
-of this commit, `git apply runs/clock_tree_1.1.patch`, then `make eco`
-(routing pinned to 12 threads) and `signoff run signoff/houndfish.toml
---only parasitics,power`.
+Rebuild commands: release 1.0 as above. Release 1.1's run: on a clean
+checkout of this commit, `git apply runs/clock_tree_1.1.patch`, then
+`make signoff SIGNOFF_ARGS=--record JOBS=12` (detailed routing pinned to 12
+threads), `make release` and `make handoff`.
 
 
 ## Targets and results
@@ -168,7 +181,13 @@ at 892.9 ps.
 Open:
 
 - release 1.1 (clock trees rebuilt in the clock-tree stage) is in progress
-  and not released; see Release 1.1 above for each target's state. In 1.0
+  and not released; see Release 1.1 above for each target's state. Its
+  release run from an empty build/ reached the base's ECO stage; the ECO's
+  detailed route re-routes the whole die in its first iterations (about as
+  long as a full route) and stops with DRT-1231 on pins of cells that did
+  not change, which the stage's retry (at most eight attempts) works round
+  by routing those cells' nets again. The clock wire estimate on M5 against clock nets
+  routed mostly on M2 to M4 is not changed. In 1.0
   the port register skew is met by 26 clock buffer swaps in the ECO stage
   (14 of them delay early gated branches), and the clock-tree stage leaves
   the gated branches 16.4 ps after the free ones and spreads `rclk` over
