@@ -805,6 +805,62 @@ synthesis 2 min, floorplan 1 min, placement 8 min, clock-tree stage 13 min,
 global route 12 min and the hold step, detailed route 1 h 59 min, final
 report 7 min, ECO stage about 67 min until it was stopped.
 
+ECO stage of the release run, second part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run went on with ``make signoff SIGNOFF_ARGS=--record JOBS=12``
+on its kept build/, with the retry that takes every pin that DRT-1231
+names. The stamps of the stages before the ECO stage were unchanged, so it
+started at the base's ECO stage. The ECO stage made the same edits as in
+the first part (49 threshold voltage swaps, 0 clock cells, 2 hold buffers,
+1 slew buffer on ``u_crossbar/place12097/A``, 0 endpoints within 5 ps in
+its own timing), then its detailed route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Violations after iterations 0 and 1
+     - Stopped with DRT-1231 (no access point) at the end of iteration 2 on
+   * - 1
+     - 3,349; 1,302
+     - ``g_buffer[1].u_buffer/g_slot[1].data_q[5]`` SI,
+       ``g_buffer[11].u_buffer/g_slot[1].data_q[34]`` D
+   * - 2
+     - 4,748; 2,609
+     - ``g_buffer[3].u_buffer/g_slot[1].data_q[11]`` SE,
+       ``u_crossbar/g_output[7].u_lane/x_data[37]`` SE,
+       ``u_e_port/g_lane[0].data_q[27]`` SI
+   * - 3
+     - 6,085; 3,880
+     - ``u_s_port/rx_data[140]`` SE,
+       ``g_buffer[11].u_buffer/g_slot[3].data_q[61]`` SE
+   * - 4
+     - stopped in iteration 0
+     - (run stopped)
+
+Every attempt computes pin access again for all 53,091 groups (640 unique
+instances against 633 in the base's route), routes from all 948,709 guides
+and takes about 45 minutes to the end of its third iteration at 12
+threads; every named pin belongs to a flop that the ECO did not change, and
+each attempt names new ones, while the base's own detailed route of the
+same die went through its eight iterations without DRT-1231. The retry does
+not converge: its violations grow from attempt to attempt, so the run was
+stopped in the fourth attempt. The ECO stage has no routed result, and
+neither the revision nor the sign-off of either stepping was run on the
+release run.
+
+What limits it, as read from the logs: the ECO's router sees the routed
+base's wires and its own new pin access at once, and pins whose new access
+points differ from those that the routed wires end on lose them when their
+nets are ripped up; this is not proved. Two remedies are open and not tried:
+removing the wires of every signal net before the ECO's route, so that it
+is a fresh route from the incremental global route's guides like the
+base's (about two hours at 12 threads), or clearing the preferred access
+points stored in the database before it (odb's ``clearPrefAccessPoints``).
+The attempt with retries (this part) is the first attempt at an ECO route
+of the 1.1 base; the two above would be the second and third.
+
 Trials on the stage runs' repaired base after the release run stopped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

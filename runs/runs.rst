@@ -500,6 +500,22 @@ from the register-file model.
      - 79,681 besides taps and fill (routed base)
      - 12,642.6 um2 of standard cells
      - Clock trees, Release 1.1: release run. Not signed off.
+   * - release run, second part: ``make signoff SIGNOFF_ARGS=--record
+       JOBS=12`` again on the kept build/
+     - a3d38e6 with runs/clock_tree_1.1.patch as committed in c9d1e40
+     - base's ECO stage: same edits (49 swaps, 0 clock cells, 3 added
+       cells); its detailed route stopped with DRT-1231 at the end of
+       iteration 2 in three attempts, on flops that had not changed; stopped
+       in the fourth attempt as not converging
+     - n/a (no routed ECO result)
+     - n/a
+     - +5.1 in the ECO's own timing before its route
+     - n/a
+     - 3,349; 4,748; 6,085 after iteration 0 of attempts 1 to 3
+     - n/a
+     - n/a
+     - Clock trees, Release 1.1: ECO stage of the release run, second
+       part. Not signed off.
    * - sign-off ``--only parasitics,slack,clocks,electrical,corners`` on
        ``eco11b``, and revision trial ``rev11t`` on ``eco11b``
      - a3d38e6 with runs/clock_tree_1.1.patch as committed with this row

@@ -58,14 +58,18 @@ empty build/ on this commit with the patch applied. At this commit it has
 been through synthesis, placement, the clock-tree and global-route stages,
 detailed routing and the final report of the base. Its ECO stage was
 stopped in the second attempt of its detailed route, after the router had
-stopped with DRT-1231 on two pins of unchanged flops at once and the
-stage's retry had taken only one of them; the retry now takes every such
-pin, so the ECO stage runs again with the committed patch. The sign-off of
-either stepping has not been run on the release run. Its build/ is kept
-outside the checkout, and the next step is `make signoff
-SIGNOFF_ARGS=--record JOBS=12` there again (the content stamps leave every
-finished stage as it is, so it starts at the base's ECO stage), then
-`make release` and `make handoff`.
+stopped with DRT-1231 on two pins of unchanged flops at once. Run again
+with a retry that takes every such pin (second part, with the patch as
+committed), the ECO's route stopped with DRT-1231 at the end of its third
+iteration in three attempts in a row, each on new pins of flops that the
+ECO had not changed and with more violations than the one before (3,349,
+4,748 and 6,085 after the first iteration), and it was stopped in the
+fourth as not converging (Clock trees, Release 1.1: ECO stage of the
+release run, second part). The ECO stage therefore has no routed result
+yet, and the revision and the sign-off of either stepping have not been run
+on the release run. The two remedies not yet tried are a fresh route of
+every signal net in the ECO stage and clearing the stored preferred access
+points before its route; its build/ is kept outside the checkout.
 
 State of release 1.1's targets. Rows marked `base11b` come from the stage
 runs of the previous commit (a3d38e6), whose tree the release run rebuilt
@@ -90,7 +94,7 @@ Rows marked release run come from the flow's own reports of the release run.
 | hold buffers, cells, area against 1.0 | 4,415 HB hold cells, 82,474 cells besides taps and fill, 13,089.7 um2 of those cells (repaired base, same count) | routed base before the ECO stage: 3,772, 79,681, 12,642.6 um2 (`base11b` after its ECO: 3,605, 79,514, 12,632.9 um2) | release run, routed base | reported |
 | SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in the routed base (flow's report); revision not yet built | release run | open |
 | everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | not run | | open |
-| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | `make signoff` from an empty build/ through the routed base; stopped in the base's ECO stage | release run | open |
+| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | `make signoff` from an empty build/ through the routed base; the base's ECO route stopped with DRT-1231 in three attempts (second part) and was stopped as not converging | release run, first and second part | open |
 
 The 1.0 figures of this table are those of the rebuild of 6505e0e on this
 machine (unrepaired base, `make eco ECO_REPAIR=0`, and its sign-off
@@ -185,8 +189,9 @@ Open:
   release run from an empty build/ reached the base's ECO stage; the ECO's
   detailed route re-routes the whole die in its first iterations (about as
   long as a full route) and stops with DRT-1231 on pins of cells that did
-  not change, which the stage's retry (at most eight attempts) works round
-  by routing those cells' nets again. The clock wire estimate on M5 against clock nets
+  not change; the stage's retry, which routes those cells' nets again,
+  did not converge in three attempts (each on new pins), so the ECO stage
+  of the 1.1 base has no routed result. The clock wire estimate on M5 against clock nets
   routed mostly on M2 to M4 is not changed. In 1.0
   the port register skew is met by 26 clock buffer swaps in the ECO stage
   (14 of them delay early gated branches), and the clock-tree stage leaves
