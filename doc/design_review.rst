@@ -366,7 +366,11 @@ its runs. Each item names the run or record that answers it.
        6505e0e to the routed stage (detailed routing through the same
        iterations as its record) and to the unrepaired and repaired ECO
        stages, and copied outside the checkout with its sign-off
-       extraction, to be kept until 1.1 is released.
+       extraction, to be kept until 1.1 is released. That copy, and the
+       kept build/ of the 1.1 release run, were lost when the machine's
+       build cache was cleared between sessions; 1.0 is rebuilt from
+       6505e0e, and the 1.1 release run started again from an empty
+       build/.
      - Clock trees, Release 1.1: diagnosis of the 1.0 tree
    * - C2
      - A failed or half-passed job must leave main building and judging 1.0.

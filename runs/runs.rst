@@ -532,3 +532,24 @@ from the register-file model.
      - Clock trees, Release 1.1: trials after the release run stopped.
        Clocks check 22 of 22 (``rclk`` port register skew 19.2 ps at SS,
        clock slew 33.5 ps at TT); slack fails on hold only.
+   * - release run again from an empty build/: ``make final``, then ``make
+       signoff SIGNOFF_ARGS=--record JOBS=12`` on the same build/
+     - 1b3b6d8 with runs/clock_tree_1.1.patch as committed with this row
+       (before the ECO stage's fixes of its third attempt)
+     - base to its final report, as in the first part to the figure; ECO
+       stage, second attempt at its route (whole die routed again); its
+       sign-off stopped after 29 checks had reported
+     - +12.5 (sign-off, func); base before the ECO -33.9 (flow's report,
+       scan enable paths at the rclk period)
+     - 0
+     - +6.6 (sign-off); +9.1 (flow's report)
+     - 0
+     - 0 (router, 9 iterations, 1 h 21 min); sign-off drc 23,026 markers
+       from the re-encoded wires
+     - 79,788 besides taps and fill (3,878 HB)
+     - 12,653.4 um2 of standard cells
+     - Clock trees, Release 1.1: release run again from an empty build/.
+       Not signed off: drc, lvs, routing and electrical failed (in-session
+       extraction dropped the router's patches; scan enable slew after the
+       fresh route); slack, clocks (port register skew 19.3 ps), power
+       (clock 10.93 mW, total 135.62 mW) and ir passed.

@@ -47,54 +47,60 @@ itself, shorter, balanced and at lower clock power, and the 1.12 GHz
 revision on them, with RTL, placement, outline, pins, macros and grid as
 released. It is not released: 1.0 stays the release, and `make signoff` and
 `make release` on main build and judge 1.0. The flow of 1.1 is kept as
-runs/clock_tree_1.1.patch, the `git diff` of the release run's flow/ and
-scripts/ against this commit (`git apply runs/clock_tree_1.1.patch` gives
+runs/clock_tree_1.1.patch, the `git diff` of the release run's flow/,
+scripts/ and Makefile against this commit (`git apply runs/clock_tree_1.1.patch` gives
 it); the run record Clock trees (Release 1.1) holds the diagnosis of the 1.0
 tree, the plan, the trials, the stage runs, the hold work after the tree and
 the release run.
 
 The release run is `make signoff SIGNOFF_ARGS=--record JOBS=12` from an
-empty build/ on this commit with the patch applied. At this commit it has
-been through synthesis, placement, the clock-tree and global-route stages,
-detailed routing and the final report of the base. Its ECO stage was
-stopped in the second attempt of its detailed route, after the router had
-stopped with DRT-1231 on two pins of unchanged flops at once. Run again
-with a retry that takes every such pin (second part, with the patch as
-committed), the ECO's route stopped with DRT-1231 at the end of its third
-iteration in three attempts in a row, each on new pins of flops that the
-ECO had not changed and with more violations than the one before (3,349,
-4,748 and 6,085 after the first iteration), and it was stopped in the
-fourth as not converging (Clock trees, Release 1.1: ECO stage of the
-release run, second part). The ECO stage therefore has no routed result
-yet, and the revision and the sign-off of either stepping have not been run
-on the release run. The two remedies not yet tried are a fresh route of
-every signal net in the ECO stage and clearing the stored preferred access
-points before its route; its build/ is kept outside the checkout.
+empty build/ with the patch applied. Its first two parts (earlier commits)
+built the base and stopped in the ECO stage's route, which kept the routed
+wires and stopped with DRT-1231 on flops that the ECO had not changed. The
+machine's build cache was then cleared, with the kept build/ and the copy
+of 1.0's databases, and the run started again from an empty build/ at this
+commit's patch (Clock trees, Release 1.1: release run again from an empty
+build/): `make final`, then `make signoff SIGNOFF_ARGS=--record JOBS=12` on
+the same build/. The base came out as before to the figure (same global
+route figures, same eight detailed-route iterations, 868,470 um of wire).
+The ECO stage now routes the whole die again when it adds cells (second
+attempt at its route): it converged in nine iterations to 0 violations in
+1 h 21 min, with 0 setup and 0 hold endpoints failing after it. Sign-off
+of that result passed 25 of the checks that reported, slack and clocks
+among them, and failed drc, lvs and routing, because the stage had
+extracted the routed die in its own session, which encoded every wire again
+without the router's patches, and electrical, on scan enable slew that the
+fresh route had raised 11% over the limit in lane buffer 15. Both causes
+are fixed in the stage (extraction in a session of its own; slew repaired
+with a 20% margin before the route), and the third attempt runs on the same
+build/ from the ECO stage.
 
 State of release 1.1's targets. Rows marked `base11b` come from the stage
-runs of the previous commit (a3d38e6), whose tree the release run rebuilt
-unchanged (same arrivals at global route); figures at SS and FF there come
-from sign-off's extraction of that base read by scripts/clock_tree_report.tcl.
-Rows marked release run come from the flow's own reports of the release run.
+runs of a3d38e6, whose tree the release run rebuilt unchanged; figures at
+SS and FF there come from sign-off's extraction of that base read by
+scripts/clock_tree_report.tcl. Rows marked `eco` (second attempt) come from
+the sign-off of the ECO stage's second attempt in the release run, a result
+that failed drc, lvs, routing and electrical as above and is not released;
+its timing, clock and power figures are read from the same sign-off run.
 
 | Target of 1.1 | 1.0 | 1.1, figure | Run | State |
 |---|---|---|---|---|
-| SIGNOFF PASS, both steppings | PASS (6505e0e) | sign-off not yet run on the release run | | open |
-| ECO stage changes no clock-tree cell | 26 swaps | 0 in the base (49 swaps and 3 added cells on data paths) | release run, ECO stage; revision trial `rev11t` on `eco11b`: 0 | met in the base; revision of the release run not yet built |
-| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | 19.2 ps at SS (sign-off's clocks check, 22 of 22 items pass, no clock cell swapped; clock slew 33.5 ps at TT); the release run's ECO finds no port register more than 40.3 ps before the mean | `signoff --only ...,clocks` on `eco11b`; release run, ECO stage | met on the stage runs' tree, which the release run rebuilt; release run's sign-off open |
+| SIGNOFF PASS, both steppings | PASS (6505e0e) | base, ECO second attempt: FAIL (drc, lvs, routing, electrical; causes fixed); revision not yet built on the release run | release run, ECO second attempt | open |
+| ECO stage changes no clock-tree cell | 26 swaps | 0 in the base (49 swaps, 1 slew buffer, 68 hold buffers and 2 delay cells on data paths) | release run, ECO second attempt; revision trial `rev11t` on `eco11b`: 0 | met in the base; revision of the release run not yet built |
+| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | 19.3 ps at SS (sign-off's clocks check, 22 of 22 items; clock slew 33.7 ps, no clock cell swapped) | release run, `eco` (second attempt) | met on a result not signed off |
 | `rclk` gated and free branches within 5 ps at SS | +16.4 ps | -1.5 ps | routed `base11b` | met |
 | `rclk` spread at most 50 ps at SS | 90.9 ps | 34.0 ps | routed `base11b` | met |
-| mean `rclk` insertion below 1.0's unrepaired, SS / FF | 369.5 / 219.0 ps | 324.5 / 204.8 ps (release run, flow's extraction: 324.6 / 204.9 ps) | routed `base11b` | met |
-| `pclk`, `sclk` reported | 379.7, 151.5 ps at SS | 342.7, 135.5 ps at SS; 180.1, 82.9 ps at FF | routed `base11b` | reported |
-| clock power at most 12.5 mW, workload at TT | 14.70 mW | 10.93 mW (sign-off power check) | `base11b` unrepaired | met (base); release run open |
-| total power at most 1.0's | 139.49 mW (base) | 135.58 mW (estimate) | `base11b` unrepaired | met (base); release run open |
-| setup at SS at least +10 ps | +10.4 ps (sign-off) | -33.9 ps in the flow's report of the routed base, on scan enable paths that the flow times at the `rclk` period and sign-off holds at 0 in func; the ECO stage's swaps left no setup endpoint failing in its own timing; after the ECO route not yet read. Sign-off's slack check on `eco11b`: +11.8 ps in func at SS; revision trial on `eco11b`: +10.1 ps at 892.9 ps (flow's report) | release run, ECO stage; `eco11b`, `rev11t` | open (sign-off) |
-| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | -3.1 ps in the flow's report of the routed base (`scan_in[0]` shift path); the ECO stage's 2 hold buffers raise it to +5.1 ps in the resizer's timing before the ECO route. Sign-off's slack check on `eco11b` (no hold buffer there) reads -5.4 ps on the same path, 2.4 ps below the flow's report | release run, ECO stage; `eco11b` | open (sign-off) |
+| mean `rclk` insertion below 1.0's unrepaired, SS / FF | 369.5 / 219.0 ps | 324.6 / 204.9 ps (sign-off); `base11b` 324.5 / 204.8 ps | release run, `eco` (second attempt) | met |
+| `pclk`, `sclk` reported | 379.7, 151.5 ps at SS | 342.6, 134.9 ps at SS; 180.1, 82.3 ps at FF | release run, `eco` (second attempt) | reported |
+| clock power at most 12.5 mW, workload at TT | 14.70 mW | 10.93 mW (sign-off power check) | release run, `eco` (second attempt) | met on a result not signed off |
+| total power at most 1.0's | 139.49 mW (base) | 135.62 mW (estimate) | release run, `eco` (second attempt) | met on a result not signed off (base); revision open |
+| setup at SS at least +10 ps | +10.4 ps (sign-off) | +12.5 ps in func (sign-off slack check, 36 of 36 items); revision trial on `eco11b` +10.1 ps at 892.9 ps (flow's report) | release run, `eco` (second attempt); `rev11t` | met on a result not signed off (base); revision open |
+| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | +6.6 ps (sign-off slack check) | release run, `eco` (second attempt) | met on a result not signed off (base); revision open |
 | hold at FF at least +5 ps on global-route parasitics before detailed routing | -20.2 ps | +9.5 ps (`base11b`: -0.5 ps) | release run, global route | met |
-| hold buffers, cells, area against 1.0 | 4,415 HB hold cells, 82,474 cells besides taps and fill, 13,089.7 um2 of those cells (repaired base, same count) | routed base before the ECO stage: 3,772, 79,681, 12,642.6 um2 (`base11b` after its ECO: 3,605, 79,514, 12,632.9 um2) | release run, routed base | reported |
-| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in the routed base (flow's report); revision not yet built | release run | open |
-| everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | not run | | open |
-| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | `make signoff` from an empty build/ through the routed base; the base's ECO route stopped with DRT-1231 in three attempts (second part) and was stopped as not converging | release run, first and second part | open |
+| hold buffers, cells, area against 1.0 | 4,415 HB hold cells, 82,474 cells besides taps and fill, 13,089.7 um2 of those cells (repaired base, same count) | 3,878, 79,788, 12,653.4 um2 (`eco`, second attempt); routed base before the ECO: 3,772, 79,681, 12,642.6 um2 | release run | reported |
+| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 18.9% in the base (flow's report); revision not yet built | release run | open |
+| everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | IR 2.46%, gate-level, coverage and mutants pass; DRC, LVS, routing and slew failed on the second attempt (causes above) | release run, `eco` (second attempt) | open |
+| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | from an empty build/ through the routed base and the ECO stage (second attempt); third attempt of the ECO stage running | release run again from an empty build/ | open |
 
 The 1.0 figures of this table are those of the rebuild of 6505e0e on this
 machine (unrepaired base, `make eco ECO_REPAIR=0`, and its sign-off
@@ -186,13 +192,18 @@ Open:
 
 - release 1.1 (clock trees rebuilt in the clock-tree stage) is in progress
   and not released; see Release 1.1 above for each target's state. Its
-  release run from an empty build/ reached the base's ECO stage; the ECO's
-  detailed route re-routes the whole die in its first iterations (about as
-  long as a full route) and stops with DRT-1231 on pins of cells that did
-  not change; the stage's retry, which routes those cells' nets again,
-  did not converge in three attempts (each on new pins), so the ECO stage
-  of the 1.1 base has no routed result. The clock wire estimate on M5 against clock nets
-  routed mostly on M2 to M4 is not changed. In 1.0
+  release run from an empty build/ reached the base's ECO stage three times.
+  Keeping the routed wires, the ECO's route stopped with DRT-1231 on pins of
+  cells that had not changed (first attempt, with retries); routing the
+  whole die again converged (second attempt, 1 h 21 min), but that result
+  failed sign-off's drc, lvs, routing and electrical checks on two causes
+  found and fixed in the stage (in-session extraction re-encoded the wires;
+  scan enable slew after the fresh route). The third attempt, the revision
+  and both sign-offs had not finished at this commit. The ECO stage with new
+  cells now costs about as much routing as the base (its stage took 1 h 36
+  min in the second attempt). The clock wire
+  estimate on M5 against clock nets routed mostly on M2 to M4 is not
+  changed. In 1.0
   the port register skew is met by 26 clock buffer swaps in the ECO stage
   (14 of them delay early gated branches), and the clock-tree stage leaves
   the gated branches 16.4 ps after the free ones and spreads `rclk` over
