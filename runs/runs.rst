@@ -553,3 +553,19 @@ from the register-file model.
        extraction dropped the router's patches; scan enable slew after the
        fresh route); slack, clocks (port register skew 19.3 ps), power
        (clock 10.93 mW, total 135.62 mW) and ir passed.
+   * - release run again from an empty build/, third attempt of the ECO
+       stage: ``make signoff SIGNOFF_ARGS=--record JOBS=12`` on the same
+       build/
+     - 1b3b6d8 with runs/clock_tree_1.1.patch as committed with this row
+     - base's ECO stage (whole die routed again, extraction in its own
+       session), sign-off of the base; revision built, its sign-off running
+     - +10.8 (sign-off, func); +10.6 (flow's report)
+     - 0
+     - +7.0 (sign-off); +7.0 (flow's report)
+     - 0
+     - 0 (router, 8 iterations, 1 h 22 min); 0 (sign-off drc)
+     - 79,823 besides taps and fill (3,878 HB)
+     - 12,656.8 um2 of standard cells
+     - Clock trees, Release 1.1: ECO stage, third attempt. SIGNOFF PASS
+       houndfish (28 passed); port register skew 18.1 ps, clock power
+       10.93 mW, total 135.62 mW.

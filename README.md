@@ -63,50 +63,48 @@ commit's patch (Clock trees, Release 1.1: release run again from an empty
 build/): `make final`, then `make signoff SIGNOFF_ARGS=--record JOBS=12` on
 the same build/. The base came out as before to the figure (same global
 route figures, same eight detailed-route iterations, 868,470 um of wire).
-The ECO stage now routes the whole die again when it adds cells (second
-attempt at its route): it converged in nine iterations to 0 violations in
-1 h 21 min, with 0 setup and 0 hold endpoints failing after it. Sign-off
-of that result passed 25 of the checks that reported, slack and clocks
-among them, and failed drc, lvs and routing, because the stage had
-extracted the routed die in its own session, which encoded every wire again
-without the router's patches, and electrical, on scan enable slew that the
-fresh route had raised 11% over the limit in lane buffer 15. Both causes
-are fixed in the stage (extraction in a session of its own; slew repaired
-with a 20% margin before the route), and the third attempt runs on the same
-build/ from the ECO stage.
+The ECO stage now routes the whole die again when it adds cells: in its
+second attempt the route converged, but that result failed sign-off's drc,
+lvs, routing and electrical checks, because the stage had extracted the
+routed die in its own session, which encoded every wire again without the
+router's patches, and because the fresh route raised scan enable slew 11%
+over the limit. With the extraction in a session of its own and slew
+repaired with a 20% margin before the route, the third attempt routed clean
+in 1 h 22 min and its sign-off gave SIGNOFF PASS houndfish (28 passed). The
+revision was built from it; its sign-off, the own checks, `make release`
+and `make handoff` had not finished at this commit, so 1.1 is not released.
 
 State of release 1.1's targets. Rows marked `base11b` come from the stage
 runs of a3d38e6, whose tree the release run rebuilt unchanged; figures at
 SS and FF there come from sign-off's extraction of that base read by
-scripts/clock_tree_report.tcl. Rows marked `eco` (second attempt) come from
-the sign-off of the ECO stage's second attempt in the release run, a result
-that failed drc, lvs, routing and electrical as above and is not released;
-its timing, clock and power figures are read from the same sign-off run.
+scripts/clock_tree_report.tcl. Rows marked base sign-off come from the
+sign-off of the base in the release run (`make signoff`, third attempt of
+the ECO stage, at runs/clock_tree_1.1.patch as committed here).
 
 | Target of 1.1 | 1.0 | 1.1, figure | Run | State |
 |---|---|---|---|---|
-| SIGNOFF PASS, both steppings | PASS (6505e0e) | base, ECO second attempt: FAIL (drc, lvs, routing, electrical; causes fixed); revision not yet built on the release run | release run, ECO second attempt | open |
-| ECO stage changes no clock-tree cell | 26 swaps | 0 in the base (49 swaps, 1 slew buffer, 68 hold buffers and 2 delay cells on data paths) | release run, ECO second attempt; revision trial `rev11t` on `eco11b`: 0 | met in the base; revision of the release run not yet built |
-| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | 19.3 ps at SS (sign-off's clocks check, 22 of 22 items; clock slew 33.7 ps, no clock cell swapped) | release run, `eco` (second attempt) | met on a result not signed off |
+| SIGNOFF PASS, both steppings | PASS (6505e0e) | base: SIGNOFF PASS houndfish (28 passed) on the third attempt of the ECO stage; revision built, its sign-off not finished at this commit | release run, ECO third attempt | base met; revision open |
+| ECO stage changes no clock-tree cell | 26 swaps | 0 in the base (49 swaps, 37 slew buffers, 68 hold buffers and 2 delay cells on data paths) | release run, ECO third attempt; revision trial `rev11t` on `eco11b`: 0 | met in the base; revision of the release run not signed off |
+| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | 18.1 ps at SS (sign-off clocks check, 22 of 22; clock slew 33.4 ps, no clock cell swapped) | release run, ECO third attempt, base sign-off | met (base); revision open |
 | `rclk` gated and free branches within 5 ps at SS | +16.4 ps | -1.5 ps | routed `base11b` | met |
 | `rclk` spread at most 50 ps at SS | 90.9 ps | 34.0 ps | routed `base11b` | met |
-| mean `rclk` insertion below 1.0's unrepaired, SS / FF | 369.5 / 219.0 ps | 324.6 / 204.9 ps (sign-off); `base11b` 324.5 / 204.8 ps | release run, `eco` (second attempt) | met |
-| `pclk`, `sclk` reported | 379.7, 151.5 ps at SS | 342.6, 134.9 ps at SS; 180.1, 82.3 ps at FF | release run, `eco` (second attempt) | reported |
-| clock power at most 12.5 mW, workload at TT | 14.70 mW | 10.93 mW (sign-off power check) | release run, `eco` (second attempt) | met on a result not signed off |
-| total power at most 1.0's | 139.49 mW (base) | 135.62 mW (estimate) | release run, `eco` (second attempt) | met on a result not signed off (base); revision open |
-| setup at SS at least +10 ps | +10.4 ps (sign-off) | +12.5 ps in func (sign-off slack check, 36 of 36 items); revision trial on `eco11b` +10.1 ps at 892.9 ps (flow's report) | release run, `eco` (second attempt); `rev11t` | met on a result not signed off (base); revision open |
-| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | +6.6 ps (sign-off slack check) | release run, `eco` (second attempt) | met on a result not signed off (base); revision open |
+| mean `rclk` insertion below 1.0's unrepaired, SS / FF | 369.5 / 219.0 ps | 324.6 / 204.9 ps (sign-off) | release run, ECO third attempt, base sign-off | met |
+| `pclk`, `sclk` reported | 379.7, 151.5 ps at SS | 342.9, 135.4 ps at SS; 180.1, 82.7 ps at FF | release run, base sign-off | reported |
+| clock power at most 12.5 mW, workload at TT | 14.70 mW | 10.93 mW (sign-off power check) | release run, base sign-off | met (base) |
+| total power at most 1.0's | 139.49 mW (base) | 135.62 mW (estimate) | release run, base sign-off | met (base); revision open |
+| setup at SS at least +10 ps | +10.4 ps (sign-off) | +10.8 ps in func (sign-off, 36 of 36 slack items); revision trial on `eco11b` +10.1 ps at 892.9 ps (flow's report) | release run, base sign-off; `rev11t` | met (base); revision open |
+| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | +7.0 ps (sign-off) | release run, base sign-off | met (base); revision open |
 | hold at FF at least +5 ps on global-route parasitics before detailed routing | -20.2 ps | +9.5 ps (`base11b`: -0.5 ps) | release run, global route | met |
-| hold buffers, cells, area against 1.0 | 4,415 HB hold cells, 82,474 cells besides taps and fill, 13,089.7 um2 of those cells (repaired base, same count) | 3,878, 79,788, 12,653.4 um2 (`eco`, second attempt); routed base before the ECO: 3,772, 79,681, 12,642.6 um2 | release run | reported |
-| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 18.9% in the base (flow's report); revision not yet built | release run | open |
-| everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | IR 2.46%, gate-level, coverage and mutants pass; DRC, LVS, routing and slew failed on the second attempt (causes above) | release run, `eco` (second attempt) | open |
-| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | from an empty build/ through the routed base and the ECO stage (second attempt); third attempt of the ECO stage running | release run again from an empty build/ | open |
+| hold buffers, cells, area against 1.0 | 4,415 HB hold cells, 82,474 cells besides taps and fill, 13,089.7 um2 of those cells (repaired base, same count) | 3,878, 79,823, 12,656.8 um2 | release run, ECO third attempt | reported |
+| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in the base (flow's report); revision not signed off | release run | open |
+| everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | base: IR 2.46%, electrical 13 of 13, drc, lvs, routing, gatesim, coverage, mutants pass; own checks and pin order not finished | release run, base sign-off | met (base, sign-off); own checks and revision open |
+| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | from an empty build/ (`make final`, then `make signoff`) through the base's sign-off; revision sign-off and own checks running, `make release` and `make handoff` not run | release run again from an empty build/ | open |
 
 The 1.0 figures of this table are those of the rebuild of 6505e0e on this
 machine (unrepaired base, `make eco ECO_REPAIR=0`, and its sign-off
 extraction and power check), which match the records of 1.0. The layout of
-the routed and repaired 1.1 base of the stage runs (`eco11b`, same colours
-as above) is runs/images/route_layout_1.1.png.
+the signed-off 1.1 base of the release run (same colours as above) is
+runs/images/route_layout_1.1.png.
 
 Rebuild commands: release 1.0 as above. Release 1.1's run: on a clean
 checkout of this commit, `git apply runs/clock_tree_1.1.patch`, then
@@ -198,10 +196,12 @@ Open:
   whole die again converged (second attempt, 1 h 21 min), but that result
   failed sign-off's drc, lvs, routing and electrical checks on two causes
   found and fixed in the stage (in-session extraction re-encoded the wires;
-  scan enable slew after the fresh route). The third attempt, the revision
-  and both sign-offs had not finished at this commit. The ECO stage with new
+  scan enable slew after the fresh route). The third attempt signed off
+  the base (SIGNOFF PASS houndfish); the revision's sign-off, the own
+  checks, `make release` and `make handoff` had not finished at this
+  commit. The ECO stage with new
   cells now costs about as much routing as the base (its stage took 1 h 36
-  min in the second attempt). The clock wire
+  min in the second attempt, 1 h 37 min in the third). The clock wire
   estimate on M5 against clock nets routed mostly on M2 to M4 is not
   changed. In 1.0
   the port register skew is met by 26 clock buffer swaps in the ECO stage
