@@ -558,7 +558,7 @@ from the register-file model.
        build/
      - 1b3b6d8 with runs/clock_tree_1.1.patch as committed with this row
      - base's ECO stage (whole die routed again, extraction in its own
-       session), sign-off of the base; revision built, its sign-off running
+       session), revision, sign-off of both; own checks running
      - +10.8 (sign-off, func); +10.6 (flow's report)
      - 0
      - +7.0 (sign-off); +7.0 (flow's report)
@@ -568,4 +568,6 @@ from the register-file model.
      - 12,656.8 um2 of standard cells
      - Clock trees, Release 1.1: ECO stage, third attempt. SIGNOFF PASS
        houndfish (28 passed); port register skew 18.1 ps, clock power
-       10.93 mW, total 135.62 mW.
+       10.93 mW, total 135.62 mW. SIGNOFF PASS houndfish-revision (29
+       passed): setup +9.2 ps at 892.9 ps, hold +7.0 ps, 96 swaps, clock
+       11.30 mW, total 139.69 mW.

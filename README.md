@@ -70,9 +70,11 @@ routed die in its own session, which encoded every wire again without the
 router's patches, and because the fresh route raised scan enable slew 11%
 over the limit. With the extraction in a session of its own and slew
 repaired with a 20% margin before the route, the third attempt routed clean
-in 1 h 22 min and its sign-off gave SIGNOFF PASS houndfish (28 passed). The
-revision was built from it; its sign-off, the own checks, `make release`
-and `make handoff` had not finished at this commit, so 1.1 is not released.
+in 1 h 22 min and its sign-off gave SIGNOFF PASS houndfish (28 passed); the
+revision built from it gave SIGNOFF PASS houndfish-revision (29 passed),
+with setup +9.2 ps, 0.8 ps short of the target of +10 ps (1.0: +10.1 ps).
+The own checks had not finished, and `make release` and `make handoff` had
+not run, at this commit, so 1.1 is not released.
 
 State of release 1.1's targets. Rows marked `base11b` come from the stage
 runs of a3d38e6, whose tree the release run rebuilt unchanged; figures at
@@ -83,22 +85,22 @@ the ECO stage, at runs/clock_tree_1.1.patch as committed here).
 
 | Target of 1.1 | 1.0 | 1.1, figure | Run | State |
 |---|---|---|---|---|
-| SIGNOFF PASS, both steppings | PASS (6505e0e) | base: SIGNOFF PASS houndfish (28 passed) on the third attempt of the ECO stage; revision built, its sign-off not finished at this commit | release run, ECO third attempt | base met; revision open |
-| ECO stage changes no clock-tree cell | 26 swaps | 0 in the base (49 swaps, 37 slew buffers, 68 hold buffers and 2 delay cells on data paths) | release run, ECO third attempt; revision trial `rev11t` on `eco11b`: 0 | met in the base; revision of the release run not signed off |
-| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | 18.1 ps at SS (sign-off clocks check, 22 of 22; clock slew 33.4 ps, no clock cell swapped) | release run, ECO third attempt, base sign-off | met (base); revision open |
+| SIGNOFF PASS, both steppings | PASS (6505e0e) | SIGNOFF PASS houndfish (28 passed) and SIGNOFF PASS houndfish-revision (29 passed, frozen 11 of 11) | release run, ECO third attempt | met |
+| ECO stage changes no clock-tree cell | 26 swaps | 0 in the base (49 swaps, 37 slew buffers, 68 hold buffers and 2 delay cells on data paths) and 0 in the revision (96 swaps) | release run | met |
+| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | 18.1 ps at SS in both steppings (sign-off clocks check, 22 of 22; clock slew 33.4 ps) | release run, both sign-offs | met |
 | `rclk` gated and free branches within 5 ps at SS | +16.4 ps | -1.5 ps | routed `base11b` | met |
 | `rclk` spread at most 50 ps at SS | 90.9 ps | 34.0 ps | routed `base11b` | met |
 | mean `rclk` insertion below 1.0's unrepaired, SS / FF | 369.5 / 219.0 ps | 324.6 / 204.9 ps (sign-off) | release run, ECO third attempt, base sign-off | met |
 | `pclk`, `sclk` reported | 379.7, 151.5 ps at SS | 342.9, 135.4 ps at SS; 180.1, 82.7 ps at FF | release run, base sign-off | reported |
 | clock power at most 12.5 mW, workload at TT | 14.70 mW | 10.93 mW (sign-off power check) | release run, base sign-off | met (base) |
-| total power at most 1.0's | 139.49 mW (base) | 135.62 mW (estimate) | release run, base sign-off | met (base); revision open |
-| setup at SS at least +10 ps | +10.4 ps (sign-off) | +10.8 ps in func (sign-off, 36 of 36 slack items); revision trial on `eco11b` +10.1 ps at 892.9 ps (flow's report) | release run, base sign-off; `rev11t` | met (base); revision open |
-| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | +7.0 ps (sign-off) | release run, base sign-off | met (base); revision open |
+| total power at most 1.0's | 139.49 mW (base), 143.7 mW (revision) | 135.62 mW (base), 139.69 mW (revision), estimates | release run, both sign-offs | met |
+| setup at SS at least +10 ps | +10.4 ps (base), +10.1 ps (revision) | +10.8 ps (base, func); +9.2 ps at 892.9 ps (revision) | release run, both sign-offs | met (base); revision missed by 0.8 ps (first attempt on the release run; the revision keeps to swaps, 96 made) |
+| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | +7.0 ps in both steppings | release run, both sign-offs | met |
 | hold at FF at least +5 ps on global-route parasitics before detailed routing | -20.2 ps | +9.5 ps (`base11b`: -0.5 ps) | release run, global route | met |
 | hold buffers, cells, area against 1.0 | 4,415 HB hold cells, 82,474 cells besides taps and fill, 13,089.7 um2 of those cells (repaired base, same count) | 3,878, 79,823, 12,656.8 um2 | release run, ECO third attempt | reported |
-| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in the base (flow's report); revision not signed off | release run | open |
+| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in both steppings (flow's report); changed share 0.12% | release run, revision sign-off | met |
 | everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | base: IR 2.46%, electrical 13 of 13, drc, lvs, routing, gatesim, coverage, mutants pass; own checks and pin order not finished | release run, base sign-off | met (base, sign-off); own checks and revision open |
-| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | from an empty build/ (`make final`, then `make signoff`) through the base's sign-off; revision sign-off and own checks running, `make release` and `make handoff` not run | release run again from an empty build/ | open |
+| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | from an empty build/ (`make final`, then `make signoff`): both sign-offs PASS; own checks running at this commit; `make release` and `make handoff` not run | release run again from an empty build/ | open |
 
 The 1.0 figures of this table are those of the rebuild of 6505e0e on this
 machine (unrepaired base, `make eco ECO_REPAIR=0`, and its sign-off
@@ -197,9 +199,10 @@ Open:
   failed sign-off's drc, lvs, routing and electrical checks on two causes
   found and fixed in the stage (in-session extraction re-encoded the wires;
   scan enable slew after the fresh route). The third attempt signed off
-  the base (SIGNOFF PASS houndfish); the revision's sign-off, the own
+  both steppings (SIGNOFF PASS houndfish and houndfish-revision), with the
+  revision's setup at +9.2 ps against the target of +10 ps; the own
   checks, `make release` and `make handoff` had not finished at this
-  commit. The ECO stage with new
+  commit, and main's flow/ and runs/signoff.csv still hold 1.0. The ECO stage with new
   cells now costs about as much routing as the base (its stage took 1 h 36
   min in the second attempt, 1 h 37 min in the third). The clock wire
   estimate on M5 against clock nets routed mostly on M2 to M4 is not
