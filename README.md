@@ -73,8 +73,9 @@ repaired with a 20% margin before the route, the third attempt routed clean
 in 1 h 22 min and its sign-off gave SIGNOFF PASS houndfish (28 passed); the
 revision built from it gave SIGNOFF PASS houndfish-revision (29 passed),
 with setup +9.2 ps, 0.8 ps short of the target of +10 ps (1.0: +10.1 ps).
-The own checks had not finished, and `make release` and `make handoff` had
-not run, at this commit, so 1.1 is not released.
+`make signoff` ended with the project's own checks passing on both (pin
+order unchanged, 3,578 pins); `make release` and `make handoff` were not
+run, and the revision's setup misses its target, so 1.1 is not released.
 
 State of release 1.1's targets. Rows marked `base11b` come from the stage
 runs of a3d38e6, whose tree the release run rebuilt unchanged; figures at
@@ -99,8 +100,8 @@ the ECO stage, at runs/clock_tree_1.1.patch as committed here).
 | hold at FF at least +5 ps on global-route parasitics before detailed routing | -20.2 ps | +9.5 ps (`base11b`: -0.5 ps) | release run, global route | met |
 | hold buffers, cells, area against 1.0 | 4,415 HB hold cells, 82,474 cells besides taps and fill, 13,089.7 um2 of those cells (repaired base, same count) | 3,878, 79,823, 12,656.8 um2 | release run, ECO third attempt | reported |
 | SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in both steppings (flow's report); changed share 0.12% | release run, revision sign-off | met |
-| everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | base: IR 2.46%, electrical 13 of 13, drc, lvs, routing, gatesim, coverage, mutants pass; own checks and pin order not finished | release run, base sign-off | met (base, sign-off); own checks and revision open |
-| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | from an empty build/ (`make final`, then `make signoff`): both sign-offs PASS; own checks running at this commit; `make release` and `make handoff` not run | release run again from an empty build/ | open |
+| everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | IR 2.46% (base), 2.54% (revision); electrical, drc, lvs, routing, gatesim, coverage, mutants pass; own checks and doc/pin_order.txt (3,578 pins) pass | release run, both sign-offs and `make signoff`'s own checks | met |
+| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | from an empty build/ (`make final`, then `make signoff`): both sign-offs PASS, own checks and pin order pass; `make release` and `make handoff` not run | release run again from an empty build/ | open |
 
 The 1.0 figures of this table are those of the rebuild of 6505e0e on this
 machine (unrepaired base, `make eco ECO_REPAIR=0`, and its sign-off
@@ -200,9 +201,8 @@ Open:
   found and fixed in the stage (in-session extraction re-encoded the wires;
   scan enable slew after the fresh route). The third attempt signed off
   both steppings (SIGNOFF PASS houndfish and houndfish-revision), with the
-  revision's setup at +9.2 ps against the target of +10 ps; the own
-  checks, `make release` and `make handoff` had not finished at this
-  commit, and main's flow/ and runs/signoff.csv still hold 1.0. The ECO stage with new
+  revision's setup at +9.2 ps against the target of +10 ps, and the own
+  checks passed; `make release` and `make handoff` were not run, and main's flow/ and runs/signoff.csv still hold 1.0. The ECO stage with new
   cells now costs about as much routing as the base (its stage took 1 h 36
   min in the second attempt, 1 h 37 min in the third). The clock wire
   estimate on M5 against clock nets routed mostly on M2 to M4 is not
