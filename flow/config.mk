@@ -80,9 +80,25 @@ export SETUP_SLACK_MARGIN = 45
 # uncertainty, which covers the gap between placement estimates and the
 # extracted parasitics.
 export HOLD_SLACK_MARGIN = 10
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The tree builder's arguments, which replace all of the stage's own (see
+# the clock-tree record, Release 1.1). BUFx12 LVT is the one buffer it
+# builds with. The gates' tree clusters at most two gates within 15 um, and
+# no dummy loads are added: they were 1,703 inverters on the 1.0 tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+	-macro_clustering_size 2 -macro_clustering_max_diameter 15 -dont_use_dummy_load
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_finish.tcl
+
+# cts_tree.tcl: gated leaves merged in pairs up to 16 registers within
+# 20 um, trunk buffers SLVT, leaf buffers BUFx6f LVT, gated branches within
+# 8 ps of the free mean and leaves within 10 ps of the mean at SS.
+export CTS_LEAF_SINKS = 16
+export CTS_LEAF_SPAN = 20
+export CTS_TRUNK_FLAVOUR = SL
+export CTS_LEAF_BUF = BUFx6f_ASAP7_75t_L
+export CTS_BRANCH_TOLERANCE = 8
+export CTS_BRANCH_DELAY_BUF = BUFx4f_ASAP7_75t_SL
+export CTS_LEAF_TOLERANCE = 10
 
 # The port budgets follow the tree, so timing is repaired in POST_CTS_TCL
 # after the SDC has been read again. ORFS unsets SDC_FILE before that.

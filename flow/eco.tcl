@@ -178,10 +178,11 @@ if {$::env(ECO_REPAIR)} {
     swap_rounds $setup_margin $hold_margin $slvt_cap
 
     # clock tree cells
-    # A revision keeps the base's clock tree, its cells' masters included
-    # ([frozen] clock_tree in the revision's configuration), so the three
-    # clock buffer steps below swap nothing there and only report.
-    set clock_cells_free [expr {!$revision}]
+    # The clock-tree stage balances the tree itself, so the three clock
+    # buffer steps below only report, unless ECO_CLOCK_SWAPS=1. A revision
+    # keeps the base's clock tree, its cells' masters included ([frozen]
+    # clock_tree in the revision's configuration), and never swaps them.
+    set clock_cells_free [expr {!$revision && $::env(ECO_CLOCK_SWAPS)}]
 
     # late capture clocks
     # Hold misses on input ports whose data path holds only the slowest
@@ -443,6 +444,11 @@ if {$::env(ECO_REPAIR)} {
         }
         set swapped 0
         dict for {name cell} $drivers {
+            if {!$clock_cells_free && [llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+                set output_net [sta::sta_to_db_net [get_nets -of_objects \
+                    [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]]]
+                if {$output_net ne "NULL" && [$output_net getSigType] eq "CLOCK"} continue
+            }
             set master [get_property $cell ref_name]
             set parts [flavor_of $master]
             if {![llength $parts] || [lindex $parts 1] eq "SL"} continue
@@ -481,7 +487,10 @@ if {$::env(ECO_REPAIR)} {
     set hold_failing [llength [failing_paths min fast 0]]
     utl::info FLW 956 "ECO: $electrical slew and capacitance violations after the swaps,\
         $setup_failing setup and $hold_failing hold endpoints failing after sizing."
-    if {$setup_failing + $hold_failing && $::env(ECO_SIZING)} {
+    # Hold is repaired up to its margin here, since sign-off read the FF
+    # corner 0.7 ps below the flow's report on release 1.0.
+    set hold_short [llength [failing_paths min fast $hold_margin]]
+    if {$setup_failing + $hold_short && $::env(ECO_SIZING)} {
         if {!$fillers_removed} {
             remove_fillers
             set fillers_removed 1
@@ -490,10 +499,16 @@ if {$::env(ECO_REPAIR)} {
         if {$setup_failing} {
             repair_timing -setup -setup_margin 0 {*}$moves
         }
-        if {$hold_failing} {
+        if {$hold_short} {
             set_dont_use [get_lib_cells *_ASAP7_75t_SL]
             unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
             repair_timing -hold -hold_margin $hold_margin {*}$moves
+
+            # endpoints that the resizer leaves within the margin
+            source [file join [file dirname [info script]] hold_cells.tcl]
+            set delay_cells [hold_delay_cells $hold_margin $setup_margin]
+            utl::info FLW 967 "ECO: $delay_cells delay cells at register pins, [llength [failing_paths min fast 0]] hold\
+                endpoints failing, [llength [failing_paths min fast $hold_margin]] within $hold_margin ps."
         }
     }
 
@@ -577,35 +592,48 @@ if {$::env(ECO_REPAIR)} {
         global_route -end_incremental
 
         # A pin that loses its access points stops the router with DRT-1231,
-        # whose pin is read from the log. The nets of that pin's cell lose
-        # their wires too, and the router starts again, at most three times.
+        # which names the pin in the log, one line for each thread that met
+        # one. The nets of every such pin's cell lose their wires too, and
+        # the router starts again, at most seven times. The router's first
+        # iterations re-route the whole die, and every pin that it stopped on
+        # belonged to a cell that had not changed: twice in a trial on the
+        # 1.1 base, one attempt after the other, and two at once in the
+        # release run's first ECO route.
         set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-        for {set attempt 0} {$attempt < 4} {incr attempt} {
+        for {set attempt 0} {$attempt < 8} {incr attempt} {
             if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} break
             flush stdout
             after 2000
-            set pin_name ""
+            set pin_names {}
             set channel [open $log]
             foreach line [split [read $channel] \n] {
-                regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
+                if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
+                    lappend pin_names $pin_name
+                }
             }
             close $channel
-            if {$attempt == 3 || $pin_name eq ""} {
+            if {$attempt == 7 || ![llength $pin_names]} {
                 error $message
             }
-            set pin_name [string map {\\ {}} $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-            if {$inst eq "NULL"} {
-                error $message
-            }
-            utl::warn FLW 957 "ECO: no access to $pin_name, its cell's nets are routed again."
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
+            foreach pin_name [lsort -unique $pin_names] {
+                # The router prints the database's name, brackets escaped.
+                set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {\\ {}} $inst_name]]
                 }
-                dict set rerouted [$net getName] 1
+                if {$inst eq "NULL"} {
+                    error $message
+                }
+                utl::warn FLW 957 "ECO: no access to $pin_name, its cell's nets are routed again."
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                    if {[$net getWire] ne "NULL"} {
+                        odb::dbWire_destroy [$net getWire]
+                    }
+                    dict set rerouted [$net getName] 1
+                }
             }
         }
         utl::info FLW 952 "ECO: [dict size $rerouted] nets rerouted."

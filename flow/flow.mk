@@ -40,9 +40,15 @@ ECO_RESULTS := $(FLOW_WORK)/results/asap7/houndfish/$(ECO_VARIANT)
 ECO_SLVT_SHARE ?= 0.28
 ECO_CHANGE_SHARE ?= 1.0
 # ECO_SIZING=0 keeps to threshold voltage swaps, which need no new wires.
-ECO_SIZING ?= 0
+# The base's ECO stage sizes and buffers (ECO_SIZING=1) what the swaps leave:
+# on the 1.1 tree a scan input's hold miss needs a delay cell, and hold is
+# repaired to a margin of 5 ps. The revision keeps to swaps.
+ECO_SIZING ?= 1
+# ECO_CLOCK_SWAPS=0: the clock-tree stage balances the tree, and the ECO
+# stage only reports on clock buffers (1.0 swapped 25 of them).
+ECO_CLOCK_SWAPS ?= 0
 ECO_SETTINGS = ECO_REPAIR=$(ECO_REPAIR) ECO_SIZING=$(ECO_SIZING) ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) \
-	ECO_CHANGE_SHARE=$(ECO_CHANGE_SHARE)
+	ECO_CHANGE_SHARE=$(ECO_CHANGE_SHARE) ECO_CLOCK_SWAPS=$(ECO_CLOCK_SWAPS)
 
 # content stamps
 # The checkout is laid out afresh while build/ is kept, so file dates say
@@ -60,10 +66,12 @@ SYNTH_STAMP := $(call stamp,synth,cat $(FLOW_RTL); $(call settings_before,floorp
 FLOORPLAN_STAMP := $(call stamp,floorplan,cat constraints/houndfish.sdc flow/scan_replace.tcl flow/pins.tcl \
 	flow/macros.tcl flow/pdn.tcl; $(call settings_before,placement))
 PLACE_STAMP := $(call stamp,place,cat flow/scan_stitch.tcl flow/place_repair.tcl; $(call settings_before,clock tree))
-CTS_STAMP := $(call stamp,cts,cat flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl; $(call settings_before,routing))
-ROUTE_STAMP := $(call stamp,route,cat flow/route_prepare.tcl; $(call settings_before,finishing))
+CTS_STAMP := $(call stamp,cts,cat flow/cts_prepare.tcl flow/cts_tree.tcl flow/cts_finish.tcl flow/scan_reorder.tcl \
+	scripts/clock_tree_summary.tcl; $(call settings_before,routing))
+ROUTE_STAMP := $(call stamp,route,cat flow/route_prepare.tcl flow/route_hold.tcl flow/hold_cells.tcl flow/route_report.tcl \
+	scripts/clock_tree_summary.tcl; $(call settings_before,finishing))
 FINAL_STAMP := $(call stamp,final,cat flow/final_layers.tcl flow/report_final.tcl flow/config.mk)
-ECO_STAMP = $(call stamp,$(ECO_VARIANT),cat flow/eco.tcl; echo $(ECO_SETTINGS))
+ECO_STAMP = $(call stamp,$(ECO_VARIANT),cat flow/eco.tcl flow/hold_cells.tcl; echo $(ECO_SETTINGS))
 
 .PHONY: synth floorplan place cts grt route final eco handoff images layout-image check-flow check-floorplan check-floorplan-bad
 
@@ -100,6 +108,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(PLACED_ODB) $(CTS_STAMP)
 # global route and repair
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(ROUTE_STAMP)
 	$(ORFS) do-5_1_grt
+	$(ORFS_CHECK) run RUN_SCRIPT=$(CURDIR)/flow/route_hold.tcl RUN_LOG_NAME_STEM=5_1_grt_hold
 
 # detailed route and fill cells
 # Detailed routing takes half of the flow's time, so it gets more threads.
@@ -130,8 +139,8 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_GDS) $(ECO_STAMP)
 REVISION := revision
 REVISION_DIR := $(CURDIR)/build/revision
 REVISION_RESULTS := $(FLOW_WORK)/results/asap7/houndfish/$(REVISION)
-REVISION_SETTINGS = ECO_REPAIR=1 ECO_SIZING=0 ECO_SLVT_SHARE=0.32 ECO_CHANGE_SHARE=0.04 ECO_SDC=revision.sdc
-REVISION_STAMP = $(call stamp,$(REVISION),cat flow/eco.tcl eco/revision.patch constraints/houndfish.sdc design.json; echo $(REVISION_SETTINGS))
+REVISION_SETTINGS = ECO_REPAIR=1 ECO_SIZING=0 ECO_CLOCK_SWAPS=0 ECO_SLVT_SHARE=0.32 ECO_CHANGE_SHARE=0.04 ECO_SDC=revision.sdc
+REVISION_STAMP = $(call stamp,$(REVISION),cat flow/eco.tcl flow/hold_cells.tcl eco/revision.patch constraints/houndfish.sdc design.json; echo $(REVISION_SETTINGS))
 
 .PHONY: revision
 revision: $(REVISION_RESULTS)/6_final.gds
