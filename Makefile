@@ -38,8 +38,9 @@ early: place
 
 # sign-off
 # The base and the 1.12 GHz revision are built to GDS and signed off one after
-# the other, then the project's own checks run on both final databases,
-# whatever the verdicts. The base's four-state run takes its final netlist
+# the other, the base's sign-off running while the revision is built from
+# it, then the project's own checks run on both final databases, whatever
+# the verdicts. The base's four-state run takes its final netlist
 # here, in place of the synthesized one that CI simulates.
 # SIGNOFF_ARGS=--record renews the main figures of both in runs/signoff.csv,
 # where each row carries its configuration's name, so the two runs must not
@@ -48,9 +49,11 @@ SIGNOFF_ARGS ?=
 REVISION_SIGNOFF := signoff run signoff/houndfish_revision.toml -j $(JOBS)
 VERDICT = python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); print("SIGNOFF", report["verdict"], report["name"])'
 
-signoff: final eco revision
+signoff: final eco
 	status=0; \
-	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/full & base=$$!; \
+	$(MAKE) revision || status=1; \
+	wait $$base || status=1; \
 	$(REVISION_SIGNOFF) $(SIGNOFF_ARGS) --out build/signoff/revision_full || status=1; \
 	$(MAKE) checks checks-bad checks-revision check-pin-order check-pin-order-bad RESET_X_NETLIST=$(ECO_RESULTS)/6_final.v || status=1; \
 	for run in full revision_full; do \

@@ -553,90 +553,52 @@ if {$::env(ECO_REPAIR)} {
             $inst setPlacementStatus PLACED
         }
 
-        # neighbours of changed cells
-        # An ECO route stopped in its third iteration with DRT-1231 on the scan
-        # enable pin of an untouched flop, whose pin access had changed with a
-        # resized neighbour. The nets of every cell within 2 um of a changed
-        # cell are routed again too.
-        set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-        set boxes {}
-        dict for {name inst} $changed {
-            set box [$inst getBBox]
-            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
-        set touched $changed
-        foreach inst [$block getInsts] {
-            if {[dict exists $touched [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
-            set box [$inst getBBox]
-            foreach near $boxes {
-                lassign $near x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    dict set touched [$inst getName] $inst
-                    break
-                }
-            }
-        }
-
-        set rerouted {}
-        dict for {name inst} $touched {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                dict set rerouted [$net getName] 1
+        # route
+        # On the 1.1 base an ECO route that kept the routed wires stopped
+        # with DRT-1231 (a pin without access point) on flops that had not
+        # changed, on new pins in each of three attempts that routed the
+        # named cells' nets again, while the base's own route of the same
+        # die never met it. The wires of every signal and clock net are
+        # therefore removed and the whole die is routed again, from the
+        # global route's guides, which the incremental global route renews
+        # for the changed cells' nets, with the arguments of the base's
+        # detailed route.
+        set rerouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
             }
         }
         global_route -end_incremental
+        utl::info FLW 952 "ECO: wires of $rerouted nets removed, the die is routed again."
+        set route_args {}
+        append_env_var route_args dbProcessNode -db_process_node 1
+        append_env_var route_args OR_SEED -or_seed 1
+        append_env_var route_args OR_K -or_k 1
+        append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+        append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+        append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+        append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+        append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+        detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args \
+            -verbose 1 -drc_report_iter_step 5
 
-        # A pin that loses its access points stops the router with DRT-1231,
-        # which names the pin in the log, one line for each thread that met
-        # one. The nets of every such pin's cell lose their wires too, and
-        # the router starts again, at most seven times. The router's first
-        # iterations re-route the whole die, and every pin that it stopped on
-        # belonged to a cell that had not changed: twice in a trial on the
-        # 1.1 base, one attempt after the other, and two at once in the
-        # release run's first ECO route.
-        set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-        for {set attempt 0} {$attempt < 8} {incr attempt} {
-            if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} break
-            flush stdout
-            after 2000
-            set pin_names {}
-            set channel [open $log]
-            foreach line [split [read $channel] \n] {
-                if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name]} {
-                    lappend pin_names $pin_name
-                }
-            }
-            close $channel
-            if {$attempt == 7 || ![llength $pin_names]} {
-                error $message
-            }
-            foreach pin_name [lsort -unique $pin_names] {
-                # The router prints the database's name, brackets escaped.
-                set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-                set inst [$block findInst $inst_name]
-                if {$inst eq "NULL"} {
-                    set inst [$block findInst [string map {\\ {}} $inst_name]]
-                }
-                if {$inst eq "NULL"} {
-                    error $message
-                }
-                utl::warn FLW 957 "ECO: no access to $pin_name, its cell's nets are routed again."
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                    if {[$net getWire] ne "NULL"} {
-                        odb::dbWire_destroy [$net getWire]
-                    }
-                    dict set rerouted [$net getName] 1
-                }
-            }
-        }
-        utl::info FLW 952 "ECO: [dict size $rerouted] nets rerouted."
+        # swaps on the new wires
+        # The new route moves every net's parasitics a little. The routed die
+        # is extracted as the final report extracts it, and the swap rounds
+        # run once more on it: a swap keeps outline, pins and wires.
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        set route_spef $::env(RESULTS_DIR)/6_eco_route.spef
+        write_spef $route_spef
+        read_spef -corner slow $route_spef
+        read_spef -corner fast $route_spef
+        swap_rounds $setup_margin $hold_margin $slvt_cap
+        utl::info FLW 969 "ECO: after the new route, [llength [failing_paths max slow 0]] setup and\
+            [llength [failing_paths min fast 0]] hold endpoints failing,\
+            [llength [failing_paths min fast $hold_margin]] within $hold_margin ps in hold."
     }
 
     # fill
