@@ -584,6 +584,8 @@ if {$::env(ECO_REPAIR)} {
         append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
         detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args \
             -verbose 1 -drc_report_iter_step 5
+        # The routed die is kept before anything else reads it.
+        write_db $::env(RESULTS_DIR)/6_eco_route.odb
 
         # swaps on the new wires
         # The new route moves every net's parasitics a little. The routed die
