@@ -500,15 +500,21 @@ if {$::env(ECO_REPAIR)} {
             repair_timing -setup -setup_margin 0 {*}$moves
         }
         if {$hold_short} {
+            # New cells send the whole die to the router again (below),
+            # which moves every path's slack by a few ps, and sign-off read
+            # the 1.1 base's input paths 2.4 ps below the flow's report. Hold
+            # is therefore repaired to twice the margin here; the swaps
+            # after the route keep the margin itself.
+            set sizing_hold_margin [expr {2 * $hold_margin}]
             set_dont_use [get_lib_cells *_ASAP7_75t_SL]
             unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-            repair_timing -hold -hold_margin $hold_margin {*}$moves
+            repair_timing -hold -hold_margin $sizing_hold_margin {*}$moves
 
             # endpoints that the resizer leaves within the margin
             source [file join [file dirname [info script]] hold_cells.tcl]
-            set delay_cells [hold_delay_cells $hold_margin $setup_margin]
+            set delay_cells [hold_delay_cells $sizing_hold_margin $setup_margin]
             utl::info FLW 967 "ECO: $delay_cells delay cells at register pins, [llength [failing_paths min fast 0]] hold\
-                endpoints failing, [llength [failing_paths min fast $hold_margin]] within $hold_margin ps."
+                endpoints failing, [llength [failing_paths min fast $sizing_hold_margin]] within $sizing_hold_margin ps."
         }
     }
 
