@@ -433,6 +433,7 @@ if {$::env(ECO_REPAIR)} {
         close $channel
         return [lsort -unique $pins]
     }
+    proc slew_swap_rounds {clock_cells_free} {
     set slew_swaps 0
     for {set round 0} {$round < 2} {incr round} {
         set drivers {}
@@ -469,6 +470,9 @@ if {$::env(ECO_REPAIR)} {
         incr slew_swaps $swapped
         if {!$swapped} break
     }
+    return $slew_swaps
+    }
+    set slew_swaps [slew_swap_rounds $clock_cells_free]
     utl::info FLW 960 "ECO: $slew_swaps drivers swapped to a faster flavour for slew, [llength [slew_pins]] slew misses left."
 
     # buffers and sizing
@@ -476,12 +480,18 @@ if {$::env(ECO_REPAIR)} {
     # the swaps leave of setup and hold goes that way too, because every new
     # or resized cell is legalized and its nets routed again.
     # ECO_SIZING=0 stops after the swaps.
+    # Any new cell sends the whole die to the router again (below), which
+    # moved slew on the scan enable nets of a lane buffer from within the
+    # limit to 11% over it on the 1.1 base. Slew and capacitance are
+    # therefore repaired with a margin of 20% whenever cells are to be added.
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set to_size [expr {$electrical + [llength [failing_paths max slow 0]] \
+        + [llength [failing_paths min fast $hold_margin]]}]
     set fillers_removed 0
-    if {$electrical && $::env(ECO_SIZING)} {
+    if {$to_size && $::env(ECO_SIZING)} {
         remove_fillers
         set fillers_removed 1
-        repair_design -verbose
+        repair_design -slew_margin 20 -cap_margin 20 -verbose
     }
     set setup_failing [llength [failing_paths max slow 0]]
     set hold_failing [llength [failing_paths min fast 0]]
@@ -596,14 +606,26 @@ if {$::env(ECO_REPAIR)} {
         # swaps on the new wires
         # The new route moves every net's parasitics a little. The routed die
         # is extracted as the final report extracts it, and the swap rounds
-        # run once more on it: a swap keeps outline, pins and wires.
-        define_process_corner -ext_model_index 0 X
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        # and the slew swaps run once more on it: a swap keeps outline, pins
+        # and wires. The extraction runs in a session of its own: in this
+        # one it encoded every wire again, without the router's patches,
+        # and the GDS then broke the V1 enclosure and M2 and M3 corner
+        # spacing rules some 23,000 times in sign-off's drc windows.
         set route_spef $::env(RESULTS_DIR)/6_eco_route.spef
-        write_spef $route_spef
+        file delete $route_spef
+        exec env EXTRACT_DB=$::env(RESULTS_DIR)/6_eco_route.odb EXTRACT_SPEF=$route_spef \
+            openroad -no_init -no_splash -threads [ord::thread_count] -exit \
+            [file join [file dirname [info script]] eco_extract.tcl] \
+            >& $::env(LOG_DIR)/6_eco_extract.log
+        if {![file exists $route_spef]} {
+            error "ECO: the extraction of the routed die wrote no SPEF"
+        }
         read_spef -corner slow $route_spef
         read_spef -corner fast $route_spef
         swap_rounds $setup_margin $hold_margin $slvt_cap
+        set slew_swaps [slew_swap_rounds $clock_cells_free]
+        utl::info FLW 960 "ECO: $slew_swaps drivers swapped to a faster flavour for slew after the new route,\
+            [llength [slew_pins]] slew misses left."
         utl::info FLW 969 "ECO: after the new route, [llength [failing_paths max slow 0]] setup and\
             [llength [failing_paths min fast 0]] hold endpoints failing,\
             [llength [failing_paths min fast $hold_margin]] within $hold_margin ps in hold."

@@ -71,7 +71,7 @@ CTS_STAMP := $(call stamp,cts,cat flow/cts_prepare.tcl flow/cts_tree.tcl flow/ct
 ROUTE_STAMP := $(call stamp,route,cat flow/route_prepare.tcl flow/route_hold.tcl flow/hold_cells.tcl flow/route_report.tcl \
 	scripts/clock_tree_summary.tcl; $(call settings_before,finishing))
 FINAL_STAMP := $(call stamp,final,cat flow/final_layers.tcl flow/report_final.tcl flow/config.mk)
-ECO_STAMP = $(call stamp,$(ECO_VARIANT),cat flow/eco.tcl flow/hold_cells.tcl; echo $(ECO_SETTINGS))
+ECO_STAMP = $(call stamp,$(ECO_VARIANT),cat flow/eco.tcl flow/eco_extract.tcl flow/hold_cells.tcl; echo $(ECO_SETTINGS))
 
 .PHONY: synth floorplan place cts grt route final eco handoff images layout-image check-flow check-floorplan check-floorplan-bad
 
@@ -140,7 +140,7 @@ REVISION := revision
 REVISION_DIR := $(CURDIR)/build/revision
 REVISION_RESULTS := $(FLOW_WORK)/results/asap7/houndfish/$(REVISION)
 REVISION_SETTINGS = ECO_REPAIR=1 ECO_SIZING=0 ECO_CLOCK_SWAPS=0 ECO_SLVT_SHARE=0.32 ECO_CHANGE_SHARE=0.04 ECO_SDC=revision.sdc
-REVISION_STAMP = $(call stamp,$(REVISION),cat flow/eco.tcl flow/hold_cells.tcl eco/revision.patch constraints/houndfish.sdc design.json; echo $(REVISION_SETTINGS))
+REVISION_STAMP = $(call stamp,$(REVISION),cat flow/eco.tcl flow/eco_extract.tcl flow/hold_cells.tcl eco/revision.patch constraints/houndfish.sdc design.json; echo $(REVISION_SETTINGS))
 
 .PHONY: revision
 revision: $(REVISION_RESULTS)/6_final.gds
