@@ -65,7 +65,14 @@ if {$::env(ECO_REPAIR)} {
     # time along each failing path, while the other check at that cell keeps
     # its margin. The paths are read as names first, since a swap invalidates
     # them.
-    set setup_margin 10
+    # Setup is repaired to ECO_SETUP_MARGIN at SS. The port budgets count
+    # from the register clock pin nearest the mean arrival over the corners
+    # loaded: sign-off loads SS, TT and FF and the flow only SS and FF, so
+    # the two may pick different pins. In the 1.1 release run sign-off's pin
+    # arrived 1.1 ps later at SS than the flow's (348.1 against 347.0 ps), and
+    # the revision's input paths, repaired to 10 ps here, signed off at
+    # +9.2 ps. The revision therefore repairs to 12 ps.
+    set setup_margin $::env(ECO_SETUP_MARGIN)
     set hold_margin 5
     # The base keeps SLVT at or below 28% of its cells and a revision at 32%,
     # and a revision changes at most 4% of the instances.

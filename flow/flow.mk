@@ -47,8 +47,11 @@ ECO_SIZING ?= 1
 # ECO_CLOCK_SWAPS=0: the clock-tree stage balances the tree, and the ECO
 # stage only reports on clock buffers (1.0 swapped 25 of them).
 ECO_CLOCK_SWAPS ?= 0
+# Setup is repaired to 10 ps at SS in the base and 12 ps in the revision
+# (flow/eco.tcl says why).
+ECO_SETUP_MARGIN ?= 10
 ECO_SETTINGS = ECO_REPAIR=$(ECO_REPAIR) ECO_SIZING=$(ECO_SIZING) ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) \
-	ECO_CHANGE_SHARE=$(ECO_CHANGE_SHARE) ECO_CLOCK_SWAPS=$(ECO_CLOCK_SWAPS)
+	ECO_CHANGE_SHARE=$(ECO_CHANGE_SHARE) ECO_CLOCK_SWAPS=$(ECO_CLOCK_SWAPS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 
 # content stamps
 # The checkout is laid out afresh while build/ is kept, so file dates say
@@ -139,7 +142,7 @@ $(ECO_RESULTS)/6_final.gds: $(FINAL_GDS) $(ECO_STAMP)
 REVISION := revision
 REVISION_DIR := $(CURDIR)/build/revision
 REVISION_RESULTS := $(FLOW_WORK)/results/asap7/houndfish/$(REVISION)
-REVISION_SETTINGS = ECO_REPAIR=1 ECO_SIZING=0 ECO_CLOCK_SWAPS=0 ECO_SLVT_SHARE=0.32 ECO_CHANGE_SHARE=0.04 ECO_SDC=revision.sdc
+REVISION_SETTINGS = ECO_REPAIR=1 ECO_SIZING=0 ECO_CLOCK_SWAPS=0 ECO_SLVT_SHARE=0.32 ECO_CHANGE_SHARE=0.04 ECO_SETUP_MARGIN=12 ECO_SDC=revision.sdc
 REVISION_STAMP = $(call stamp,$(REVISION),cat flow/eco.tcl flow/eco_extract.tcl flow/hold_cells.tcl eco/revision.patch constraints/houndfish.sdc design.json; echo $(REVISION_SETTINGS))
 
 .PHONY: revision
