@@ -65,7 +65,14 @@ if {$::env(ECO_REPAIR)} {
     # time along each failing path, while the other check at that cell keeps
     # its margin. The paths are read as names first, since a swap invalidates
     # them.
-    set setup_margin 10
+    # Setup is repaired to ECO_SETUP_MARGIN at SS. The port budgets count
+    # from the register clock pin nearest the mean arrival over the corners
+    # loaded: sign-off loads SS, TT and FF and the flow only SS and FF, so
+    # the two may pick different pins. In the 1.1 release run sign-off's pin
+    # arrived 1.1 ps later at SS than the flow's (348.1 against 347.0 ps), and
+    # the revision's input paths, repaired to 10 ps here, signed off at
+    # +9.2 ps. The revision therefore repairs to 12 ps.
+    set setup_margin $::env(ECO_SETUP_MARGIN)
     set hold_margin 5
     # The base keeps SLVT at or below 28% of its cells and a revision at 32%,
     # and a revision changes at most 4% of the instances.
@@ -178,10 +185,11 @@ if {$::env(ECO_REPAIR)} {
     swap_rounds $setup_margin $hold_margin $slvt_cap
 
     # clock tree cells
-    # A revision keeps the base's clock tree, its cells' masters included
-    # ([frozen] clock_tree in the revision's configuration), so the three
-    # clock buffer steps below swap nothing there and only report.
-    set clock_cells_free [expr {!$revision}]
+    # The clock-tree stage balances the tree itself, so the three clock
+    # buffer steps below only report, unless ECO_CLOCK_SWAPS=1. A revision
+    # keeps the base's clock tree, its cells' masters included ([frozen]
+    # clock_tree in the revision's configuration), and never swaps them.
+    set clock_cells_free [expr {!$revision && $::env(ECO_CLOCK_SWAPS)}]
 
     # late capture clocks
     # Hold misses on input ports whose data path holds only the slowest
@@ -432,6 +440,7 @@ if {$::env(ECO_REPAIR)} {
         close $channel
         return [lsort -unique $pins]
     }
+    proc slew_swap_rounds {clock_cells_free} {
     set slew_swaps 0
     for {set round 0} {$round < 2} {incr round} {
         set drivers {}
@@ -443,6 +452,11 @@ if {$::env(ECO_REPAIR)} {
         }
         set swapped 0
         dict for {name cell} $drivers {
+            if {!$clock_cells_free && [llength [get_pins -quiet -of_objects $cell -filter "direction == output"]]} {
+                set output_net [sta::sta_to_db_net [get_nets -of_objects \
+                    [lindex [get_pins -of_objects $cell -filter "direction == output"] 0]]]
+                if {$output_net ne "NULL" && [$output_net getSigType] eq "CLOCK"} continue
+            }
             set master [get_property $cell ref_name]
             set parts [flavor_of $master]
             if {![llength $parts] || [lindex $parts 1] eq "SL"} continue
@@ -463,6 +477,9 @@ if {$::env(ECO_REPAIR)} {
         incr slew_swaps $swapped
         if {!$swapped} break
     }
+    return $slew_swaps
+    }
+    set slew_swaps [slew_swap_rounds $clock_cells_free]
     utl::info FLW 960 "ECO: $slew_swaps drivers swapped to a faster flavour for slew, [llength [slew_pins]] slew misses left."
 
     # buffers and sizing
@@ -470,18 +487,27 @@ if {$::env(ECO_REPAIR)} {
     # the swaps leave of setup and hold goes that way too, because every new
     # or resized cell is legalized and its nets routed again.
     # ECO_SIZING=0 stops after the swaps.
+    # Any new cell sends the whole die to the router again (below), which
+    # moved slew on the scan enable nets of a lane buffer from within the
+    # limit to 11% over it on the 1.1 base. Slew and capacitance are
+    # therefore repaired with a margin of 20% whenever cells are to be added.
     set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    set to_size [expr {$electrical + [llength [failing_paths max slow 0]] \
+        + [llength [failing_paths min fast $hold_margin]]}]
     set fillers_removed 0
-    if {$electrical && $::env(ECO_SIZING)} {
+    if {$to_size && $::env(ECO_SIZING)} {
         remove_fillers
         set fillers_removed 1
-        repair_design -verbose
+        repair_design -slew_margin 20 -cap_margin 20 -verbose
     }
     set setup_failing [llength [failing_paths max slow 0]]
     set hold_failing [llength [failing_paths min fast 0]]
     utl::info FLW 956 "ECO: $electrical slew and capacitance violations after the swaps,\
         $setup_failing setup and $hold_failing hold endpoints failing after sizing."
-    if {$setup_failing + $hold_failing && $::env(ECO_SIZING)} {
+    # Hold is repaired up to its margin here, since sign-off read the FF
+    # corner 0.7 ps below the flow's report on release 1.0.
+    set hold_short [llength [failing_paths min fast $hold_margin]]
+    if {$setup_failing + $hold_short && $::env(ECO_SIZING)} {
         if {!$fillers_removed} {
             remove_fillers
             set fillers_removed 1
@@ -490,10 +516,22 @@ if {$::env(ECO_REPAIR)} {
         if {$setup_failing} {
             repair_timing -setup -setup_margin 0 {*}$moves
         }
-        if {$hold_failing} {
+        if {$hold_short} {
+            # New cells send the whole die to the router again (below),
+            # which moves every path's slack by a few ps, and sign-off read
+            # the 1.1 base's input paths 2.4 ps below the flow's report. Hold
+            # is therefore repaired to twice the margin here; the swaps
+            # after the route keep the margin itself.
+            set sizing_hold_margin [expr {2 * $hold_margin}]
             set_dont_use [get_lib_cells *_ASAP7_75t_SL]
             unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
-            repair_timing -hold -hold_margin $hold_margin {*}$moves
+            repair_timing -hold -hold_margin $sizing_hold_margin {*}$moves
+
+            # endpoints that the resizer leaves within the margin
+            source [file join [file dirname [info script]] hold_cells.tcl]
+            set delay_cells [hold_delay_cells $sizing_hold_margin $setup_margin]
+            utl::info FLW 967 "ECO: $delay_cells delay cells at register pins, [llength [failing_paths min fast 0]] hold\
+                endpoints failing, [llength [failing_paths min fast $sizing_hold_margin]] within $sizing_hold_margin ps."
         }
     }
 
@@ -538,77 +576,66 @@ if {$::env(ECO_REPAIR)} {
             $inst setPlacementStatus PLACED
         }
 
-        # neighbours of changed cells
-        # An ECO route stopped in its third iteration with DRT-1231 on the scan
-        # enable pin of an untouched flop, whose pin access had changed with a
-        # resized neighbour. The nets of every cell within 2 um of a changed
-        # cell are routed again too.
-        set margin [expr {2 * [$block getDbUnitsPerMicron]}]
-        set boxes {}
-        dict for {name inst} $changed {
-            set box [$inst getBBox]
-            lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-        }
-        set touched $changed
-        foreach inst [$block getInsts] {
-            if {[dict exists $touched [$inst getName]] || [[$inst getMaster] getType] ne "CORE"} continue
-            set box [$inst getBBox]
-            foreach near $boxes {
-                lassign $near x0 y0 x1 y1
-                if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-                    dict set touched [$inst getName] $inst
-                    break
-                }
-            }
-        }
-
-        set rerouted {}
-        dict for {name inst} $touched {
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                dict set rerouted [$net getName] 1
+        # route
+        # On the 1.1 base an ECO route that kept the routed wires stopped
+        # with DRT-1231 (a pin without access point) on flops that had not
+        # changed, on new pins in each of three attempts that routed the
+        # named cells' nets again, while the base's own route of the same
+        # die never met it. The wires of every signal and clock net are
+        # therefore removed and the whole die is routed again, from the
+        # global route's guides, which the incremental global route renews
+        # for the changed cells' nets, with the arguments of the base's
+        # detailed route.
+        set rerouted 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr rerouted
             }
         }
         global_route -end_incremental
+        utl::info FLW 952 "ECO: wires of $rerouted nets removed, the die is routed again."
+        set route_args {}
+        append_env_var route_args dbProcessNode -db_process_node 1
+        append_env_var route_args OR_SEED -or_seed 1
+        append_env_var route_args OR_K -or_k 1
+        append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+        append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+        append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+        append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+        append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+        detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt {*}$route_args \
+            -verbose 1 -drc_report_iter_step 5
+        # The routed die is kept before anything else reads it.
+        write_db $::env(RESULTS_DIR)/6_eco_route.odb
 
-        # A pin that loses its access points stops the router with DRT-1231,
-        # whose pin is read from the log. The nets of that pin's cell lose
-        # their wires too, and the router starts again, at most three times.
-        set log $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-        for {set attempt 0} {$attempt < 4} {incr attempt} {
-            if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1} message]} break
-            flush stdout
-            after 2000
-            set pin_name ""
-            set channel [open $log]
-            foreach line [split [read $channel] \n] {
-                regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin_name
-            }
-            close $channel
-            if {$attempt == 3 || $pin_name eq ""} {
-                error $message
-            }
-            set pin_name [string map {\\ {}} $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-            if {$inst eq "NULL"} {
-                error $message
-            }
-            utl::warn FLW 957 "ECO: no access to $pin_name, its cell's nets are routed again."
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                if {[$net getWire] ne "NULL"} {
-                    odb::dbWire_destroy [$net getWire]
-                }
-                dict set rerouted [$net getName] 1
-            }
+        # swaps on the new wires
+        # The new route moves every net's parasitics a little. The routed die
+        # is extracted as the final report extracts it, and the swap rounds
+        # and the slew swaps run once more on it: a swap keeps outline, pins
+        # and wires. The extraction runs in a session of its own: in this
+        # one it encoded every wire again, without the router's patches,
+        # and the GDS then broke the V1 enclosure and M2 and M3 corner
+        # spacing rules some 23,000 times in sign-off's drc windows.
+        set route_spef $::env(RESULTS_DIR)/6_eco_route.spef
+        file delete $route_spef
+        exec env EXTRACT_DB=$::env(RESULTS_DIR)/6_eco_route.odb EXTRACT_SPEF=$route_spef \
+            openroad -no_init -no_splash -threads [ord::thread_count] -exit \
+            [file join [file dirname [info script]] eco_extract.tcl] \
+            >& $::env(LOG_DIR)/6_eco_extract.log
+        if {![file exists $route_spef]} {
+            error "ECO: the extraction of the routed die wrote no SPEF"
         }
-        utl::info FLW 952 "ECO: [dict size $rerouted] nets rerouted."
+        read_spef -corner slow $route_spef
+        read_spef -corner fast $route_spef
+        swap_rounds $setup_margin $hold_margin $slvt_cap
+        set slew_swaps [slew_swap_rounds $clock_cells_free]
+        utl::info FLW 960 "ECO: $slew_swaps drivers swapped to a faster flavour for slew after the new route,\
+            [llength [slew_pins]] slew misses left."
+        utl::info FLW 969 "ECO: after the new route, [llength [failing_paths max slow 0]] setup and\
+            [llength [failing_paths min fast 0]] hold endpoints failing,\
+            [llength [failing_paths min fast $hold_margin]] within $hold_margin ps in hold."
     }
 
     # fill
