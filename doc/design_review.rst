@@ -370,16 +370,20 @@ its runs. Each item names the run or record that answers it.
        kept build/ of the 1.1 release run, were lost when the machine's
        build cache was cleared between sessions; 1.0 is rebuilt from
        6505e0e, and the 1.1 release run started again from an empty
-       build/.
-     - Clock trees, Release 1.1: diagnosis of the 1.0 tree
+       build/. Open: 1.0's databases were not kept until 1.1 was released.
+     - Clock trees, Release 1.1: diagnosis of the 1.0 tree; release run
+       again from an empty build/
    * - C2
      - A failed or half-passed job must leave main building and judging 1.0.
      - high
-     - flow/ and runs/signoff.csv on main keep 1.0's content until both
-       steppings pass on the new tree. The 1.1 flow changes are kept as
-       runs/clock_tree_1.1.patch (``git apply``), and the README says that
-       1.0 stays released.
-     - README, Release 1.1; runs/clock_tree_1.1.patch
+     - flow/ and runs/signoff.csv on main kept 1.0's content while the
+       1.1 runs missed a target or had not passed; the 1.1 flow changes
+       were kept as runs/clock_tree_1.1.patch (``git apply``), and the
+       README said that 1.0 stayed released. With both steppings signed off
+       on the new tree and every margin target met (release run, 6e90aa7),
+       the release run's checkout was merged into main (8607065) and the
+       patch removed; 1.0 is rebuilt from 6505e0e.
+     - README, Releases; Clock trees, Release 1.1: release run, last part
    * - C3
      - The base's ECO clock steps swap clock buffers for any hold miss at
        FF, which a new route undoes and the revision may not touch.
@@ -408,7 +412,9 @@ its runs. Each item names the run or record that answers it.
        free clusters were tried (t12) and left out because they spread the
        free branch. Routed, the mean ``rclk`` insertion fell from 369.5 to
        324.5 ps at SS and from 219.0 to 204.8 ps at FF (sign-off
-       parasitics).
+       parasitics), and to 324.6 and 204.9 ps in the release run's sign-off
+       of both steppings, with port paths at +10.8 ps (base) and +11.1 ps
+       (revision) of setup and +7.0 ps of hold.
      - Clock trees, Release 1.1: trials and stage runs (table 1.0 against
        1.1)
    * - C5

@@ -89,6 +89,25 @@ chip clock tree must balance the tile's clock pins against the tile's own
 insertion delay. The port budgets leave a setup margin of 305.6 ps on the mesh
 path between two copies at 1.08 GHz (295.6 ps at 1.12 GHz), and 132.2 ps on the
 sample bus path. Clock skew between neighbouring tiles uses these margins.
+
+The mean clock arrival at the tile's registers (insertion delay from the
+clock pin, sign-off's extraction, ``func`` mode) of release 1.1, the same in
+both steppings because the revision changes no clock cell (release run,
+sign-off of each stepping):
+
+=========  ==========  ==========  ==========
+Clock      SS          TT          FF
+=========  ==========  ==========  ==========
+``rclk``   324.6 ps    246.2 ps    204.9 ps
+``pclk``   342.9 ps    239.0 ps    180.1 ps
+``sclk``   135.4 ps    100.6 ps    82.7 ps
+=========  ==========  ==========  ==========
+
+Release 1.0 had 369.5 ps of ``rclk`` insertion at SS and 219.0 ps at FF on
+its routed base before the ECO stage. The chip's clock distribution balances
+the tile's clock pins against these figures, and the Liberty views of
+``make handoff`` carry them in their clock-to-output and setup and hold
+tables.
 The tile's own timing checks each port path for hold against a minimum
 external delay of 0, so the chip timing must check the abutted paths for hold
 with the real skew between neighbours.

@@ -555,6 +555,36 @@ two domains.
 The ``sclk`` tree serves only the sample stage and its reset and scan flops,
 and is built over the sample register row.
 
+From release 1.1 the clock-tree stage itself balances the trees (run record
+Clock trees, Release 1.1: plan of the trees):
+
+- The tree builder builds with BUFx12 LVT alone, clusters the register sinks
+  by load, clusters the clock gates at most two within 15 µm, and inserts no
+  dummy loads.
+- Buffers that drive only buffers, clock gates or macros (the trunk, the
+  roots of the gated branches and the tree builder's delay buffers) take the
+  SLVT flavour. Leaf buffers are BUFx6f LVT; inside a gated branch two leaves
+  on one parent net are merged where they hold at most 16 registers within
+  20 µm. Each leaf buffer stands at the centre of its registers, and a leaf
+  wider than 25 µm is split, which holds the clock slew at TT.
+- Each gated branch is brought within 8 ps of the free registers' mean
+  arrival at SS (the flow's own arrivals on placement parasitics) by hanging
+  a late gate one buffer higher, or by a BUFx4f SLVT delay buffer in front of
+  an early one. A leaf more than 10 ps from the mean takes the faster or the
+  slower flavour of its buffer.
+- Each register file has a clock buffer of its own beside its clock pins,
+  driven from the net of the nearest leaf buffer.
+- Hold is repaired once more on global-route parasitics, with a gate of
+  +5 ps at FF before detailed routing.
+- The ECO stage changes no clock cell. When it adds cells it routes the
+  whole die again and extracts it in a session of its own.
+
+Release 1.1's base has a mean ``rclk`` insertion of 324.6 ps at SS and
+204.9 ps at FF, and its port registers lie within 18.1 ps of the mean at SS
+(release run, sign-off of the base); the 1.0 tree had 369.5 and 219.0 ps
+and needed 26 clock buffer swaps in the ECO stage to meet the port register
+skew.
+
 Scan and clock gating
 ---------------------
 

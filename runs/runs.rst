@@ -571,3 +571,22 @@ from the register-file model.
        10.93 mW, total 135.62 mW. SIGNOFF PASS houndfish-revision (29
        passed): setup +9.2 ps at 892.9 ps, hold +7.0 ps, 96 swaps, clock
        11.30 mW, total 139.69 mW.
+   * - release run, last part: the revision at 12 ps; ``make signoff
+       SIGNOFF_ARGS=--record JOBS=12`` on the same build/, then ``make
+       release`` and ``make handoff``
+     - 6e90aa7 (record at 8fd1cf5; merged into main as 8607065)
+     - base's ECO stage again (byte for byte the third attempt's database),
+       revision with 118 swaps, sign-off of both, own checks, release bars,
+       hand-off views
+     - +10.8 (base, sign-off); +11.1 at 892.9 ps (revision, sign-off)
+     - 0
+     - +7.0 (both, sign-off)
+     - 0
+     - 0 (router, 8 iterations, 1 h 22 min); 0 (sign-off drc, both)
+     - 80,991 placed (79,823 besides taps and fill, 3,878 HB)
+     - 12,707.9 um2 of cell area (sign-off)
+     - Clock trees, Release 1.1: revision setup, and release run, last
+       part. SIGNOFF PASS houndfish (28 passed) and houndfish-revision (29
+       passed); ``make release``: SIGNOFF PASS
+       houndfish (29) and houndfish-revision (30, record among them);
+       ``make handoff`` wrote both steppings' views.

@@ -11,207 +11,224 @@ port (four injection and four ejection AXI4-Stream lanes behind twelve
 `fakeregfile_128x64` register files), an AXI4-Lite register block and one
 pipeline stage of the 260-bit fronthaul sample bus on its own clock.
 
-<img src="runs/images/route_layout.png" width="360" alt="routed tile, M4 to M7 and the M9 straps">
+<img src="runs/images/route_layout_1.1.png" width="360" alt="routed tile of release 1.1, M4 to M7 and the M9 straps">
 
-The routed and repaired tile of the closure rebuild (routed from 2f97131,
-ECO stage of 325aad7; the later ECO stages swap threshold voltages only and
-change no wire): M4 in blue, M5 in green, M6 in orange, M7 in red (the
-crossbar's vertical bundles in the centre, the grid's straps on a 10.8 um
-pitch and the denser straps over the two rows of register files) and the M9
-supply straps in grey. runs/images/place_units.png shows the placement by
-unit, with the register files in two rows on the north and south edges.
+The signed-off base of release 1.1 (release run, ECO stage of 6e90aa7):
+M4 in blue, M5 in green, M6 in orange, M7 in red (the crossbar's vertical
+bundles in the centre, the grid's straps on a 10.8 um pitch and the denser
+straps over the two rows of register files) and the M9 supply straps in
+grey. runs/images/route_layout.png is the base of release 1.0, and
+runs/images/place_units.png shows the placement by unit, with the register
+files in two rows on the north and south edges.
+
+## Releases
+
+| Release | Commit on main | What it delivers |
+|---|---|---|
+| 1.1 | 8607065 (flow of 6e90aa7) | both steppings on clock trees balanced in the clock-tree stage: SIGNOFF PASS houndfish and SIGNOFF PASS houndfish-revision from the release run (an empty build/, `make final`, then `make signoff` on it), and `make release` PASS on both |
+| 1.0 | 6505e0e | both steppings on the stock clock tree with 26 clock buffer swaps in the ECO stage |
+
+Main carries branch main only; a release is named by its commit, not by a
+tag.
+
+## Release 1.1
+
+Release 1.1 rebuilds the clock trees of the base in the clock-tree stage
+itself, shorter, balanced and at lower clock power, and the 1.12 GHz
+revision on them; RTL, placement, outline, pins, pin order, macros and
+power grid are as in 1.0. Its flow is on main from 8607065 (merge of
+the release run's checkout, 6e90aa7). The run record Clock trees,
+Release 1.1 holds the diagnosis of the 1.0 tree, the plan, the trials, the
+stage runs, the release run and the table of 1.0 against 1.1.
+
+The release run: a clean checkout with an empty build/, `make final`, then
+`make signoff SIGNOFF_ARGS=--record JOBS=12` on that build/, which built the
+ECO stage (three attempts, each recorded), the revision and both sign-offs.
+The revision's first sign-off gave setup +9.2 ps against the target of
++10 ps, because sign-off counts the port budgets from another register than
+the flow does (1.1 ps later at SS); the ECO stage's setup margin became a
+setting, 12 ps in the revision, and `make signoff SIGNOFF_ARGS=--record
+JOBS=12` ran again on the same build/, which built the base's ECO stage
+again (its stamp holds flow/eco.tcl; it rebuilt the third attempt's
+database byte for byte) and then the revision and both sign-offs. No stage
+before the ECO stage ran again after `make final` from the empty build/. Its verdicts, and those of `make release` after it:
+
+    SIGNOFF PASS houndfish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS houndfish-revision: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS houndfish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS houndfish-revision: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+`make handoff` then wrote the views of both steppings from these databases
+(build/handoff/base and build/handoff/revision: GDS, LEF, netlist, Liberty at
+SS and FF, SPEF at SS, TT and FF, SDC for `func` and `shift`, each SDC read
+back with its periods). The views follow the new tree: the clock-to-output
+table of `n_data_out[20]` starts at 429.3 ps at SS and 265.5 ps at FF in
+both steppings (1.0: 555.2 and 313.9 ps).
+
+Targets of release 1.1, one row per target and stepping. The run is the
+release run at 6e90aa7 unless the row says otherwise: sign-off
+figures from `make signoff` (build/signoff/full for the base,
+build/signoff/revision_full for the revision), the tree's own figures from
+scripts/clock_tree_report.tcl on the base's final database with sign-off's
+SS extraction.
+
+| Target of 1.1 | Stepping | 1.0 | 1.1 | Run | State |
+|---|---|---|---|---|---|
+| SIGNOFF PASS, every check | base | PASS, 28 checks (fifth sign-off run, c5d2ace) | SIGNOFF PASS houndfish, 28 passed | `make signoff`; `make release` (`--release`: 29 passed, record 19 of 19) | met |
+| SIGNOFF PASS, every check, frozen items and goals | revision | PASS, 29 checks (ce9758f) | SIGNOFF PASS houndfish-revision, 29 passed, frozen 11 of 11, goals 10 of 10 | `make signoff`; `make release` (`--release`: 30 passed, record 20 of 20) | met |
+| SLVT at most 32% of cells | base | 18.6% | 19.0% (15,131 of 79,823, flow's report; 18.7% of 80,991 in `make measure`) | `make signoff`, own checks | met |
+| SLVT at most 32% of cells | revision | 18.7% | 19.0% (15,181 of 79,823, flow's report; 18.7% of 80,991 in `make checks-revision`) | `make signoff`, own checks | met |
+| changed share at most 4% | revision | 0.19% (157 swaps) | 0.15% (118 swaps, none added, removed or moved) | revision sign-off, goals | met |
+| ECO stage changes no clock-tree cell | base | 26 clock buffer swaps | 0 (49 swaps, 36 slew buffers and 1 resize, 68 hold buffers and 2 delay cells, all on data paths) | ECO stage log | met |
+| ECO stage changes no clock-tree cell | revision | 0 | 0 (118 swaps, all on data paths) | ECO stage log; frozen clock_tree | met |
+| port register skew from the tree as built: 44.6 ps at SS (sign-off), ECO's own reading within 38.6 ps | base | 54.2 ps unrepaired, 39.6 ps after 26 swaps | 18.1 ps at SS (46.3 ps allowed at its period, 44.6 ps at the revision's); ECO's reading: none more than 40.3 ps before the mean at its period | base sign-off, clocks 22 of 22 | met |
+| same | revision | 39.6 ps | 18.1 ps at SS (44.6 ps allowed), ECO's reading: none beyond 38.6 ps | revision sign-off, clocks | met |
+| `rclk` gated and free branches within 5 ps in mean arrival at SS | both (one tree) | +16.4 ps | -1.1 ps | scripts/clock_tree_report.tcl, sign-off's SS extraction of the base | met |
+| `rclk` spread at most 50 ps over all register clock pins at SS | both | 90.9 ps | 32.8 ps (310.2 to 343.0 ps) | scripts/clock_tree_report.tcl | met |
+| mean `rclk` insertion below 1.0's unrepaired base, SS / FF | both | 369.5 / 219.0 ps | 324.6 / 204.9 ps | both sign-offs, clocks | met |
+| `pclk`, `sclk` insertion reported, SS / FF | both | 379.7 / 197.7 ps, 151.5 / 88.6 ps | 342.9 / 180.1 ps, 135.4 / 82.7 ps; spreads at SS 14.6 and 16.8 ps | both sign-offs; scripts/clock_tree_report.tcl | reported |
+| clock-network power at most 12.5 mW, workload at TT | base | 14.70 mW | 10.93 mW | base sign-off, power | met |
+| clock-network power at most 12.5 mW, workload at TT | revision | not compared in 1.0 | 11.30 mW | revision sign-off, power | met |
+| total power at most 1.0's, workload at TT (estimate) | base | 139.49 mW | 135.62 mW | base sign-off, power | met |
+| total power at most 1.0's, workload at TT (estimate) | revision | 143.7 mW | 139.69 mW | revision sign-off, power | met |
+| setup at SS at least +10 ps | base | +10.4 ps | +10.8 ps | base sign-off, slack | met |
+| setup at SS at least +10 ps | revision | +10.1 ps | +11.1 ps at 892.9 ps | revision sign-off, slack | met (first revision sign-off of the run: +9.2 ps; fixed by the 12 ps ECO margin) |
+| hold at FF at least +1.3 ps | base | +1.3 ps | +7.0 ps | base sign-off, slack | met |
+| hold at FF at least +1.3 ps | revision | +1.3 ps | +7.0 ps | revision sign-off, slack | met |
+| hold at FF at least +5 ps on global-route parasitics before detailed routing | base | -20.2 ps | +9.5 ps | global route of the release run (5_grt_summary.txt) | met |
+| hold buffers, placed cells and cell area, reported | base | 4,415 HB; 83,642 placed cells; 13,140.8 um2 | 3,878 HB; 80,991 placed cells; 12,707.9 um2 | base sign-off, size; flow's report | reported |
+| hold buffers, placed cells and cell area, reported | revision | as the base | as the base: 80,991 placed cells, 12,707.9 um2 (swaps only) | revision sign-off | reported |
+| outline, pins and doc/pin_order.txt unchanged | both | as released | die 197.325 x 168.326 um; 3,578 pins as in doc/pin_order.txt; frozen outline, pins and pin order in the revision | `make check-pin-order`; revision sign-off, frozen | met |
+| IR drop within 3% per rail (estimate) | base | VDD 1.58%, VSS 2.52% | VDD 1.58%, VSS 2.46% | base sign-off, ir | met |
+| IR drop within 3% per rail (estimate) | revision | VDD 1.63%, VSS 2.59% | VDD 1.63%, VSS 2.54% | revision sign-off, ir | met |
+| signal slew at most 320 ps, clock slew at TT at most 60 ps | both | 319.2 ps, 35.0 ps | 292.7 ps (FF), 33.4 ps | both sign-offs, electrical and clocks | met |
+| DRC, LVS, routing | both | pass | pass (0 markers) | both sign-offs | met |
+| gate-level runs, coverage, mutants | both | 24 of 24; 99.7% and 98.8%; 28 of 30 and 18 of 20 | 24 of 24; 99.7% and 98.8%; 28 of 30 (93.3%) and 18 of 20 (90%) | both sign-offs | met |
+| `make signoff` from an empty build/, `make release`, `make handoff` | both | not run to the end from an empty build/ | from an empty build/: `make final`, then `make signoff SIGNOFF_ARGS=--record JOBS=12` (run again on the same build/ after each ECO fix, last at 6e90aa7): both PASS, own checks and pin order pass; `make release` PASS on both (1 h 1 min); `make handoff` wrote both steppings' views | release run | met |
+
+The 1.0 figures of this table are those of the rebuild of 6505e0e on this
+machine (unrepaired base, `make eco ECO_REPAIR=0`, and its sign-off
+extraction and power check), which match the records of 1.0, or those of
+1.0's sign-off runs where the row says so.
+
+Rebuild of release 1.1, from a clean checkout of 8607065 or of any
+later commit on main whose flow/ and runs/signoff.csv are unchanged:
+`make signoff SIGNOFF_ARGS=--record JOBS=12`, then `make release`, then
+`make handoff`. The first builds both steppings to GDS (about 2 h to the
+routed base and 1 h 40 min for the ECO stage, which routes the whole die
+again, on the machine of the records, detailed routing pinned to 12
+threads) and runs both sign-offs (about 45 min each) and the own checks; the
+second runs the release bars of both; the third writes the hand-off views.
 
 ## Release 1.0
 
-Release 1.0 is commit 6505e0e on main and delivers both steppings signed
-off. Its figures come from the fifth sign-off runs (base at c5d2ace, revision
-of 3f76fe6 judged at ce9758f), and `make release` at db5eefe gave:
+Release 1.0 is commit 6505e0e on main. Its figures come from the fifth
+sign-off runs (base at c5d2ace, revision of 3f76fe6 judged at ce9758f), and
+`make release` at db5eefe gave:
 
     SIGNOFF PASS houndfish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS houndfish-revision: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Rebuild from a clean checkout of 6505e0e, or of any later commit on main
-until release 1.1 (flow/ and runs/signoff.csv are unchanged since):
-`make signoff SIGNOFF_ARGS=--record`, then `make release`. The first builds
-both steppings to GDS (about 3 h 30 min to the repaired base on the machine
-of the records, detailed routing pinned to 12 threads; a rebuild elsewhere
-took 4 h 40 min for detailed routing alone) and runs both sign-offs and the
-own checks; the second runs the release bars of both. The figures of 1.0
-come from a build/ that kept the routed stages of an earlier run; a
-`make signoff` from an empty build/ has not been run to the end for 1.0.
-
-## Release 1.1: clock trees (release run in progress, not released)
-
-Release 1.1 is to rebuild the clock trees of the base in the clock-tree stage
-itself, shorter, balanced and at lower clock power, and the 1.12 GHz
-revision on them, with RTL, placement, outline, pins, macros and grid as
-released. It is not released: 1.0 stays the release, and `make signoff` and
-`make release` on main build and judge 1.0. The flow of 1.1 is kept as
-runs/clock_tree_1.1.patch, the `git diff` of the release run's flow/,
-scripts/ and Makefile against this commit (`git apply runs/clock_tree_1.1.patch` gives
-it); the run record Clock trees (Release 1.1) holds the diagnosis of the 1.0
-tree, the plan, the trials, the stage runs, the hold work after the tree and
-the release run.
-
-The release run is `make signoff SIGNOFF_ARGS=--record JOBS=12` from an
-empty build/ with the patch applied. Its first two parts (earlier commits)
-built the base and stopped in the ECO stage's route, which kept the routed
-wires and stopped with DRT-1231 on flops that the ECO had not changed. The
-machine's build cache was then cleared, with the kept build/ and the copy
-of 1.0's databases, and the run started again from an empty build/ at this
-commit's patch (Clock trees, Release 1.1: release run again from an empty
-build/): `make final`, then `make signoff SIGNOFF_ARGS=--record JOBS=12` on
-the same build/. The base came out as before to the figure (same global
-route figures, same eight detailed-route iterations, 868,470 um of wire).
-The ECO stage now routes the whole die again when it adds cells: in its
-second attempt the route converged, but that result failed sign-off's drc,
-lvs, routing and electrical checks, because the stage had extracted the
-routed die in its own session, which encoded every wire again without the
-router's patches, and because the fresh route raised scan enable slew 11%
-over the limit. With the extraction in a session of its own and slew
-repaired with a 20% margin before the route, the third attempt routed clean
-in 1 h 22 min and its sign-off gave SIGNOFF PASS houndfish (28 passed); the
-revision built from it gave SIGNOFF PASS houndfish-revision (29 passed),
-with setup +9.2 ps, 0.8 ps short of the target of +10 ps (1.0: +10.1 ps).
-`make signoff` ended with the project's own checks passing on both (pin
-order unchanged, 3,578 pins); `make release` and `make handoff` were not
-run, and the revision's setup misses its target, so 1.1 is not released.
-
-State of release 1.1's targets. Rows marked `base11b` come from the stage
-runs of a3d38e6, whose tree the release run rebuilt unchanged; figures at
-SS and FF there come from sign-off's extraction of that base read by
-scripts/clock_tree_report.tcl. Rows marked base sign-off come from the
-sign-off of the base in the release run (`make signoff`, third attempt of
-the ECO stage, at runs/clock_tree_1.1.patch as committed here).
-
-| Target of 1.1 | 1.0 | 1.1, figure | Run | State |
-|---|---|---|---|---|
-| SIGNOFF PASS, both steppings | PASS (6505e0e) | SIGNOFF PASS houndfish (28 passed) and SIGNOFF PASS houndfish-revision (29 passed, frozen 11 of 11) | release run, ECO third attempt | met |
-| ECO stage changes no clock-tree cell | 26 swaps | 0 in the base (49 swaps, 37 slew buffers, 68 hold buffers and 2 delay cells on data paths) and 0 in the revision (96 swaps) | release run | met |
-| port register skew within 44.6 ps at SS from the tree as built | 54.2 ps before the mean unrepaired, 39.6 ps after the ECO swaps | 18.1 ps at SS in both steppings (sign-off clocks check, 22 of 22; clock slew 33.4 ps) | release run, both sign-offs | met |
-| `rclk` gated and free branches within 5 ps at SS | +16.4 ps | -1.5 ps | routed `base11b` | met |
-| `rclk` spread at most 50 ps at SS | 90.9 ps | 34.0 ps | routed `base11b` | met |
-| mean `rclk` insertion below 1.0's unrepaired, SS / FF | 369.5 / 219.0 ps | 324.6 / 204.9 ps (sign-off) | release run, ECO third attempt, base sign-off | met |
-| `pclk`, `sclk` reported | 379.7, 151.5 ps at SS | 342.9, 135.4 ps at SS; 180.1, 82.7 ps at FF | release run, base sign-off | reported |
-| clock power at most 12.5 mW, workload at TT | 14.70 mW | 10.93 mW (sign-off power check) | release run, base sign-off | met (base) |
-| total power at most 1.0's | 139.49 mW (base), 143.7 mW (revision) | 135.62 mW (base), 139.69 mW (revision), estimates | release run, both sign-offs | met |
-| setup at SS at least +10 ps | +10.4 ps (base), +10.1 ps (revision) | +10.8 ps (base, func); +9.2 ps at 892.9 ps (revision) | release run, both sign-offs | met (base); revision missed by 0.8 ps (first attempt on the release run; the revision keeps to swaps, 96 made) |
-| hold at FF at least +1.3 ps | +1.3 ps (sign-off) | +7.0 ps in both steppings | release run, both sign-offs | met |
-| hold at FF at least +5 ps on global-route parasitics before detailed routing | -20.2 ps | +9.5 ps (`base11b`: -0.5 ps) | release run, global route | met |
-| hold buffers, cells, area against 1.0 | 4,415 HB hold cells, 82,474 cells besides taps and fill, 13,089.7 um2 of those cells (repaired base, same count) | 3,878, 79,823, 12,656.8 um2 | release run, ECO third attempt | reported |
-| SLVT at most 32%, changed share at most 4% (revision) | 18.6%, 0.19% | 19.0% in both steppings (flow's report); changed share 0.12% | release run, revision sign-off | met |
-| everything else as released (IR, slew, DRC, LVS, gate-level, coverage, mutants, pins) | pass | IR 2.46% (base), 2.54% (revision); electrical, drc, lvs, routing, gatesim, coverage, mutants pass; own checks and doc/pin_order.txt (3,578 pins) pass | release run, both sign-offs and `make signoff`'s own checks | met |
-| `make signoff` from an empty build/, `make release`, `make handoff` | not run to the end from an empty build/ | from an empty build/ (`make final`, then `make signoff`): both sign-offs PASS, own checks and pin order pass; `make release` and `make handoff` not run | release run again from an empty build/ | open |
-
-The 1.0 figures of this table are those of the rebuild of 6505e0e on this
-machine (unrepaired base, `make eco ECO_REPAIR=0`, and its sign-off
-extraction and power check), which match the records of 1.0. The layout of
-the signed-off 1.1 base of the release run (same colours as above) is
-runs/images/route_layout_1.1.png.
-
-Rebuild commands: release 1.0 as above. Release 1.1's run: on a clean
-checkout of this commit, `git apply runs/clock_tree_1.1.patch`, then
-`make signoff SIGNOFF_ARGS=--record JOBS=12` (detailed routing pinned to 12
-threads), `make release` and `make handoff`.
-
+Rebuild of release 1.0, from a clean checkout of 6505e0e (`git checkout
+6505e0e`, empty build/): `make signoff SIGNOFF_ARGS=--record`, then
+`make release`. The figures of 1.0 came from a build/ that kept the routed
+stages of an earlier run. This machine rebuilt 6505e0e's routed base and its
+unrepaired ECO stage for the diagnosis of the 1.0 tree, with the figures of
+the records (Clock trees, Release 1.1: diagnosis of the 1.0 tree); a
+`make signoff` of 6505e0e from an empty build/ has not been run to the end. The databases of 1.0 are not kept: the copy made
+before the 1.1 runs was lost with the machine's build cache (run record
+Clock trees, Release 1.1: release run again from an empty build/).
 
 ## Targets and results
 
 Each row is a target of the specification or a limit of the sign-off
-configuration, with the newest measured figure and the run and commit that
-gave it. Figures marked (estimate) rest on the abstract, typical-only model of
-the register files (Houndfish-RTR integration notes, Estimates from the
-register-file model). Older figures stand in the table of runs in runs/.
+configuration, with the figure of release 1.1 and the run that gave it: the
+release run at 6e90aa7 (`make signoff SIGNOFF_ARGS=--record JOBS=12`, base
+sign-off in build/signoff/full, revision sign-off in
+build/signoff/revision_full, own checks from the same `make signoff`).
+Figures marked (estimate) rest on the abstract, typical-only model of the
+register files (Houndfish-RTR integration notes, Estimates from the
+register-file model). Release 1.0's figures and older runs stand in the
+table of runs in runs/.
 
 | Target | Specification | 1.08 GHz base | Run | 1.12 GHz revision | Run |
 |---|---|---|---|---|---|
-| setup at SS, every mode | slack at least 0 | +10.4 ps | fifth sign-off run, c5d2ace | +10.1 ps at 892.9 ps | revision sign-off, ce9758f |
-| hold at FF, every mode | slack at least 0 | +1.3 ps | fifth sign-off run, c5d2ace | +1.3 ps | revision sign-off, ce9758f |
-| clock relations | `pclk` = `rclk`/2 synchronous, `sclk` asynchronous | 0 unlisted crossings | fifth sign-off run, c5d2ace | 0 unlisted crossings | revision sign-off, ce9758f |
-| port delays | mesh 35%, stream port 45%, AXI4-Lite 50%, sample bus 45% | met: output setup +74.2 ps, output hold +55.8 ps at SS | fifth sign-off run, c5d2ace | met: output setup +62.6 ps, output hold +55.8 ps at SS | revision sign-off, ce9758f |
-| port paths of two abutting copies | within one period | worst pair N to S, 506.2 of 898.1 ps | `make measure`, c5d2ace | worst pair N to S, 496.3 of 865.1 ps | `make checks-revision`, 3f76fe6 |
-| port register skew, `rclk` | at most 5% of the period (46.3 ps; 44.6 ps in the revision) | 39.6 ps at SS, 30.1 ps at TT, 26.2 ps at FF | fifth sign-off run, c5d2ace | 39.6 ps at SS, 30.1 ps at TT, 26.2 ps at FF | revision sign-off, ce9758f |
-| data word per hop, lane buffer empty | at most 4 cycles | 4 | bench, fifth sign-off run, c5d2ace | 4 | revision sign-off, ce9758f |
-| reserve packet per hop | at most 4 cycles | 4 | bench, fifth sign-off run, c5d2ace | 4 | revision sign-off, ce9758f |
-| sample bus | exactly 1 `sclk` cycle | 1 | bench, fifth sign-off run, c5d2ace | 1 | revision sign-off, ce9758f |
-| link throughput, one output link | 256 bits per cycle | 256 | bench, fifth sign-off run, c5d2ace | 256 | revision sign-off, ce9758f |
-| modes | functional, and scan shift at 100 MHz | shift setup +5,474 ps at SS, hold +1.3 ps at FF | fifth sign-off run, c5d2ace | shift setup +5,474 ps at SS, hold +1.3 ps at FF | revision sign-off, ce9758f |
-| full scan | every flop on a chain | 18 chains shift on the final netlist | `make checks`, c5d2ace | 18 chains shift | `make checks-revision`, 3f76fe6 |
-| SLVT share | at most 32% of cells | 18.6% (15,578 of 83,642) | `make measure`, c5d2ace | 18.7% (15,634 of 83,642) | `make checks-revision`, 3f76fe6 |
-| outline aspect | within 1.2 | 1.17 (die 197.325 x 168.326 um) | fifth sign-off run, c5d2ace | outline frozen | revision sign-off, ce9758f |
-| die area, locked at RTL freeze | 33,150 to 33,215 um2 | 33,214.9 um2 | fifth sign-off run, c5d2ace | outline frozen | revision sign-off, ce9758f |
-| starting utilization | 46% | 46.2% | `make measure`, c5d2ace | outline frozen | revision sign-off, ce9758f |
-| pin sides and mirroring | mesh ports on their own edges and mirrored, stream port and AXI4-Lite west, sample bus in north and out south | 3,578 pins on their edges, 1,420 mirrored pairs, as in doc/pin_order.txt | `make check-pin-order`, c5d2ace | pins and pin order frozen | revision sign-off, ce9758f |
-| layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | fifth sign-off run, c5d2ace | V7 to M9 frozen | revision sign-off, ce9758f |
-| static IR drop (estimate) | at most 3% per rail at 1.5 mW per SRAM | VDD 1.58%, VSS 2.52% at 7.46 mW per register file | fifth sign-off run, c5d2ace | VDD 1.63%, VSS 2.59% | revision sign-off, ce9758f |
-| changed instances | at most 4% in the revision |  |  | 157 swaps, 0 added, removed or moved: 0.19% of 83,642 cells | revision sign-off, ce9758f |
-| cells | about 50,000 placed, at most 100,000 (locked) | 71,125 synthesized, 83,642 placed | fifth sign-off run, c5d2ace | 83,642 placed, none added | revision sign-off, ce9758f |
-| signal slew | at most 320 ps | 0 pins over, worst 319.2 ps at SS | fifth sign-off run, c5d2ace | 0 pins over, worst 319.2 ps at SS | revision sign-off, ce9758f |
-| clock slew at TT | at most 60 ps | 35.0 ps | fifth sign-off run, c5d2ace | 35.0 ps | revision sign-off, ce9758f |
-| DRC, LVS and routing | no class of error beyond a stock block's | pass | fifth sign-off run, c5d2ace | pass | revision sign-off, ce9758f |
-| gate-level bench | every run passes on both netlists | 24 of 24 | fifth sign-off run, c5d2ace | 24 of 24 | revision sign-off, ce9758f |
-| coverage | 90% of lines and of branches | 99.7% and 98.8% | fifth sign-off run, c5d2ace | 99.7% and 98.8% | revision sign-off, ce9758f |
-| mutants | 85% of all, 70% of control | 28 of 30, 18 of 20 | fifth sign-off run, c5d2ace | 28 of 30, 18 of 20 | revision sign-off, ce9758f |
-| power, workload at TT (estimate) | none given | 139.5 mW | fifth sign-off run, c5d2ace | 143.7 mW | revision sign-off, ce9758f |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | fifth sign-off run, c5d2ace | SIGNOFF PASS, 29 checks pass (frozen and goals among them) | revision sign-off, ce9758f |
-
-The fifth sign-off run judged the routed base of the fourth routing run
-(2f97131, the closure rebuild) repaired by the ECO stage of c5d2ace; the ECO
-stage of 3f76fe6 and later builds the same database byte for byte. The
-revision's run judged `make revision` of 3f76fe6 on that database, with the
-checkout of ce9758f.
+| setup at SS, every mode | slack at least 0 | +10.8 ps | base sign-off | +11.1 ps at 892.9 ps | revision sign-off |
+| hold at FF, every mode | slack at least 0 | +7.0 ps | base sign-off | +7.0 ps | revision sign-off |
+| clock relations | `pclk` = `rclk`/2 synchronous, `sclk` asynchronous | 0 unlisted crossings | base sign-off | 0 unlisted crossings | revision sign-off |
+| port delays | mesh 35%, stream port 45%, AXI4-Lite 50%, sample bus 45% | met: output setup +59.1 ps, output hold +83.1 ps at SS | base sign-off | met: output setup +47.6 ps, output hold +83.1 ps at SS | revision sign-off |
+| port paths of two abutting copies | within one period | worst pair E to W, 511.6 of 898.1 ps | `make measure` in `make checks` | worst pair E to W, 508.4 of 865.1 ps | `make checks-revision` |
+| port register skew, `rclk` | at most 5% of the period (46.3 ps; 44.6 ps in the revision) | 18.1 ps at SS, 17.4 ps at TT, 17.9 ps at FF | base sign-off | 18.1 ps at SS, 17.4 ps at TT, 17.9 ps at FF | revision sign-off |
+| data word per hop, lane buffer empty | at most 4 cycles | 4 | bench, base sign-off | 4 | revision sign-off |
+| reserve packet per hop | at most 4 cycles | 4 | bench, base sign-off | 4 | revision sign-off |
+| sample bus | exactly 1 `sclk` cycle | 1 | bench, base sign-off | 1 | revision sign-off |
+| link throughput, one output link | 256 bits per cycle | 256 | bench, base sign-off | 256 | revision sign-off |
+| modes | functional, and scan shift at 100 MHz | shift setup +5,489 ps at SS, hold +7.0 ps at FF | base sign-off | shift setup +5,489 ps at SS, hold +7.0 ps at FF | revision sign-off |
+| full scan | every flop on a chain | 18 chains shift on the final netlist (17,605 flops) | `make checks` | 18 chains shift | `make checks-revision` |
+| SLVT share | at most 32% of cells | 18.7% (15,131 of 80,991) | `make measure` in `make checks` | 18.7% (15,181 of 80,991) | `make checks-revision` |
+| outline aspect | within 1.2 | 1.17 (die 197.325 x 168.326 um) | base sign-off | outline frozen | revision sign-off |
+| die area, locked at RTL freeze | 33,150 to 33,215 um2 | 33,214.9 um2 | base sign-off | outline frozen | revision sign-off |
+| starting utilization | 46% | 46.2% | `make measure` | outline frozen | revision sign-off |
+| pin sides and mirroring | mesh ports on their own edges and mirrored, stream port and AXI4-Lite west, sample bus in north and out south | 3,578 pins on their edges, as in doc/pin_order.txt | `make check-pin-order` | pins and pin order frozen | revision sign-off |
+| layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | base sign-off | V7 to M9 frozen | revision sign-off |
+| static IR drop (estimate) | at most 3% per rail at 1.5 mW per SRAM | VDD 1.58%, VSS 2.46% at 7.46 mW per register file | base sign-off | VDD 1.63%, VSS 2.54% | revision sign-off |
+| changed instances | at most 4% in the revision |  |  | 118 swaps, 0 added, removed or moved: 0.15% of 80,991 cells | revision sign-off |
+| cells | about 50,000 placed, at most 100,000 (locked) | 71,125 synthesized, 80,991 placed | base sign-off | 80,991 placed, none added | revision sign-off |
+| signal slew | at most 320 ps | 0 pins over, worst 292.7 ps at FF | base sign-off | 0 pins over, worst 292.7 ps at FF | revision sign-off |
+| clock slew at TT | at most 60 ps | 33.4 ps | base sign-off | 33.4 ps | revision sign-off |
+| DRC, LVS and routing | no class of error beyond a stock block's | pass, 0 markers | base sign-off | pass, 0 markers | revision sign-off |
+| gate-level bench | every run passes on both netlists | 24 of 24 | base sign-off | 24 of 24 | revision sign-off |
+| coverage | 90% of lines and of branches | 99.7% and 98.8% | base sign-off | 99.7% and 98.8% | revision sign-off |
+| mutants | 85% of all, 70% of control | 28 of 30, 18 of 20 | base sign-off | 28 of 30, 18 of 20 | revision sign-off |
+| power, workload at TT (estimate) | none given | 135.6 mW (clock network 10.9 mW) | base sign-off | 139.7 mW (clock network 11.3 mW) | revision sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | base sign-off; `make release` | SIGNOFF PASS, 29 checks pass (frozen and goals among them) | revision sign-off; `make release` |
 
 ## Closed and open
 
-Both steppings are signed off. The fifth sign-off runs gave SIGNOFF PASS for
-`houndfish` (28 checks pass) and for `houndfish-revision` (29 checks pass,
-frozen and goals among them), with an empty pending list, and the project's
-own checks pass on both final databases (Sign-off runs, Fifth run). The
-release bars pass for both (`make release`, Sign-off runs, Release runs).
-These runs were made from a clean clone whose build/ kept the stages with
-unchanged inputs, so the routed base is that of the fourth routing run; a
-`make signoff` from an empty build/ (about 6 h with both sign-offs) was not
-run for this release.
+Both steppings of release 1.1 are signed off: the release run's `make
+signoff` from an empty build/ gave SIGNOFF PASS for `houndfish` (28 checks
+pass) and for `houndfish-revision` (29 checks pass, frozen and goals among
+them) with an empty pending list, the project's own checks pass on both
+final databases, and `make release` passes the release bars of both (29 and 30 checks, the record check among them), and `make handoff` wrote the views of both (run record Clock trees, Release 1.1:
+release run, last part).
 
-Closed: the interface specification and the plan, the design review table
-(R1 to R23), the protocol model (`make model`, three sizes pass), the full RTL
-at `LANES` = 4, frozen at 7a3650c, the reference model and self-checking
-testbench (twelve runs, with the eleven sequences of R13 to R23 inside them),
-constraints for `func` and `shift`, the flow from synthesis through detailed
-routing, fill and GDS with 18 scan chains, three clock trees and the power
-grid to M9, the ECO stage, the hand-off views of both steppings and the pin
-order, and the project's own checks with their failing cases. On the rebuilt
-base: static drop 1.58% and 2.52% per rail (Power grid), no signal slew over
-320 ps at any corner, 35.0 ps of clock slew at TT (Routing, Fourth routing
-run), and a port register skew of 39.6 ps at SS (ECO on the routed base, Port
-register skew), where the fourth run had 54.1 ps. The 1.12 GHz revision
-changes 157 cells by threshold voltage swaps (0.19%), keeps the base's clock
-tree, placement and the supply layers V7 to M9, and meets setup by +10.1 ps
-at 892.9 ps.
+Closed: the interface specification and the plan, the design review tables
+(R1 to R23, and C1 to C5 of the clock-tree rebuild), the protocol model
+(`make model`, three sizes pass), the full RTL at `LANES` = 4, frozen at
+7a3650c, the reference model and self-checking testbench (twelve runs, with
+the eleven sequences of R13 to R23 inside them), constraints for `func` and
+`shift`, the flow from synthesis through detailed routing, fill and GDS
+with 18 scan chains, three clock trees balanced in the clock-tree stage and
+the power grid to M9, the ECO stage, the hand-off views of both steppings
+and the pin order, and the project's own checks with their failing cases.
+Every target of release 1.1 is met in both steppings (table above): the
+ECO stage changes no clock cell, the tree as built holds the port registers
+within 18.1 ps of the `rclk` mean at SS (1.0: 54.2 ps before 26 clock
+buffer swaps), the gated and free branches lie 1.1 ps apart and `rclk`
+spreads over 32.8 ps at SS, the mean insertion fell from 369.5 to 324.6 ps
+at SS and from 219.0 to 204.9 ps at FF, the clock network draws 10.93 mW
+(1.0: 14.70 mW), setup has +10.8 ps in the base and +11.1 ps in the
+revision, and hold +7.0 ps at FF in both (1.0: +1.3 ps).
 
 Open:
 
-- release 1.1 (clock trees rebuilt in the clock-tree stage) is in progress
-  and not released; see Release 1.1 above for each target's state. Its
-  release run from an empty build/ reached the base's ECO stage three times.
-  Keeping the routed wires, the ECO's route stopped with DRT-1231 on pins of
-  cells that had not changed (first attempt, with retries); routing the
-  whole die again converged (second attempt, 1 h 21 min), but that result
-  failed sign-off's drc, lvs, routing and electrical checks on two causes
-  found and fixed in the stage (in-session extraction re-encoded the wires;
-  scan enable slew after the fresh route). The third attempt signed off
-  both steppings (SIGNOFF PASS houndfish and houndfish-revision), with the
-  revision's setup at +9.2 ps against the target of +10 ps, and the own
-  checks passed; `make release` and `make handoff` were not run, and main's flow/ and runs/signoff.csv still hold 1.0. The ECO stage with new
-  cells now costs about as much routing as the base (its stage took 1 h 36
-  min in the second attempt, 1 h 37 min in the third). The clock wire
-  estimate on M5 against clock nets routed mostly on M2 to M4 is not
-  changed. In 1.0
-  the port register skew is met by 26 clock buffer swaps in the ECO stage
-  (14 of them delay early gated branches), and the clock-tree stage leaves
-  the gated branches 16.4 ps after the free ones and spreads `rclk` over
-  90.9 ps at SS on the unrepaired base (Clock trees, Release 1.1: diagnosis
-  of the 1.0 tree).
+- the flow estimates clock wire on M5 (`set_wire_rc -clock -layer M5` in
+  the clock-tree and routing stages and in scripts/clock_tree_report.tcl),
+  while the routed clock nets of 1.1 lie 87% on M2 to M4 (45.0 mm: 12.9 on
+  M2, 15.8 on M3, 10.4 on M4, 5.5 on M5, 0.5 on M6; scripts/clock_wire.tcl
+  on the release base). The estimate is not changed. The stage gates read
+  the mean `rclk` arrival at 357.4 ps at SS on global-route parasitics,
+  sign-off 324.6 ps on the routed die; how much of the 33 ps the M5
+  estimate makes was not measured.
+- the ECO stage routes the whole die again when it adds cells (kept wires
+  gave DRT-1231 on unchanged flops), which costs about as much as the base's
+  detailed routing (1 h 22 min in the release run) and makes the stage
+  1 h 40 min long.
+- the flow's ECO counts port budgets from a reference register chosen over
+  SS and FF, sign-off over SS, TT and FF; their pins differ by 1.1 ps at SS,
+  which the revision's 12 ps margin covers rather than removes.
+- the databases of release 1.0 are not kept (the copy was lost with the
+  machine's build cache); 1.0 is rebuilt from 6505e0e.
 - four mutants survive the bench, none of which a legal stimulus within a
   short run can expose: an inverted clock at one buffer slot's clock gate,
   the reset term of one slot's gate enable, bit 25 of the `EJ_STREAMS`
@@ -227,9 +244,9 @@ Open:
   5.96 mW of its typical Liberty view plus the configuration's 1.5 mW, while
   the specification assumes 1.5 mW per SRAM. At 1.5 mW per register file the
   chosen grid gives 5.7 and 8.8 mV (Power grid).
-- hold at FF has +1.3 ps in both steppings, on the north mesh input
-  `n_data_in[43]`; a block-level figure that leaves little for flat timing
-  at the top.
+- hold at FF has +7.0 ps in both steppings of 1.1 (a scan path inside lane
+  buffer 13), a block-level figure; flat timing at the top must still check
+  the abutted paths with the real skew between neighbours.
 
 ## Use
 
@@ -246,7 +263,7 @@ case `check-floorplan-bad`) and `signoff run --early` on the placed database.
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make model` | the Murphi protocol model with rumur (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results in build/flow |
-| `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database: threshold voltage swaps, sizing and buffers with `ECO_SIZING=1`, nets renamed only with `ECO_REPAIR=0` |
+| `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database: threshold voltage swaps, sizing and buffers with `ECO_SIZING=1` (then the whole die is routed again), setup repaired to `ECO_SETUP_MARGIN` (10 ps in the base, 12 ps in the revision), clock cells only reported, nets renamed only with `ECO_REPAIR=0` |
 | `make revision` | the 1.12 GHz revision as an ECO on the repaired base, judged by signoff/houndfish_revision.toml |
 | `make layout-image`, `make handoff` | picture of the repaired base, hand-off views of both steppings in build/handoff/base and build/handoff/revision (GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner from the sign-off run, SDC per mode) |
 | `make pin-order`, `make check-pin-order`, `make check-pin-order-bad` | pin order of the ECO stage's database in build/handoff, its comparison with doc/pin_order.txt, and the failing case |
@@ -261,9 +278,11 @@ build/flow/results/asap7/houndfish/eco/6_final.odb with its GDS, and
 `make revision` then builds the 1.12 GHz revision into
 build/flow/results/asap7/houndfish/revision/6_final.odb. Detailed routing is
 pinned to 12 threads (`ROUTE_THREADS`), since its result depends on the thread
-count, and took about 2 h 15 min of the 3 h 30 min to the repaired base on the
-machine of the records (2 h on the one of the 1.1 runs, 4 h 40 min on
-another); the times are those of one machine each.
+count. On the machine of the 1.1 release run the base took about 2 h to its
+final report (detailed routing 1 h 23 min) and the ECO stage 1 h 40 min
+(the whole die routed again in 1 h 22 min); 1.0's records give 2 h 15 min
+for detailed routing on another machine and a rebuild elsewhere 4 h 40 min;
+the times are those of one machine each.
 
 Tools the project needs: `signoff` (the machine's sign-off command, which
 judges every result), OpenROAD-flow-scripts with OpenROAD and Yosys (with
@@ -282,6 +301,6 @@ as installed in `$FLOW_HOME/platforms/asap7`.
 | flow/ | ORFS configuration and the project's Tcl hooks |
 | signoff/ | sign-off configuration and the locked limits |
 | doc/ | interface specification, plan, design review, integration notes, pin order |
-| runs/ | run table and run records, and the flow changes of release 1.1 as a patch (clock_tree_1.1.patch) |
-| scripts/ | the project's own checks, the pin order script, and the clock tree and clock power reports |
+| runs/ | run table, run records, the sign-off record (signoff.csv), layout pictures and report excerpts |
+| scripts/ | the project's own checks, the pin order script, and the clock tree, clock wire and clock power reports |
 | tests/cases/ | inputs written for the project's own checks |
