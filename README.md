@@ -117,7 +117,7 @@ later commit on main whose flow/ and runs/signoff.csv are unchanged:
 `make handoff`. The first builds both steppings to GDS (about 2 h to the
 routed base and 1 h 40 min for the ECO stage, which routes the whole die
 again, on the machine of the records, detailed routing pinned to 12
-threads) and runs both sign-offs (about 45 min each) and the own checks; the
+threads) and runs both sign-offs (about 40 min each, the base's beside the revision's build) and the own checks; the
 second runs the release bars of both; the third writes the hand-off views.
 
 ## Release 1.0
@@ -135,9 +135,10 @@ Rebuild of release 1.0, from a clean checkout of 6505e0e (`git checkout
 stages of an earlier run. This machine rebuilt 6505e0e's routed base and its
 unrepaired ECO stage for the diagnosis of the 1.0 tree, with the figures of
 the records (Clock trees, Release 1.1: diagnosis of the 1.0 tree); a
-`make signoff` of 6505e0e from an empty build/ has not been run to the end. The databases of 1.0 are not kept: the copy made
-before the 1.1 runs was lost with the machine's build cache (run record
-Clock trees, Release 1.1: release run again from an empty build/).
+`make signoff` of 6505e0e from an empty build/ has not been run to the end.
+The databases of 1.0 are not kept: the copy made before the 1.1 runs was
+lost with the machine's build cache (run record Clock trees, Release 1.1:
+release run again from an empty build/).
 
 ## Targets and results
 
