@@ -1,8 +1,8 @@
 module hf_eject_lane (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_first,
   input  logic        test_mode,
-  input  logic        cfg_pin_enable,
   input  logic [5:0]  cfg_pin_tid,
 
   input  logic        word_valid,
@@ -70,6 +70,8 @@ module hf_eject_lane (
 
   logic [5:0]   stream_tid;
   logic         dynamic_stream;
+  logic         stream_open;
+  logic [5:0]   open_tid;
 
   // buffer write
   // an abort marker is stored as a word of zeros because the X register
@@ -217,17 +219,22 @@ module hf_eject_lane (
   end
 
   assign out_tdata = h_data;
-  assign out_tvalid = h_valid & !rst;
+  // tvalid follows the first reset stage, so that it is low from the first
+  // edge that samples rrst_n low
+  assign out_tvalid = h_valid & !rst & !rst_first;
   assign out_tlast = h_end;
   assign out_tuser = h_abort;
 
   // stream source
-  // a dynamic stream keeps its recorded source until its last beat has
-  // left, even when a PIN register for the lane is enabled meanwhile
+  // the source is fixed at the stream's first word, so a PIN register
+  // written or cleared meanwhile applies from the lane's next stream. The
+  // buffer holds one stream at a time, so one source register is enough.
   always_ff @(posedge clk) begin
     if (rst) begin
       stream_tid <= '0;
       dynamic_stream <= 1'b0;
+      stream_open <= 1'b0;
+      open_tid <= '0;
       out_tid <= '0;
     end else begin
       if (tid_load)
@@ -236,8 +243,14 @@ module hf_eject_lane (
         dynamic_stream <= 1'b1;
       else if (take && h_end)
         dynamic_stream <= 1'b0;
+      if (tid_load)
+        stream_open <= 1'b0;
+      else if (write_enable)
+        stream_open <= !write_end;
+      if (write_enable && !stream_open)
+        open_tid <= dynamic_stream ? stream_tid : cfg_pin_tid;
       if (!h_valid || out_tready)
-        out_tid <= (cfg_pin_enable && !dynamic_stream) ? cfg_pin_tid : stream_tid;
+        out_tid <= open_tid;
     end
   end
 

@@ -24,6 +24,7 @@ module hf_lane_table #(
   input  logic [4*LANES+3:0]            entered,
   input  logic [4*LANES+3:0]            stream_end,
   input  logic [4*LANES+3:0]            credit_return,
+  input  logic [4*LANES+3:0]            resent,
   output logic [4*LANES+3:0]            credit_ok,
   output logic [4*LANES+3:0]            abort,
   output logic [4*LANES+3:0]            pinned,
@@ -98,11 +99,12 @@ module hf_lane_table #(
     assign pinned[j] = state == PINNED;
     assign teardown[j] = select_on && !up;
     assign abort[j] = abort_state;
-    assign select_set[j] = committing || (state == PINNED);
+    assign select_set[j] = (committing && !orphan_state && !owner_down) || (state == PINNED);
     assign select_port[j] = (state == PINNED) ? cfg_pin_port[PIN] : owner_port_q;
     assign select_lane[j] = (state == PINNED) ? cfg_pin_lane[PIN] : owner_lane_q;
     assign select_clear[j] = teardown[j] || abort_state || ((state == PINNED) && !pin);
-    assign credit_ok[j] = credit_state;
+    // no word is taken in the first cycle of a link down, because it could not leave before the link is up again
+    assign credit_ok[j] = credit_state && up_next;
 
     always_comb begin
       state_next = state;
@@ -175,7 +177,7 @@ module hf_lane_table #(
     end
 
     // credits; a lane on a down link counts as full and sends nothing
-    assign count_next = count - COUNTER_WIDTH'(entered[j]) + COUNTER_WIDTH'(returned);
+    assign count_next = count - COUNTER_WIDTH'(entered[j]) - COUNTER_WIDTH'(resent[j]) + COUNTER_WIDTH'(returned);
 
     always_ff @(posedge clk) begin
       if (rst || !up)
@@ -216,7 +218,7 @@ module hf_lane_table #(
     end
 
     credit_in_range: assert property (@(posedge clk) disable iff (rst) count <= FULL);
-    no_credit_underflow: assert property (@(posedge clk) disable iff (rst) !(entered[j] && count == '0));
+    no_credit_underflow: assert property (@(posedge clk) disable iff (rst) !((entered[j] || resent[j]) && count == '0));
     no_credit_overflow: assert property (@(posedge clk) disable iff (rst) !(returned && !entered[j] && full));
     grant_needs_free_lane: assert property (@(posedge clk) disable iff (rst) !(grant[j] && !allocatable[j]));
     response_needs_reservation: assert property (@(posedge clk) disable iff (rst) !((commit[j] || free[j]) && state != RESERVED));

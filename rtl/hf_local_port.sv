@@ -1,11 +1,11 @@
 module hf_local_port (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_first,
   input  logic             test_mode,
   input  logic             cfg_enable,
   input  logic [7:0]       cfg_backoff,
   input  logic [3:0]       cfg_inj_pin,
-  input  logic [3:0]       cfg_ej_pin_enable,
   input  logic [3:0][5:0]  cfg_ej_pin_tid,
 
   input  logic [255:0]     ls_in_tdata,
@@ -79,8 +79,8 @@ module hf_local_port (
     hf_eject_lane u_eject (
       .clk            (clk),
       .rst            (rst),
+      .rst_first      (rst_first),
       .test_mode      (test_mode),
-      .cfg_pin_enable (cfg_ej_pin_enable[k]),
       .cfg_pin_tid    (cfg_ej_pin_tid[k]),
       .word_valid     (ej_valid[k]),
       .word_data      (ej_data[k]),

@@ -46,6 +46,8 @@ module hf_port_regs #(
   input  logic [LANES-1:0]                 tx_last,
   input  logic [LANES-1:0][256/LANES-1:0]  tx_data,
   input  logic [LANES-1:0]                 tx_credit,
+  input  logic [LANES-1:0]                 tx_pinned,
+  output logic [LANES-1:0]                 tx_resent,
   input  logic                             tx_req_valid,
   input  logic [13:0]                      tx_req,
   input  logic                             tx_req_credit,
@@ -56,9 +58,12 @@ module hf_port_regs #(
 
   localparam int WIDTH = 256 / LANES;
 
-  logic       link_in;
-  logic       link_both;
-  logic [1:0] link_count;
+  logic             link_in;
+  logic             link_both;
+  logic [1:0]       link_count;
+  logic             send;
+  logic [LANES-1:0] held_valid;
+  logic [LANES-1:0] held_last;
 
   // link state with a hold-off of three cycles
   assign link_both = link_up_out & link_in;
@@ -117,6 +122,21 @@ module hf_port_regs #(
     rx_data <= data_in;
   end
 
+  // a pinned lane keeps the word that was in its X register when the link
+  // fell, and sends it in the second cycle in which the link is up again
+  assign send = link_up_next & link_up;
+  assign tx_resent = held_valid & tx_pinned & {LANES{send}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+      held_last <= '0;
+    end else begin
+      held_valid <= tx_pinned & {LANES{!send}} & (held_valid | tx_valid);
+      held_last <= tx_pinned & {LANES{!send}} & (held_last | tx_last);
+    end
+  end
+
   // output registers; link_up_next clears them in the first cycle of a link down
   always_ff @(posedge clk) begin
     if (rst_ahead) begin
@@ -130,8 +150,8 @@ module hf_port_regs #(
       rsp_out <= '0;
       rsp_credit_out <= 1'b0;
     end else begin
-      valid_out <= tx_valid & {LANES{link_up_next}};
-      last_out <= tx_last & {LANES{link_up_next}};
+      valid_out <= (tx_valid | (held_valid & tx_pinned)) & {LANES{send}};
+      last_out <= (tx_last | (held_last & tx_pinned)) & {LANES{send}};
       credit_out <= tx_credit & {LANES{link_up_next}};
       req_valid_out <= tx_req_valid & link_up_next;
       req_out <= tx_req;

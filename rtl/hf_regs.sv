@@ -1,6 +1,7 @@
 module hf_regs (
   input  logic              clk,
   input  logic              rst,
+  input  logic              rst_first,
   input  logic              router_rst,
   input  logic              router_rst_ahead,
 
@@ -96,8 +97,10 @@ module hf_regs (
   assign axil_awready = !port_reset & !aw_held & !write_pending;
   assign axil_wready = !port_reset & !w_held & !write_pending;
   assign axil_arready = !port_reset & !read_pending;
-  assign axil_bvalid = write_pending & !port_reset;
-  assign axil_rvalid = read_pending & !port_reset;
+  // the response valids follow the first reset stage, so that they are low
+  // from the first edge that samples prst_n low
+  assign axil_bvalid = write_pending & !port_reset & !rst_first;
+  assign axil_rvalid = read_pending & !port_reset & !rst_first;
 
   assign aw_take = axil_awvalid & axil_awready;
   assign w_take = axil_wvalid & axil_wready;

@@ -2,6 +2,7 @@ module hf_reset_sync (
   input  logic clk,
   input  logic rst_n,
   output logic rst,
+  output logic rst_first,
   output logic rst_ahead
 );
 
@@ -15,5 +16,6 @@ module hf_reset_sync (
   // rst is or will be high in one of the next two cycles, for a domain
   // that samples this reset on a slower clock
   assign rst_ahead = rst_stage | !rst_n;
+  assign rst_first = rst_stage;
 
 endmodule

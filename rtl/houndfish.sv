@@ -144,7 +144,9 @@ module houndfish #(
 
   logic                                rrst;
   logic                                rrst_ahead;
+  logic                                rrst_first;
   logic                                prst;
+  logic                                prst_first;
   logic                                srst;
 
   logic                                cfg_enable;
@@ -173,6 +175,7 @@ module houndfish #(
   logic [3:0][LANES-1:0]               tx_last;
   logic [3:0][LANES-1:0][WIDTH-1:0]    tx_data;
   logic [3:0][LANES-1:0]               tx_credit;
+  logic [3:0][LANES-1:0]               tx_resent;
   logic [3:0]                          tx_req_valid;
   logic [3:0][13:0]                    tx_req;
   logic [3:0]                          tx_req_credit;
@@ -198,6 +201,7 @@ module houndfish #(
   logic [COUNT-1:0]                    commit;
   logic [COUNT-1:0]                    free;
   logic [COUNT-1:0]                    credit_return;
+  logic [COUNT-1:0]                    resent;
   logic [COUNT-1:0]                    credit_ok;
   logic [COUNT-1:0]                    abort;
   logic [COUNT-1:0]                    pinned;
@@ -250,6 +254,7 @@ module houndfish #(
     .clk       (rclk),
     .rst_n     (rrst_n),
     .rst       (rrst),
+    .rst_first (rrst_first),
     .rst_ahead (rrst_ahead)
   );
 
@@ -257,6 +262,7 @@ module houndfish #(
     .clk       (pclk),
     .rst_n     (prst_n),
     .rst       (prst),
+    .rst_first (prst_first),
     .rst_ahead ()
   );
 
@@ -264,6 +270,7 @@ module houndfish #(
     .clk       (sclk),
     .rst_n     (srst_n),
     .rst       (srst),
+    .rst_first (),
     .rst_ahead ()
   );
 
@@ -314,6 +321,8 @@ module houndfish #(
     .tx_last        (tx_last[0]),
     .tx_data        (tx_data[0]),
     .tx_credit      (tx_credit[0]),
+    .tx_pinned      (pinned[0*LANES +: LANES]),
+    .tx_resent      (tx_resent[0]),
     .tx_req_valid   (tx_req_valid[0]),
     .tx_req         (tx_req[0]),
     .tx_req_credit  (tx_req_credit[0]),
@@ -368,6 +377,8 @@ module houndfish #(
     .tx_last        (tx_last[1]),
     .tx_data        (tx_data[1]),
     .tx_credit      (tx_credit[1]),
+    .tx_pinned      (pinned[1*LANES +: LANES]),
+    .tx_resent      (tx_resent[1]),
     .tx_req_valid   (tx_req_valid[1]),
     .tx_req         (tx_req[1]),
     .tx_req_credit  (tx_req_credit[1]),
@@ -422,6 +433,8 @@ module houndfish #(
     .tx_last        (tx_last[2]),
     .tx_data        (tx_data[2]),
     .tx_credit      (tx_credit[2]),
+    .tx_pinned      (pinned[2*LANES +: LANES]),
+    .tx_resent      (tx_resent[2]),
     .tx_req_valid   (tx_req_valid[2]),
     .tx_req         (tx_req[2]),
     .tx_req_credit  (tx_req_credit[2]),
@@ -476,6 +489,8 @@ module houndfish #(
     .tx_last        (tx_last[3]),
     .tx_data        (tx_data[3]),
     .tx_credit      (tx_credit[3]),
+    .tx_pinned      (pinned[3*LANES +: LANES]),
+    .tx_resent      (tx_resent[3]),
     .tx_req_valid   (tx_req_valid[3]),
     .tx_req         (tx_req[3]),
     .tx_req_credit  (tx_req_credit[3]),
@@ -505,6 +520,7 @@ module houndfish #(
     );
 
     assign credit_return[i] = rx_credit[i / LANES][i % LANES];
+    assign resent[i] = tx_resent[i / LANES][i % LANES];
     assign tx_valid[i / LANES][i % LANES] = x_valid[i];
     assign tx_last[i / LANES][i % LANES] = x_last[i];
     assign tx_data[i / LANES][i % LANES] = x_data[i];
@@ -517,6 +533,7 @@ module houndfish #(
     assign head_last[MESH + k] = inj_head_last[k];
     assign head_data[MESH + k] = WIDTH'(inj_head_data[k]);
     assign credit_return[MESH + k] = ej_credit[k];
+    assign resent[MESH + k] = 1'b0;
     assign ej_valid[k] = x_valid[MESH + k];
     assign ej_last[k] = x_last[MESH + k] & x_valid[MESH + k];
     assign ej_abort[k] = x_last[MESH + k] & !x_valid[MESH + k];
@@ -578,6 +595,7 @@ module houndfish #(
     .entered        (entered),
     .stream_end     (stream_end),
     .credit_return  (credit_return),
+    .resent         (resent),
     .credit_ok      (credit_ok),
     .abort          (abort),
     .pinned         (pinned),
@@ -633,11 +651,11 @@ module houndfish #(
   hf_local_port u_local_port (
     .clk               (rclk),
     .rst               (rrst),
+    .rst_first         (rrst_first),
     .test_mode         (test_mode),
     .cfg_enable        (cfg_enable),
     .cfg_backoff       (cfg_backoff),
     .cfg_inj_pin       (cfg_inj_pin),
-    .cfg_ej_pin_enable (cfg_pin_enable[19:16]),
     .cfg_ej_pin_tid    (cfg_pin_tid[19:16]),
     .ls_in_tdata       (ls_in_tdata),
     .ls_in_tvalid      (ls_in_tvalid),
@@ -693,6 +711,7 @@ module houndfish #(
   hf_regs u_regs (
     .clk              (pclk),
     .rst              (prst),
+    .rst_first        (prst_first),
     .router_rst       (rrst),
     .router_rst_ahead (rrst_ahead),
     .axil_awaddr      (axil_awaddr[11:2]),
