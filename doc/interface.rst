@@ -4,7 +4,10 @@ Houndfish-RTR interface
 This manual specifies what is seen at the ports and registers of the
 ``houndfish`` tile. The testbench and the reference model are written from it.
 ``LANES`` is 4, so a link carries four lanes of 64 bits. Lane ``k`` of a 256-bit
-bus occupies bits ``64*k+63`` down to ``64*k``.
+bus occupies bits ``64*k+63`` down to ``64*k``. With ``LANES`` = 2 a link carries
+two 128-bit lanes. A local word fills bits 63:0 of its lane word with bits 127:64
+at 0, an ejected beat carries bits 63:0, the lane field of a mesh packet or
+response is 0 or 1, and the PIN registers of mesh lanes 2 and 3 are unused.
 
 Coordinates and directions
 --------------------------
@@ -133,6 +136,9 @@ request channel   4      one per mesh port
 response channel  4      one per mesh port
 ================  =====  =====================================================
 
+Each request and response buffer is a queue, in which a packet waits behind the
+one at its head, even when that one waits for another port.
+
 A sender's counters are full (8, 4 and 4) when the link turns up, and nothing
 is sent on the port while the link is down.
 
@@ -140,14 +146,18 @@ Link state
 ~~~~~~~~~~
 
 ``*_link_up_out`` is high while the ``rclk`` internal reset is inactive and the
-ENABLE bit is set. A port's link is up when the tile's own ``*_link_up_out`` and
-the neighbour's ``*_link_up_in``, as captured by the input register, have both
-been high for 3 consecutive cycles. The link is down in the cycle after either
-one is seen low. The hold-off of 3 cycles lets the neighbour see the link up
-before the first word arrives. A reset of either tile's ``rclk`` domain, however
-short, and a ``pclk`` reset, which clears ENABLE, take the link down at both
-ends for at least one cycle. Both ends therefore empty the link's buffers and
-refill their credit counters before the link is up again.
+ENABLE bit is set. ENABLE reaches ``*_link_up_out`` and ``ls_in_tready`` one
+``rclk`` cycle after the write takes effect. A port's link comes up when the
+tile's own ``*_link_up_out`` and the neighbour's ``*_link_up_in``, as captured
+by the input register, have both been high for 3 consecutive cycles, and it is
+up from the cycle after the third such cycle. The link is down in the cycle
+after either one is seen low. A word, packet or credit is taken only when it is
+on the inputs in a cycle in which the link is up, and a tile drives nothing on a
+port before the second cycle in which its link is up, so a neighbour whose link
+came up one cycle earlier is still heard. A reset of either tile's ``rclk``
+domain, however short, and a ``pclk`` reset, which clears ENABLE, take the link
+down at both ends for at least one cycle. Both ends therefore empty the link's
+buffers and refill their credit counters before the link is up again.
 
 While a link is down the tile sends nothing on the port (every valid and credit
 output of the port is 0), and it discards every word, packet and credit that
@@ -223,7 +233,8 @@ State          Meaning
 =============  =============================================================
 free           can be reserved
 reserved       claimed by a reserve, owner recorded, no data may pass
-committed      the acknowledgment has passed, the select is set
+committed      the acknowledgment has passed, data may pass once the select is
+               set
 draining       released by a last word or abort, waiting for its credits
 pinned         permanently committed by a PIN register
 =============  =============================================================
@@ -249,13 +260,14 @@ lane (Q, m). If (Q, m) is reserved, an acknowledgment commits it and a negative
 acknowledgment frees it, and the response is forwarded on P with lane l. If
 (Q, m) is not reserved, the response is dropped. A response forwarded to L is
 delivered to injection lane l. The commit or free is applied in the cycle the
-response is forwarded, so a response still buffered when its port's link goes
-down leaves its lane reserved, and that lane is then answered with a negative
-acknowledgment like every other reserved lane of the port.
+response is forwarded, so a response that is emptied from its buffer by a
+link-down of its port leaves its lane reserved, and that lane is then answered
+with a negative acknowledgment like every other reserved lane of the port.
 
-The select of a committed lane is set one cycle after its commit. A lane
-carries data only after its select is set, and an X register loads only when
-its select bit is set.
+The select of a committed lane is set one cycle after its commit, except for a
+lane whose owner's link went down while it was reserved (see Link down and
+teardown). A lane carries data only after its select is set, and an X register
+loads only when its select bit is set.
 
 Data transfer and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,9 +281,15 @@ A last word or an abort marker that enters the X register of a lane that is not
 pinned releases the lane. In that cycle the select is cleared and the lane turns
 to draining. A draining lane turns free at the end of the first cycle in which
 its credit counter is full again. It can be claimed by a reserve in the next
-cycle. A mesh lane's counter is full at 8. An ejection lane's counter counts
-the 256 words of its buffer, so it is full again only after its stream has left
-on ``ls_out``.
+cycle. The allocation reads the lane states in the cycle in which the reserve
+heads its request buffer, the second cycle after it is on ``*_req_in``, and the
+granted packet is in the A register in the third. A credit on ``*_credit_in`` in
+cycle t is in the counter from cycle t + 2, and a response on ``*_rsp_in`` in
+cycle t commits or frees its lane in cycle t + 2 at the earliest. A lane freed
+by either can therefore be claimed by a reserve on ``*_req_in`` in cycle t + 1 at
+the earliest. A mesh lane's counter is full at 8. An ejection lane's counter
+counts the 256 words of its buffer, so it is full again only after its stream
+has left on ``ls_out``, in the third cycle after the handshake of its last beat.
 
 A pinned ejection lane also holds one stream at a time. After a last word or an
 abort marker enters its X register, no further word passes until its credit
@@ -287,21 +305,21 @@ Arbitration and simultaneous requests
    * - Requests that meet
      - Outcome
    * - Reserves from several input ports for one output port in one cycle
-     - One reserve per output port per cycle, chosen round-robin over the input ports. The others wait in their buffers.
+     - One reserve per output port per cycle, chosen round-robin over the input ports. The others wait in their buffers. Round-robin serves first the next requester after the one served last, in the order of the port numbers. A reserve refused for want of a free lane uses its port's turn like a granted one.
    * - A reserve and the release or drain completion of a lane of the same port in one cycle
      - The reserve sees the state before the cycle, so a lane that turns free in this cycle is claimed no earlier than the next.
    * - Commit, negative acknowledgment, release and drain completion in one cycle
      - All take effect. They always concern different lanes.
    * - Responses from several sources for one response output
-     - One response per port per cycle, round-robin over the sources. The others wait in their buffers.
+     - One response per port per cycle, round-robin over the sources. The others wait in their buffers. For responses the sources are N, E, S, W, then the tile's own answers, then the negative acknowledgments of a link-down.
    * - AXI4-Lite read and write to one register accepted in the same cycle
      - The read returns the value from before the write.
    * - PIN register enabled while its lane is not free
      - The pin waits, and no reserve can claim the lane. The lane turns pinned instead of free when its current reservation is refused or its current stream has released and drained.
    * - PIN enable cleared on a pinned lane
-     - The select is cleared, and the lane turns draining, then free.
+     - The select is cleared, and the lane turns draining, then free. The lane takes its last word in the first ``rclk`` cycle after the write takes effect. Words that it has taken are sent unless its link falls first.
    * - PIN owner or tid changed on a pinned lane
-     - Takes effect in the next cycle. The order against data in flight is free.
+     - An owner change takes effect in the next cycle, and its order against data in flight is free. The tid of each stream on an ejection lane is fixed at the stream's first word, for pinned lanes too, so a tid written, or an enable cleared, applies from the lane's next stream.
    * - COORD or BACKOFF written during traffic
      - Takes effect in the next cycle. A reserve already routed keeps its route.
 
@@ -320,7 +338,10 @@ Each injection lane owns one 128-word buffer (a ``fakeregfile_128x64``).
    beat with ``tlast`` is sent as the last word.
 4. On a negative acknowledgment the lane presents its reserve again BACKOFF + 1
    ``rclk`` cycles after the negative acknowledgment reaches it, keeping its
-   data. BACKOFF is read when the negative acknowledgment arrives.
+   data. BACKOFF is read when the negative acknowledgment arrives. A negative
+   acknowledgment on ``*_rsp_in`` in cycle t reaches the lane in cycle t + 3, so
+   with nothing in the way the retried reserve is on ``*_req_out`` in cycle
+   t + 7 + BACKOFF.
 5. After the beat with ``tlast`` is accepted, ``tready`` stays low until that
    stream's last word has entered the X register. The lane is then idle.
 
@@ -347,7 +368,8 @@ Each ejection lane owns two ``fakeregfile_128x64`` that form a 256-word
 buffer, with address bit 7 selecting the macro. Words from the lane's X
 register are written in order and read out on ``ls_out`` in order. ``ls_out_tid``
 is the source recorded at the lane's reservation (for a pinned lane, the tid
-field of its PIN register) and is constant for every beat of a stream. The beat
+field of its PIN register). It is fixed at the stream's first word and is
+constant for every beat of the stream. The beat
 of the last word has ``tlast`` set. An abort marker is written as a word of zeros
 and leaves as a beat with ``tlast`` and ``tuser`` both set. ``tuser`` is 0 on every
 other beat. A beat is held, with its ``tdata``, ``tlast``, ``tid`` and ``tuser``
@@ -358,8 +380,9 @@ Link down and teardown
 
 When the link of mesh port D goes down:
 
-* every reserved lane of D is freed and answered with a negative
-  acknowledgment toward its owner;
+* every reserved lane of D is answered with a negative acknowledgment toward
+  its owner. It is freed in the cycle in which that negative acknowledgment is
+  sent, after waiting its turn for that response output;
 * every committed lane of D is released without an abort marker, and the input
   lane that feeds it pops and discards its words, returning credits, up to and
   including the stream's last word or abort marker;
@@ -368,25 +391,30 @@ When the link of mesh port D goes down:
   of D's owners that commits later, by an acknowledgment that was already on its
   way, is treated the same;
 * the input lanes and the request and response buffers of D are emptied, and
-  responses bound for D are dropped. A reserve routed to D finds no free lane
-  there and is answered with a negative acknowledgment, as under Lane states;
+  responses bound for D are dropped. A reserve allocated in the last cycle in
+  which its input link is up is forwarded, and its lane then has an owner on D.
+  A response that heads its buffer in the first cycle in which its link is down
+  is still applied and forwarded. A reserve routed to D finds no free lane there
+  and is answered with a negative acknowledgment, as under Lane states;
 * pinned lanes keep their state, receive no abort marker, and stall until the
   link is up again. Words of a pinned path in the input lanes of D are
-  discarded, and a word in the output register of a pinned lane toward D when
-  the link falls is sent after the link is up again;
+  discarded. Every word that a pinned lane toward D has taken from its owner's
+  buffer and not yet sent when the link falls is sent after the link is up
+  again, no earlier than the second cycle in which the link is up;
 * an input lane that is discarding stops when its own link goes down, because
   its buffer is emptied.
 
 A reserved lane whose owner is an input lane of D sends no further response
-toward its owner, even after the link is up again. An acknowledgment commits
-it only so that it receives an abort marker, and a negative acknowledgment or
-a link-down of its own port frees it. The select of a committed lane whose
-owner is an input lane of D is cleared when the link goes down, so the lane
-takes no word before its abort marker. A committed lane of D that is still
-waiting to send an abort marker is released without it. An injection lane
-whose committed output lane is released by a link-down discards its stream up
-to and including the beat with ``tlast``, is then idle, and sends no reserve for
-that stream again.
+toward its owner, even after the link is up again. An acknowledgment commits it
+only so that it receives an abort marker, and never sets its select toward its
+old owner. A negative acknowledgment or a link-down of its own port frees it.
+The select of a committed lane whose owner is an input lane of D is cleared when
+the link goes down, so the lane takes no word before its abort marker. A
+committed lane of D that is still waiting to send an abort marker is released
+without it. An injection lane whose committed output lane is released by a
+link-down discards its stream, one buffered word per cycle, up to and including
+the beat with ``tlast``, is then idle, and sends no reserve for that stream
+again.
 
 When the link turns up again, the credit counters of D are refilled.
 
@@ -420,11 +448,13 @@ that does not, so a transfer can be accepted in the first cycle after both
 internal resets end. A response that is pending when the ``rclk`` internal reset
 starts is held and presented after it ends.
 
-The mesh valid, last, credit, request, response and link-up outputs are 0 from
-the first ``rclk`` edge at which ``rrst_n`` is low until the internal reset ends.
-Other registered outputs take their reset value at the first edge at which their
-internal reset is active, so ``sb_data_out`` is 0 from the third ``sclk`` edge after
-``srst_n`` falls up to the third edge after it rises.
+The mesh valid, last, credit, request, response and link-up outputs and
+``ls_out_tvalid`` are 0 from the first ``rclk`` edge at which ``rrst_n`` is low
+until the internal reset ends. ``axil_bvalid`` and ``axil_rvalid`` are 0 from
+the first ``pclk`` edge at which ``prst_n`` is low until the ``pclk`` internal
+reset ends. Other registered outputs take their reset value at the first edge at
+which their internal reset is active, so ``sb_data_out`` is 0 from the third
+``sclk`` edge after ``srst_n`` falls up to the third edge after it rises.
 
 Registers
 ---------
@@ -466,7 +496,10 @@ accepted the first beat of a stream whose last word has not yet entered the X
 register. A busy ejection lane is not free, so a pinned ejection lane reads
 busy. A PIN register with an owner that
 the routing rule does not allow for its output lane, or an owner port above 4,
-pins the lane with no data ever passing.
+pins the lane with no data ever passing. The owner named by a PIN register must
+carry only that pinned path (an injection lane with its INJ_PIN bit set, or a
+mesh input lane that the neighbour feeds from a pinned lane), and no two PIN
+registers may name the same owner. Other settings are not allowed.
 
 Latency
 -------
@@ -476,7 +509,8 @@ Path                        Cycles
 ==========================  =========================================================
 data word, buffer empty     4 ``rclk`` cycles from the input register of one tile to
                             that of the next (I, buffer, X, O)
-reserve packet              4 ``rclk`` cycles (I, route and buffer, allocation, O)
+reserve packet              4 ``rclk`` cycles (I, route and buffer, allocation into
+                            the A register, O)
 response                    3 ``rclk`` cycles (I, table lookup, O)
 credit round trip           7 cycles from the use of a credit to its return
 sample bus                  1 ``sclk`` cycle
