@@ -151,6 +151,7 @@ package hf_ref_pkg;
     int first_in_t = -1;
     int first_out_t = -1;
     int last_out_t = -1;
+    int tid_out = -1;
   endclass
 
   class hf_ref_model;
@@ -165,6 +166,7 @@ package hf_ref_pkg;
     int lane_owner [20];
     int lane_stream [20];
     bit [5:0] lane_tid [20];
+    bit [63:0] tid_choices [20];
     int free_lo [20];
     int free_hi [20];
     int credits_out [20];
@@ -334,9 +336,16 @@ package hf_ref_pkg;
       end else if (!new_value[0] && old_value[0]) begin
         pin_waits[index] = 0;
         if (lane_state[index] == PINNED) begin
+          int held = index >= 16 ? pinned_in_lane(index) : -1;
           lane_state[index] = DRAINING;
           lane_stream[index] = -1;
-          if (index >= 16 || credits_out[index] == 0)
+          // words already in the ejection buffer still leave, so the lane frees after the last beat
+          if (held > 0) begin
+            lane_stream[index] = held;
+            streams[held].out = index;
+            free_lo[index] = NEVER;
+            free_hi[index] = NEVER;
+          end else if (index >= 16 || credits_out[index] == 0)
             set_free(index, now + 1, now + 8);
           else begin
             free_lo[index] = NEVER;
@@ -344,9 +353,37 @@ package hf_ref_pkg;
           end
         end
       end else if (lane_state[index] == PINNED) begin
+        if (index >= 16)
+          pin_tid_written(index, new_value[13:8], lane_owner[index]);
         lane_owner[index] = pin_owner(index);
         lane_tid[index] = new_value[13:8];
       end
+    endfunction
+
+    // a new tid applies from the lane's next stream, or also to a stream
+    // whose first word may be entering the lane as the write lands
+    function void pin_tid_written(int index, bit [5:0] tid, int old_owner);
+      bit entering = 0;
+      if (lane_stream[index] <= 0)
+        foreach (streams[id])
+          if (streams[id].pinned && streams[id].fate == OPEN && streams[id].words_in > 0 && streams[id].tid_out < 0 &&
+              (streams[id].src == old_owner || streams[id].src == pin_owner(index)))
+            entering = 1;
+      if (entering)
+        tid_choices[index] |= 64'd1 << tid;
+      else
+        tid_choices[index] = 64'd1 << tid;
+    endfunction
+
+    // the pinned stream that an ejection lane holds words of
+    function int pinned_in_lane(int index);
+      if (lane_stream[index] > 0)
+        return lane_stream[index];
+      foreach (streams[id])
+        if (streams[id].pinned && lane_owner[index] >= 0 && streams[id].src == lane_owner[index] &&
+            streams[id].fate == OPEN && streams[id].words_in > streams[id].words_out)
+          return id;
+      return -1;
     endfunction
 
     function bit [31:0] status();
@@ -450,6 +487,7 @@ package hf_ref_pkg;
       lane_state[index] = PINNED;
       lane_owner[index] = pin_owner(index);
       lane_tid[index] = pin_reg(index) >> 8;
+      tid_choices[index] = 64'd1 << lane_tid[index];
       lane_stream[index] = -1;
       pin_waits[index] = 0;
       owner_down[index] = 0;
@@ -1066,8 +1104,7 @@ package hf_ref_pkg;
           fail($sformatf("ejection lane %0d: abort beat with tlast %0d and tdata %016x", lane, last, data));
         if (lane_state[index] == PINNED) begin
           record = pinned_marker(index);
-          if (tid != lane_tid[index])
-            fail($sformatf("ejection lane %0d: abort beat tid %02o, expected %02o", lane, tid, lane_tid[index]));
+          check_pinned_tid(lane, record, tid, "abort beat");
           return record.id;
         end
         if (lane_state[index] != COMMITTED && lane_state[index] != DRAINING || lane_stream[index] <= 0)
@@ -1075,7 +1112,9 @@ package hf_ref_pkg;
         record = streams[lane_stream[index]];
         if (!record.may_abort && !owner_down[index])
           fail($sformatf("ejection lane %0d: stream %0d aborted although whole", lane, record.id));
-        if (tid != lane_tid[index])
+        if (record.pinned)
+          check_pinned_tid(lane, record, tid, "abort beat");
+        else if (tid != lane_tid[index])
           fail($sformatf("ejection lane %0d: abort beat tid %02o, expected %02o", lane, tid, lane_tid[index]));
         record.fate = ABORTED;
         record.last_out_t = now;
@@ -1100,7 +1139,9 @@ package hf_ref_pkg;
                        lane_stream[index]));
       else
         identify(lane, record);
-      if (tid != lane_tid[index])
+      if (record.pinned)
+        check_pinned_tid(lane, record, tid, "beat");
+      else if (tid != lane_tid[index])
         fail($sformatf("ejection lane %0d: tid %02o on stream %0d, expected %02o", lane, tid, stream, lane_tid[index]));
       if (record.first_out_t < 0)
         record.first_out_t = now;
@@ -1116,6 +1157,28 @@ package hf_ref_pkg;
         injection_done(record);
       end
       return stream;
+    endfunction
+
+    // the tid of a pinned stream is fixed at its first word
+    function void check_pinned_tid(int lane, hf_stream record, bit [5:0] tid, string what);
+      int index = 16 + lane;
+      bit [31:0] value = pin_reg(index);
+      string allowed = "";
+      if (record.tid_out >= 0) begin
+        if (tid != record.tid_out)
+          fail($sformatf("ejection lane %0d: %s tid %02o on pinned stream %0d, expected %02o as on its first beat", lane,
+                         what, tid, record.id, record.tid_out));
+        return;
+      end
+      if (!tid_choices[index][tid]) begin
+        for (int k = 0; k < 64; k++)
+          if (tid_choices[index][k])
+            allowed = {allowed, $sformatf(" %02o", k)};
+        fail($sformatf("ejection lane %0d: %s tid %02o on the first beat of pinned stream %0d, expected%s", lane, what,
+                       tid, record.id, allowed));
+      end
+      record.tid_out = tid;
+      tid_choices[index] = 64'd1 << value[13:8];
     endfunction
 
     function void injection_done(hf_stream record);

@@ -60,6 +60,7 @@ package hf_axil_pkg;
     int rready_delay;
     int w_lag;
     bit blocked;
+    bit resetting;
 
     bit [31:0] read_data;
     bit [1:0] read_resp;
@@ -118,8 +119,21 @@ package hf_axil_pkg;
         w_lag--;
     endfunction
 
+    // a response cut by a pclk reset never arrives
+    function void abandon();
+      busy = 0;
+      b_pending = 0;
+      r_pending = 0;
+    endfunction
+
     // just before the next pclk rising edge
     function void sample();
+      if (resetting) begin
+        if (bvalid === 1'b1 || rvalid === 1'b1)
+          fail($sformatf("AXI4-Lite %s high after a pclk edge sampled prst_n low", bvalid === 1'b1 ? "bvalid" : "rvalid"));
+        b_pending = 0;
+        r_pending = 0;
+      end
       if (blocked) begin
         if (awvalid && awready === 1'b1 || wvalid && wready === 1'b1 || arvalid && arready === 1'b1)
           fail("AXI4-Lite accepted a transfer during reset");

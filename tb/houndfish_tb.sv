@@ -275,11 +275,17 @@ module houndfish_tb;
            first >= prst_low_t + 6 && first + 1 < prst_high_t + 4;
   endfunction
 
+  // pclk cycle starting at rclk cycle first follows an edge that sampled
+  // prst_n low, up to the end of the pclk internal reset
+  function automatic bit axil_resetting(int first);
+    return prst_low_t > 1 && first >= prst_low_t + 2 && first + 1 < prst_high_t + 4;
+  endfunction
+
   // link tracking
   int link_high [4];
   int link_fall_at [4];
-  bit [4:0] out_history [4];
-  bit [4:0] in_history [4];
+  bit [7:0] out_history [4];
+  bit [7:0] in_history [4];
   bit enable_seen;
   int enable_changed;
 
@@ -350,6 +356,17 @@ module houndfish_tb;
     if (now == prst_low_t + 4)
       model.pclk_reset();
 
+    // valid outputs low from the first edge that samples rrst_n low
+    if (rrst_low_t > 1 && now >= rrst_low_t + 1 && now < rrst_high_t + 2) begin
+      for (int p = 0; p < 4; p++)
+        if (valid_out[p] !== 0 || last_out[p] !== 0 || credit_out[p] !== 0 || req_valid_out[p] !== 0 ||
+            req_credit_out[p] !== 0 || rsp_valid_out[p] !== 0 || rsp_credit_out[p] !== 0 || link_up_out[p] !== 0)
+          fail($sformatf("port %s drives a valid, credit or link-up output after an rclk edge sampled rrst_n low",
+                         port_name(p)));
+      if (ls_out_tvalid !== 0)
+        fail($sformatf("ls_out_tvalid is %b after an rclk edge sampled rrst_n low", ls_out_tvalid));
+    end
+
     // quiet during rclk reset
     if (off) begin
       for (int p = 0; p < 4; p++)
@@ -383,7 +400,7 @@ module houndfish_tb;
     sink.tuser = ls_out_tuser;
     // flops power up anywhere, so the cycles ahead of the first reset are
     // ignored as well as the reset itself
-    sink.in_reset = now <= rrst_high_t + 3 && (now >= rrst_low_t + 2 || rrst_low_t == 1);
+    sink.in_reset = now <= rrst_high_t + 3 && (now >= rrst_low_t + 1 || rrst_low_t == 1);
     sink.sample();
 
     source.tready = ls_in_tready;
@@ -399,6 +416,7 @@ module houndfish_tb;
       axil.rresp = axil_rresp;
       axil.rvalid = axil_rvalid;
       axil.blocked = axil_blocked(now - 1);
+      axil.resetting = axil_resetting(now - 1);
       axil.sample();
     end
 
@@ -430,8 +448,8 @@ module houndfish_tb;
   task automatic track_link(int p);
     bit own = link_up_out[p] === 1'b1;
     bit theirs = neighbour[p].up_drive;
-    out_history[p] = {out_history[p][3:0], own};
-    in_history[p] = {in_history[p][3:0], theirs};
+    out_history[p] = {out_history[p][6:0], own};
+    in_history[p] = {in_history[p][6:0], theirs};
     if (own && theirs)
       link_high[p]++;
     else begin
@@ -453,6 +471,12 @@ module houndfish_tb;
       if (valid_out[p] !== 0 || last_out[p] !== 0 || credit_out[p] !== 0 || req_valid_out[p] !== 0 ||
           req_credit_out[p] !== 0 || rsp_valid_out[p] !== 0 || rsp_credit_out[p] !== 0)
         fail($sformatf("port %s sends while its link is down", port_name(p)));
+
+    // nor in the first cycle in which it is up
+    if (now > 8 && !(out_history[p][4] && in_history[p][5]))
+      if (valid_out[p] !== 0 || last_out[p] !== 0 || credit_out[p] !== 0 || req_valid_out[p] !== 0 ||
+          req_credit_out[p] !== 0 || rsp_valid_out[p] !== 0 || rsp_credit_out[p] !== 0)
+        fail($sformatf("port %s sends in the first cycle in which its link is up", port_name(p)));
   endtask
 
   initial begin
@@ -2895,6 +2919,259 @@ module houndfish_tb;
     source.random_idle = 0;
   endtask
 
+  // W0 falls while its reserve holds E0, and the late acknowledgment for E0
+  // meets a fall of E in its own cycle on e_rsp_in or one cycle later
+  task automatic run_orphan_commit();
+    int old;
+    int fresh;
+    int answered;
+    int popped;
+    int lane;
+    int markers;
+    clear_pins();
+    bring_up(HERE);
+    for (int lag = 0; lag < 2; lag++) begin
+      neighbour[E].answer = ANSWER_HOLD;
+      old = neighbour[W].add_stream(0, xy(4, 2), xy(0, 2), 10);
+      wait_held(E, 1);
+      if (board.req_packets[E][$][1:0] != 0)
+        fail("the reserve from W0 did not claim E0");
+      drop_link(W, 4);
+      wait_links();
+      markers = neighbour[E].markers[0];
+      answered = now + 1;
+      neighbour[E].release_held(1);
+      step(lag);
+      drop_link(E, 5);
+      if (board.rsp_in_t[E] != answered)
+        fail("bench: the acknowledgment for E0 missed its cycle");
+      neighbour[E].answer = ANSWER_ACK;
+      wait_links();
+      if (neighbour[E].markers[0] != markers)
+        fail("E0 sent an abort marker although its own link fell");
+
+      // a new stream on W0 while E holds the credits of its first eight words
+      stall_port(E, 1);
+      fresh = neighbour[W].add_stream(0, xy(4, 2), xy(1, 2), 30);
+      wait_out(fresh, MESH_CREDITS);
+      step(40);
+      popped = model.streams[fresh].words_in - (MESH_CREDITS - neighbour[W].lane_credits[0]);
+      if (popped != model.streams[fresh].words_out)
+        fail($sformatf("W0 returned credits for %0d words of stream %0d that did not leave on E, with E down %0d cycle(s) after the acknowledgment of the orphaned E0",
+                       popped - model.streams[fresh].words_out, fresh, lag));
+      stall_port(E, 0);
+      wait_done(fresh);
+      if (model.streams[fresh].fate != DONE || model.streams[fresh].words_out != 30)
+        fail($sformatf("stream %0d from W0 ended with fate %0d and %0d of 30 words", fresh, model.streams[fresh].fate,
+                       model.streams[fresh].words_out));
+      wait_quiet();
+    end
+
+    // E1 falls while its reserve holds a lane of S, then feeds a new circuit
+    // into L, or into S, when the late acknowledgment for the old lane lands
+    for (int turn = 0; turn < 2; turn++) begin
+      neighbour[S].answer = ANSWER_HOLD;
+      old = neighbour[E].add_stream(1, xy(2, 0), xy(4, 2), 10);
+      wait_held(S, 1);
+      lane = board.req_packets[S][$][1:0];
+      drop_link(E, 3);
+      wait_links();
+      markers = neighbour[S].markers[lane];
+      if (turn == 0)
+        fresh = neighbour[E].add_stream(1, HERE, xy(5, 2), 20);
+      else begin
+        fresh = neighbour[E].add_stream(1, xy(2, 1), xy(5, 2), 20);
+        wait_held(S, 2);
+        neighbour[S].respond(1, neighbour[S].held[1][1:0]);
+      end
+      for (int wait_cycles = 0; model.streams[fresh].words_in < 2; wait_cycles++) begin
+        if (wait_cycles > 100)
+          fail("the new stream on E1 did not start");
+        step();
+      end
+      neighbour[S].held.delete();
+      neighbour[S].respond(1, lane);
+      wait_done(fresh);
+      step(20);
+      if (model.streams[fresh].fate != DONE || model.streams[fresh].words_out != 20)
+        fail($sformatf("stream %0d from E1 ended with fate %0d and %0d of 20 words", fresh, model.streams[fresh].fate,
+                       model.streams[fresh].words_out));
+      if (neighbour[S].markers[lane] != markers + 1 || model.streams[old].fate != ABORTED)
+        fail($sformatf("S%0d sent %0d abort markers after its late acknowledgment, expected 1", lane,
+                       neighbour[S].markers[lane] - markers));
+      neighbour[S].answer = ANSWER_ACK;
+      wait_quiet();
+    end
+  endtask
+
+  // E1 pinned for W0, which sends a word every cycle while E falls again and again
+  task automatic run_pinned_link_fall();
+    int downs [6] = '{6, 12, 8, 10, 7, 11};
+    int stream;
+    int earliest = NEVER;
+    int latest = 0;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(pin_address(4 * E + 1), pin_value(1, W, 0, 0));
+    step(4);
+    stream = neighbour[W].add_pinned(0, 300);
+    wait_out(stream, 20);
+    foreach (downs[k]) begin
+      int taken;
+      int rise;
+      int sent;
+      step($urandom_range(5));
+      taken = model.streams[stream].words_in - (MESH_CREDITS - neighbour[W].lane_credits[0]);
+      drop_link(E, downs[k]);
+      rise = now + 1;
+      sent = model.streams[stream].words_out;
+      for (int wait_cycles = 0; model.streams[stream].words_out == sent; wait_cycles++) begin
+        if (wait_cycles > 40)
+          fail($sformatf("E1 sent nothing after a %0d-cycle fall of E", downs[k]));
+        step();
+      end
+      if (now - rise < earliest)
+        earliest = now - rise;
+      if (now - rise > latest)
+        latest = now - rise;
+      step(12);
+      if (model.streams[stream].words_out < taken)
+        fail($sformatf("E1 sent %0d of the %0d words that W0 had credited before a %0d-cycle fall of E",
+                       model.streams[stream].words_out, taken, downs[k]));
+      wait_out(stream, model.streams[stream].words_out + 10);
+    end
+    wait_done(stream);
+    if (model.streams[stream].fate != DONE || model.streams[stream].words_out != 300)
+      fail($sformatf("the pinned stream from W0 ended with fate %0d and %0d of 300 words", model.streams[stream].fate,
+                     model.streams[stream].words_out));
+    $display("E1 sent again %0d to %0d cycles after e_link_up_in rose", earliest, latest);
+    axi_write(pin_address(4 * E + 1), 0);
+    step(12);
+    wait_quiet();
+  endtask
+
+  // a read or write response held by a low ready when prst_n falls for 2 to 4 pclk cycles
+  task automatic run_held_response_reset();
+    clear_pins();
+    bring_up(HERE);
+    axil.rready_delay = 1000;
+    axil.bready_delay = 1000;
+    for (int round = 0; round < 6; round++) begin
+      int cycles = 2 + round / 2;
+      if (round % 2 == 0)
+        axil.start(DO_READ, ID, 0, 0);
+      else
+        axil.start(DO_WRITE, BACKOFF, 20 + round, 4'hF);
+      for (int wait_cycles = 0; !axil.r_pending && !axil.b_pending; wait_cycles++) begin
+        if (wait_cycles > 40)
+          fail("bench: the AXI4-Lite response was not held");
+        step();
+      end
+      prst_request = cycles;
+      step(2 * cycles + 10);
+      axil.abandon();
+    end
+    axil.rready_delay = 0;
+    axil.bready_delay = 0;
+    bring_up(HERE);
+  endtask
+
+  // beats wait on ls_out behind a low tready when rrst_n falls
+  task automatic run_waiting_beat_reset();
+    clear_pins();
+    bring_up(HERE);
+    for (int round = 0; round < 3; round++) begin
+      int waiting = 0;
+      for (int l = 0; l < 4; l++)
+        sink.stall[l] = 1;
+      void'(neighbour[W].add_stream(round, HERE, far_tile(W, round), 60));
+      void'(source.add_stream(round, HERE, 12));
+      for (int wait_cycles = 0; waiting < 2; wait_cycles++) begin
+        if (wait_cycles > 200)
+          fail("bench: no beats waited on ls_out");
+        step();
+        waiting = 0;
+        for (int l = 0; l < 4; l++)
+          waiting += sink.waiting[l];
+      end
+      step(round);
+      rrst_request = 3 * round + 2;
+      step(3 * round + 8);
+      for (int l = 0; l < 4; l++)
+        sink.stall[l] = 0;
+      wait_links();
+      wait_quiet();
+    end
+  endtask
+
+  // ejection lane 3 pinned for N0 after a stream from (4,1) used it, with a
+  // pinned stream buffered when the enable is cleared, the tid is written or
+  // the pclk reset clears both
+  task automatic run_pinned_tid();
+    int reserved;
+    int pinned;
+    int next;
+    clear_pins();
+    bring_up(HERE);
+    for (int round = 0; round < 4; round++) begin
+      // only ejection lane 3 dynamic
+      for (int m = 0; m < 3; m++)
+        axi_write(pin_address(16 + m), pin_value(1, 7, 0, 6'o77));
+      step(4);
+      reserved = neighbour[E].add_stream(0, HERE, xy(4, 1), 10);
+      wait_done(reserved);
+      if (model.streams[reserved].out != 19)
+        fail($sformatf("the stream from (4,1) took lane %0d, expected ejection lane 3", model.streams[reserved].out));
+      step(10);
+      axi_write(pin_address(19), pin_value(1, N, 0, 6'h2C));
+      step(4);
+
+      // the pinned stream enters behind a low tready, in the second round after three beats left
+      sink.stall[3] = 1;
+      pinned = neighbour[N].add_pinned(0, 20);
+      if (round == 1) begin
+        sink.stall[3] = 0;
+        wait_out(pinned, 3);
+        sink.stall[3] = 1;
+      end
+      for (int wait_cycles = 0; model.streams[pinned].words_in < 20 || neighbour[N].lane_credits[0] != MESH_CREDITS;
+           wait_cycles++) begin
+        if (wait_cycles > 200)
+          fail("the pinned stream from N0 did not enter ejection lane 3");
+        step();
+      end
+      step(10);
+      case (round)
+        0, 1: axi_write(pin_address(19), pin_value(0, N, 0, 6'h2C));
+        2: axi_write(pin_address(19), pin_value(1, N, 0, 6'h15));
+        default: begin
+          prst_request = 3;
+          step(20);
+        end
+      endcase
+      step(4);
+      sink.stall[3] = 0;
+      wait_done(pinned);
+      if (model.streams[pinned].fate != DONE || model.streams[pinned].tid_out != 6'h2C)
+        fail($sformatf("pinned stream %0d ended with fate %0d and tid %02o, expected tid 54 from its first word",
+                       pinned, model.streams[pinned].fate, model.streams[pinned].tid_out));
+      if (round == 2) begin
+        next = neighbour[N].add_pinned(0, 6);
+        wait_done(next);
+        if (model.streams[next].tid_out != 6'h15)
+          fail($sformatf("the pinned stream after the tid was written left with tid %02o, expected 25",
+                         model.streams[next].tid_out));
+        axi_write(pin_address(19), 0);
+      end
+      if (round == 3)
+        bring_up(HERE);
+      wait_quiet();
+    end
+    for (int m = 0; m < 3; m++)
+      axi_write(pin_address(16 + m), 0);
+    step(8);
+  endtask
+
   initial begin
     step();
     while (now < 24)
@@ -2912,14 +3189,17 @@ module houndfish_tb;
         run_pinned_ejection_ends();
         run_pin_while_busy();
         run_pin_while_reserved();
+        run_pinned_tid();
       end
       "rclk_reset": begin
         run_rclk_reset();
         run_short_rclk_reset();
+        run_waiting_beat_reset();
       end
       "pclk_reset": begin
         run_pclk_reset();
         run_pclk_reset_credits();
+        run_held_response_reset();
       end
       "srst_reset": run_srst_reset();
       "link_down": begin
@@ -2927,6 +3207,8 @@ module houndfish_tb;
         run_orphan_reserve();
         run_down_link_refusal();
         run_link_glitch();
+        run_orphan_commit();
+        run_pinned_link_fall();
       end
       "registers": begin
         run_registers();
@@ -2948,6 +3230,11 @@ module houndfish_tb;
       "pin_while_reserved": run_pin_while_reserved();
       "link_glitch": run_link_glitch();
       "valid_low_data": run_valid_low_data();
+      "orphan_commit": run_orphan_commit();
+      "pinned_link_fall": run_pinned_link_fall();
+      "held_response_reset": run_held_response_reset();
+      "waiting_beat_reset": run_waiting_beat_reset();
+      "pinned_tid": run_pinned_tid();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
