@@ -133,3 +133,117 @@ E0 in ``free_cycle``. The time from the last ejection beat to a free ejection
 lane is not given to the cycle by the specification and is not checked to the
 cycle. No output field is checked while its valid is low, because the
 specification defines none.
+
+RTL repairs after release 1.1
+-----------------------------
+
+Four faults of the frozen RTL broke rules of the Houndfish-RTR interface
+(Link down and teardown, Resets, Ejection lanes) or of the AMBA standards that
+its ports follow. Each was mended at its cause in dfaccc2, whose rtl/ tree is
+``3499c3801b626b306b90547b15fa712595c09964``, and each has a sequence in the
+testbench (a724f70) that fails on the RTL before it and passes after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Cause
+     - Change
+   * - an orphaned reserved lane that a late acknowledgment commits sets its
+       select toward its old owner; a fall of the lane's own link in that
+       cycle or the next marks the old owner torn and drops the words of its
+       next stream, and a new circuit from the old owner trips
+       ``single_feeder``
+     - ``select_set`` of the lane table followed ``committing`` for an
+       orphaned lane too
+     - the select is set after a commit only when the lane is not orphaned
+       and its owner's link is up, so the lane sends only its abort marker
+   * - a pinned lane whose own link falls drops the words in its X and O
+       registers
+     - the credit flag was registered from ``link_up_next``, so the lane took
+       a word in the first cycle of the fall, and the output register was
+       cleared by ``link_up_next``
+     - a mesh lane takes no word in a cycle in which ``link_up_next`` is low;
+       the output register keeps a pinned lane's word from X, sends it in the
+       second cycle in which the link is up again, and the lane table counts
+       it against the refilled credits
+   * - ``axil_rvalid``, ``axil_bvalid`` and ``ls_out_tvalid`` stay high for a
+       cycle after an edge has sampled their reset low
+     - the valids were gated with the internal reset, two flops after the pin
+     - they are gated with the first stage of their reset synchroniser too
+   * - the words left in a pinned ejection lane take the source of the lane's
+       last reserved stream once the PIN enable is cleared, and a tid written
+       during a pinned stream changes it
+     - ``ls_out_tid`` was chosen at every beat from the PIN register's present
+       enable and tid
+     - the tid is fixed at the first word of each stream that enters the
+       ejection buffer, which holds one stream at a time
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence (run)
+     - On the RTL before dfaccc2
+     - On dfaccc2
+   * - ``orphan_commit`` (``link_down``)
+     - ``BENCH FAIL cycle 5930: W0 returned credits for 22 words of stream
+       165 that did not leave on E, with E down 0 cycle(s) after the
+       acknowledgment of the orphaned E0``; alone, case B stops on
+       ``hf_crossbar.sv:125: Assertion failed in
+       houndfish_tb.dut.u_crossbar.g_check[5].single_feeder``
+     - passes, 486 cycles alone
+   * - ``pinned_link_fall`` (``link_down``)
+     - alone, ``E1: stream 1 expected word 26, got word 28``: two words lost
+       at each fall
+     - passes, 464 cycles alone; the held word leaves 5 cycles after
+       ``e_link_up_in`` rises, in the second cycle of the link
+   * - ``held_response_reset`` (``pclk_reset``)
+     - ``BENCH FAIL cycle 1656: AXI4-Lite rvalid high after a pclk edge
+       sampled prst_n low``; the write rounds alone fail on ``bvalid``
+     - passes, 187 cycles alone
+   * - ``waiting_beat_reset`` (``rclk_reset``)
+     - ``BENCH FAIL cycle 208: ls_out_tvalid is 0011 after an rclk edge
+       sampled rrst_n low`` (the new window already fails in
+       ``run_rclk_reset``)
+     - passes, 171 cycles alone
+   * - ``pinned_tid`` (``pinned``)
+     - ``BENCH FAIL cycle 2920: ejection lane 3: beat tid 14 on pinned stream
+       70, expected 54 as on its first beat``; every one of its four rounds
+       fails alone
+     - passes, 638 cycles alone
+
+Every run now also checks that a port drives nothing in the first cycle in
+which its link is up, and that the mesh valid, credit and link-up outputs and
+``ls_out_tvalid`` are low from the first ``rclk`` edge that samples ``rrst_n``
+low; the AXI4-Lite bus model checks ``bvalid`` and ``rvalid`` from the first
+``pclk`` edge that samples ``prst_n`` low. A copy of dfaccc2 whose held word
+left in the first cycle of the link (``send`` equal to ``link_up_next``) failed
+``pinned_link_fall`` with ``port E sends in the first cycle in which its link
+is up``. The reference model fixes the tid of each ejection stream at its
+first beat, and a PIN enable cleared on an ejection lane lets the buffered
+pinned stream drain before the lane is free. The bench sink ignores beats
+from the first cycle after ``rrst_n`` is sampled low, one cycle earlier than
+before, as the Resets section gives.
+
+``signoff run --only lock,design,bench`` on dfaccc2 with the testbench of
+a724f70: 17 of 17 items, every run passes; ``link_down`` takes 6,710 of the
+bench's 8,000 cycles.
+
+Weaknesses that stay:
+
+- case B of the orphaned commit is seen only by the RTL's own
+  ``single_feeder`` assertion; at the ports the old RTL behaved correctly,
+  so the gate-level bench, which has no assertions, does not see it;
+- when a tid is written while a pinned stream's first word may be entering
+  the lane, the model accepts the old or the new tid on its first beat;
+  ``pinned_tid`` writes only between streams;
+- a pinned stream split between its owner's buffer and the ejection buffer
+  when the PIN enable is cleared is not modelled and not run;
+- ``LANES`` = 2 is not run, because the bus models, the reference model and
+  the scoreboard assume four lanes and sign-off runs the bench at the
+  design's parameters;
+- a word on the pins of a pinned lane in the cycle after the neighbour
+  lowers its link-up counts as sent, since the tile's own link is still up
+  in that cycle; a neighbour of the same design discards it, as the
+  interface discards the words of a pinned path in the input lanes of a
+  fallen link.
