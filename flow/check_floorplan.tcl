@@ -10,7 +10,7 @@ foreach line [split [read $file] \n] {
     }
 }
 close $file
-foreach name {CORE_UTILIZATION CORE_ASPECT_RATIO MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
+foreach name {DIE_AREA CORE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
     if {![dict exists $settings $name]} {
         lappend failures "settings: $name is not set in $::env(CHECK_SETTINGS)"
         dict set settings $name 0
@@ -51,9 +51,16 @@ foreach inst [$start_block getInsts] {
 set start_core [$start_block getCoreArea]
 set core_area [expr {[microns [$start_core dx]] * [microns [$start_core dy]]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-set target [dict get $settings CORE_UTILIZATION]
-if {abs($utilization - 46.0) > 1.0 || $target != 46} {
-    lappend failures [format "utilization: %.1f%% at the start (setting %s), planned 46%% within a point" $utilization $target]
+if {abs($utilization - 46.0) > 1.0} {
+    lappend failures [format "utilization: %.1f%% at the start, planned 46%% within a point" $utilization]
+}
+set outline [list 0.0 0.0 197.325 168.326]
+set drawn [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+foreach planned $outline value $drawn {
+    if {abs($planned - $value) > 0.001} {
+        lappend failures [format "outline: die %s um, planned %s um" $drawn $outline]
+        break
+    }
 }
 set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]

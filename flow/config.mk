@@ -35,12 +35,13 @@ export SKIP_REPORT_METRICS = 1
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_replace.tcl
-export CORE_UTILIZATION = 46
 
-# Height over width. The two SRAM rows take the west half of the north and
-# south edges, which sets the width.
-export CORE_ASPECT_RATIO = 0.85
-export CORE_MARGIN = 2
+# The outline is fixed, because abutting tiles and the pin order depend on
+# it: the core that 46% utilization at an aspect of 0.85 (height over width)
+# gave for the netlist of the RTL freeze, with a 2 um margin. The two SRAM rows
+# take the west half of the north and south edges, which sets the width.
+export DIE_AREA = 0 0 197.325 168.326
+export CORE_AREA = 2.052 2.160 195.318 166.320
 
 # The floorplan repairs no timing. Without placement it would size against
 # wire-load models and swap cells to SLVT, and the scan enable is not
