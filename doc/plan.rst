@@ -412,12 +412,13 @@ given from the lower left corner of the die.
 Outline
 ~~~~~~~
 
-The floorplan stage sizes the core from the netlist after scan replacement, at
-46% starting utilization, with a height of 0.85 times the width and a 2 µm
-margin to the die edge. The frozen RTL gives 11,293 µm² of standard cells after
-scan replacement, and the twelve macros of 8.36 µm × 33.6 µm add
-12 × 280.9 = 3,371 µm², so the core needs (11,293 + 3,371) / 0.46 = 31,878 µm².
-Rounded to whole rows and sites, this gives the outline below.
+The core is sized for 46% starting utilization, with a height of 0.85 times
+the width and a 2 µm margin to the die edge. The RTL at its freeze gave
+11,293 µm² of standard cells after scan replacement, and the twelve macros of
+8.36 µm × 33.6 µm add 12 × 280.9 = 3,371 µm², so the core needs
+(11,293 + 3,371) / 0.46 = 31,878 µm². Rounded to whole rows and sites, this
+gives the outline below, which the flow sets as its die and core areas, so
+that later RTL changes keep the die, the pins and the pin order.
 
 =====  ======================================  =====================  ============
 Box    Corners (µm)                            Width × height (µm)    Area (µm²)
@@ -427,7 +428,8 @@ core   (2.052, 2.160) to (195.318, 166.320)    193.266 × 164.160      31,726.5
 =====  ======================================  =====================  ============
 
 The core's width over height is 1.18 and the die's 1.17, within the required
-1.2. The starting utilization is 46.2%. The die area is held by the
+1.2. The starting utilization is 46.2%, and must stay within a point of 46%.
+The die area is held by the
 specification's limits at 33,150 µm² to 33,215 µm².
 
 SRAM rows

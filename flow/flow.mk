@@ -242,10 +242,14 @@ check-floorplan:
 	$(PLACED_EXISTS)
 	$(CHECK_FLOORPLAN)
 
-# A pin moved to the wrong edge must fail the check.
+# A pin moved to the wrong edge, and a die off the planned outline, must fail
+# the check.
 check-floorplan-bad:
 	$(PLACED_EXISTS)
 	mkdir -p $(FLOW_LOGS)
 	if CHECK_CASE=$(CURDIR)/tests/cases/wrong_pin_side.tcl $(CHECK_FLOORPLAN) > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1; then \
 		echo "check-floorplan passed a pin on the wrong edge"; exit 1; fi
 	grep "FAIL pins: e_data_in\[5\] is on the north edge" $(FLOW_LOGS)/check_floorplan_bad.log
+	if CHECK_CASE=$(CURDIR)/tests/cases/wrong_outline.tcl $(CHECK_FLOORPLAN) > $(FLOW_LOGS)/check_outline_bad.log 2>&1; then \
+		echo "check-floorplan passed a die off the planned outline"; exit 1; fi
+	grep "FAIL outline: die" $(FLOW_LOGS)/check_outline_bad.log

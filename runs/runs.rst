@@ -590,3 +590,19 @@ from the register-file model.
        passed); ``make release``: SIGNOFF PASS
        houndfish (29) and houndfish-revision (30, record among them);
        ``make handoff`` wrote both steppings' views.
+   * - first layout of the repaired RTL: a clone of main at dfaccc2 with an
+       empty build/, ``make signoff SIGNOFF_ARGS=--record JOBS=12``
+     - dfaccc2 (testbench of a724f70 for its sign-off)
+     - base to GDS, ECO stage, base sign-off; the revision's ECO stage (260
+       swaps) and its sign-off were stopped
+     - -15.5 (global route); -21.4 (final report); +11.2 (base, sign-off)
+     - -275.0 (global route); 0 (sign-off)
+     - +10.0 (global route); +1.4 (final report); +3.6 (sign-off)
+     - 0
+     - 0 (router, 8 iterations, 1 h 25 min); 0 (sign-off drc)
+     - 71,378 synthesized; 80,569 in the final report
+     - 12,779.1 um2 of cell area; die 197.679 x 168.627 um (33,334.0 um2)
+     - RTL freeze, RTL repairs after release 1.1. SIGNOFF FAIL houndfish
+       (27 passed, goals failed: die_area_um2 33,334 against at most
+       33,215), because the floorplan sized the core from the new netlist;
+       the ECO stage made 27 threshold voltage swaps and added no cell.
