@@ -247,3 +247,68 @@ Weaknesses that stay:
   in that cycle; a neighbour of the same design discards it, as the
   interface discards the words of a pinned path in the input lanes of a
   fallen link.
+
+Layout of the repaired RTL
+--------------------------
+
+Both layouts ran in a clone of main with ``make signoff
+SIGNOFF_ARGS=--record JOBS=12`` (detailed routing at 12 threads).
+
+The first, at dfaccc2 from an empty build/, sized its core from the new
+netlist (14,667 um2 of cells at 46%)::
+
+    [INFO IFP-0100] Die BBox:  (  0.000  0.000 ) ( 197.679 168.627 ) um
+
+It routed clean (8 iterations, 1 h 25 min), the ECO stage made 27 threshold
+voltage swaps and added no cell, and the base's sign-off gave::
+
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail die_area_um2/max: 33334 (at most 33215)
+    SIGNOFF FAIL houndfish (not signed off): 27 passed; failed: goals
+
+with setup +11.2 ps at SS and hold +3.6 ps at FF. The run was stopped during
+the revision's sign-off. A larger die would also move every pin and break
+abutment with the released tiles, so the outline is now set in the flow as
+the die and core areas of the plan (81ab530), and the floorplan check fails
+a die off it (tests/cases/wrong_outline.tcl, in ``check-floorplan-bad``).
+
+The second, at 81ab530 on the same build/ (the synthesis stamp was
+unchanged, so only synthesis was taken from the first layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - floorplan
+     - die 197.325 x 168.326 um, core 31,726.5 um2, 46.2% at the start
+   * - clock trees
+     - setup -3.6 ps at SS, hold -1.5 ps at FF; ``rclk`` mean 327.0 ps at
+       SS, 202.8 ps at FF
+   * - global route and hold step
+     - setup -23.5 ps at SS (-16.0 ps with scan_en and test_mode at 0),
+       hold +9.1 ps at FF, 0 congestion report lines
+   * - detailed route
+     - 42,758, 9,409, 7,989, 387, 20, 5, 5 and 0 violations; 866,225 um of
+       wire, 1,062,127 vias, 1 h 41 min, peak 38.5 GB
+   * - final report
+     - setup -20.5 ps at SS (6 endpoints), hold +1.3 ps at FF, 80,787
+       cells, SLVT 19.2%, ``rclk`` mean 311.1 ps at SS
+   * - ECO stage
+     - 49 threshold voltage swaps, 24 slew buffers, 5 hold buffers, 54 delay cells (250
+       cells added or resized), so the whole die is routed again; stopped
+       at the start of that route
+
+The ECO stage's log::
+
+    [INFO FLW-0960] ECO: 1 drivers swapped to a faster flavour for slew, 5 slew misses left.
+    [INFO RSZ-0038] Inserted 24 buffers in 24 nets.
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO FLW-0967] ECO: 54 delay cells at register pins, 0 hold endpoints failing, 0 within 10 ps.
+    [INFO FLW-0951] ECO: 49 threshold voltage swaps, 250 cells added or resized.
+    [INFO FLW-0952] ECO: wires of 84532 nets removed, the die is routed again.
+
+The route of the whole die takes about as long as the base's, which did not
+fit in the session, so the run was stopped there. Not run on the repaired
+RTL: the ECO stage's route, the revision, both sign-offs, the own checks,
+``make release`` and ``make handoff``.

@@ -606,3 +606,17 @@ from the register-file model.
        (27 passed, goals failed: die_area_um2 33,334 against at most
        33,215), because the floorplan sized the core from the new netlist;
        the ECO stage made 27 threshold voltage swaps and added no cell.
+   * - second layout of the repaired RTL, outline set in the flow: the
+       first layout's build/, ``make signoff SIGNOFF_ARGS=--record JOBS=12``
+     - 81ab530
+     - base to its final report; the ECO stage was stopped at the start of
+       its route of the whole die
+     - -23.5 (global route); -20.5 (final report)
+     - -338.1 (global route); -52.6 (final report)
+     - +9.1 (global route); +1.3 (final report)
+     - 0
+     - 0 (router, 8 iterations, 1 h 41 min); not signed off
+     - 80,787 in the final report
+     - die 197.325 x 168.326 um (33,214.9 um2)
+     - RTL freeze, Layout of the repaired RTL. The ECO stage added 250
+       cells and so started to route the whole die again.

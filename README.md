@@ -31,6 +31,58 @@ files in two rows on the north and south edges.
 Main carries branch main only; a release is named by its commit, not by a
 tag.
 
+Main after release 1.1 carries the RTL repairs of dfaccc2 (section RTL
+repairs after release 1.1 below). Their layout is routed but not yet
+repaired by the ECO stage or signed off, so release 1.1, built from
+8607065, stays the signed-off tile, on the RTL of 7a3650c.
+
+## RTL repairs after release 1.1
+
+Four faults of the RTL are mended in dfaccc2, and the interface
+specification states the cycles and rules that it left open (386b414). The
+faults, their causes and the testbench sequences (a724f70) that fail on the
+RTL before dfaccc2 and pass on it are in the run record RTL freeze, RTL
+repairs after release 1.1:
+
+- an orphaned reserved lane that a late acknowledgment committed set its
+  select toward its old owner, so the old owner's next stream lost words or
+  the crossbar's `single_feeder` assertion failed;
+- a pinned lane whose own link fell dropped the words in its X and output
+  registers;
+- `axil_rvalid`, `axil_bvalid` and `ls_out_tvalid` stayed high for a cycle
+  after an edge had sampled their reset low;
+- the words left in a pinned ejection lane took another stream's tid once
+  the PIN enable was cleared, and a tid written during a pinned stream
+  changed it.
+
+On the RTL of dfaccc2 with the testbench of a724f70 (both unchanged on main
+since): `signoff run --only lock,design,bench` passes (17 of 17 items, all
+twelve runs), mutants 28 of 30 and 18 of 20 with the four survivors listed
+under Closed and open, coverage 99.7% of lines and 98.8% of branches. The
+four-state reset check and its failing case, the flow check and `signoff
+run --early` passed on the first layout's placement, and the floorplan
+check and its two failing cases on the second layout's.
+
+Layout of the repaired RTL, from a clone of main with `make signoff
+SIGNOFF_ARGS=--record JOBS=12` (run record RTL freeze, Layout of the
+repaired RTL):
+
+- the first layout (dfaccc2, empty build/) sized its core from the new
+  netlist, so the die grew to 197.679 x 168.627 um; its base reached
+  SIGNOFF FAIL houndfish with 27 checks passing and the locked die area
+  failing (33,334 um2, at most 33,215). The flow now sets the outline as
+  die and core areas (81ab530), and the floorplan check fails a die off
+  that outline (86bfc27);
+- the second layout (81ab530) kept the die at 197.325 x 168.326 um and
+  routed the base clean (global route setup -23.5 ps, hold +9.1 ps, no
+  congestion; detailed route 0 violations after 8 iterations in 1 h 41 min;
+  final report setup -20.5 ps at SS with 6 endpoints failing, hold +1.3 ps
+  at FF, 80,787 cells). Its ECO stage added 250 cells (24 slew buffers, 5
+  hold buffers, 54 delay cells) and so started to route the whole die again;
+  it was stopped there, at the end of the session's time. The ECO stage's
+  route, the revision, both sign-offs, the own checks and `make release` of
+  the repaired RTL have not run.
+
 ## Release 1.1
 
 Release 1.1 rebuilds the clock trees of the base in the clock-tree stage
@@ -111,8 +163,8 @@ machine (unrepaired base, `make eco ECO_REPAIR=0`, and its sign-off
 extraction and power check), which match the records of 1.0, or those of
 1.0's sign-off runs where the row says so.
 
-Rebuild of release 1.1, from a clean checkout of 8607065 or of any
-later commit on main whose flow/ and runs/signoff.csv are unchanged:
+Rebuild of release 1.1, from a clean checkout of 8607065 (later commits
+carry the repaired RTL):
 `make signoff SIGNOFF_ARGS=--record JOBS=12`, then `make release`, then
 `make handoff`. The first builds both steppings to GDS (about 2 h to the
 routed base and 1 h 40 min for the ECO stage, which routes the whole die
@@ -143,7 +195,8 @@ release run again from an empty build/).
 ## Targets and results
 
 Each row is a target of the specification or a limit of the sign-off
-configuration, with the figure of release 1.1 and the run that gave it: the
+configuration, with the figure of release 1.1 (RTL of 7a3650c; the repaired
+RTL on main is not yet signed off) and the run that gave it: the
 release run at 6e90aa7 (`make signoff SIGNOFF_ARGS=--record JOBS=12`, base
 sign-off in build/signoff/full, revision sign-off in
 build/signoff/revision_full, own checks from the same `make signoff`).
@@ -196,8 +249,9 @@ release run, last part).
 Closed: the interface specification and the plan, the design review tables
 (R1 to R23, and C1 to C5 of the clock-tree rebuild), the protocol model
 (`make model`, three sizes pass), the full RTL at `LANES` = 4, frozen at
-7a3650c, the reference model and self-checking testbench (twelve runs, with
-the eleven sequences of R13 to R23 inside them), constraints for `func` and
+7a3650c and repaired at dfaccc2, the reference model and self-checking
+testbench (twelve runs, with the eleven sequences of R13 to R23 and the five
+of the RTL repairs inside them), constraints for `func` and
 `shift`, the flow from synthesis through detailed routing, fill and GDS
 with 18 scan chains, three clock trees balanced in the clock-tree stage and
 the power grid to M9, the ECO stage, the hand-off views of both steppings
@@ -213,6 +267,11 @@ revision, and hold +7.0 ps at FF in both (1.0: +1.3 ps).
 
 Open:
 
+- the repaired RTL on main (dfaccc2) is not signed off: its base is routed
+  (81ab530), and the ECO stage's route of the whole die, the revision, both
+  sign-offs, the own checks, `make release` and `make handoff` are still to
+  run. Until then every figure below and in the table above is release
+  1.1's, on the RTL of 7a3650c.
 - the flow estimates clock wire on M5 (`set_wire_rc -clock -layer M5` in
   the clock-tree and routing stages and in scripts/clock_tree_report.tcl),
   while the routed clock nets of 1.1 lie 87% on M2 to M4 (45.0 mm: 12.9 on
