@@ -91,20 +91,21 @@ path between two copies at 1.08 GHz (295.6 ps at 1.12 GHz), and 132.2 ps on the
 sample bus path. Clock skew between neighbouring tiles uses these margins.
 
 The mean clock arrival at the tile's registers (insertion delay from the
-clock pin, sign-off's extraction, ``func`` mode) of release 1.1, the same in
-both steppings because the revision changes no clock cell (release run,
-sign-off of each stepping):
+clock pin, sign-off's extraction, ``func`` mode) of release 1.1.1, the same
+in both steppings because the revision changes no clock cell (release run
+of 1.1.1, sign-off of each stepping):
 
 =========  ==========  ==========  ==========
 Clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``rclk``   324.6 ps    246.2 ps    204.9 ps
-``pclk``   342.9 ps    239.0 ps    180.1 ps
-``sclk``   135.4 ps    100.6 ps    82.7 ps
+``rclk``   311.1 ps    236.0 ps    196.5 ps
+``pclk``   311.2 ps    219.2 ps    166.7 ps
+``sclk``   129.0 ps    95.6 ps     78.3 ps
 =========  ==========  ==========  ==========
 
-Release 1.0 had 369.5 ps of ``rclk`` insertion at SS and 219.0 ps at FF on
-its routed base before the ECO stage. The chip's clock distribution balances
+Release 1.1 had 324.6 ps of ``rclk`` insertion at SS and 204.9 ps at FF,
+and release 1.0 369.5 and 219.0 ps on its routed base before the ECO
+stage. The chip's clock distribution balances
 the tile's clock pins against these figures, and the Liberty views of
 ``make handoff`` carry them in their clock-to-output and setup and hold
 tables.

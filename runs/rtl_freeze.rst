@@ -282,6 +282,7 @@ unchanged, so only synthesis was taken from the first layout):
      - Figures
    * - floorplan
      - die 197.325 x 168.326 um, core 31,726.5 um2, 46.2% at the start
+       (floorplan's effective utilization; 46.4% in ``make measure``)
    * - clock trees
      - setup -3.6 ps at SS, hold -1.5 ps at FF; ``rclk`` mean 327.0 ps at
        SS, 202.8 ps at FF
@@ -294,12 +295,21 @@ unchanged, so only synthesis was taken from the first layout):
    * - final report
      - setup -20.5 ps at SS (6 endpoints), hold +1.3 ps at FF, 80,787
        cells, SLVT 19.2%, ``rclk`` mean 311.1 ps at SS
-   * - ECO stage
-     - 49 threshold voltage swaps, 24 slew buffers, 5 hold buffers, 54 delay cells (250
-       cells added or resized), so the whole die is routed again; stopped
-       at the start of that route
+   * - ECO stage (base)
+     - 49 threshold voltage swaps, 24 slew buffers, 5 hold buffers, 54
+       delay cells (250 cells added or resized), then the whole die routed
+       again: 42,969, 9,388, 7,796, 392, 41, 13, 13 and 0 violations in
+       1 h 26 min (peak 39.7 GB), 866,716 um, 1,063,527 vias; after the new
+       route 149 more swaps for setup
+   * - ECO stage's final report
+     - setup +10.2 ps at SS, hold +8.6 ps at FF, 81,037 cells besides taps
+       and fill, SLVT 19.2%
+   * - revision (1.12 GHz)
+     - 362 threshold voltage swaps in four rounds (360, 12, 2 and 1 for
+       setup), none added, removed or moved; final report setup +12.0 ps,
+       hold +9.0 ps
 
-The ECO stage's log::
+The ECO stage's log, before and after its route::
 
     [INFO FLW-0960] ECO: 1 drivers swapped to a faster flavour for slew, 5 slew misses left.
     [INFO RSZ-0038] Inserted 24 buffers in 24 nets.
@@ -307,8 +317,94 @@ The ECO stage's log::
     [INFO FLW-0967] ECO: 54 delay cells at register pins, 0 hold endpoints failing, 0 within 10 ps.
     [INFO FLW-0951] ECO: 49 threshold voltage swaps, 250 cells added or resized.
     [INFO FLW-0952] ECO: wires of 84532 nets removed, the die is routed again.
+    ...
+    [INFO DRT-0267] cpu time = 15:48:01, elapsed time = 01:25:46, memory = 32784.04 (MB), peak = 39740.29 (MB)
+    [INFO FLW-0955] ECO round 0: 149 swaps for setup, 0 for hold, 0 setup and 0 hold endpoints failing.
+    [INFO FLW-0969] ECO: after the new route, 0 setup and 0 hold endpoints failing, 0 within 5 ps in hold.
 
-The route of the whole die takes about as long as the base's, which did not
-fit in the session, so the run was stopped there. Not run on the repaired
-RTL: the ECO stage's route, the revision, both sign-offs, the own checks,
-``make release`` and ``make handoff``.
+The base's route had been written in the previous run; this run, on a
+clone of main at fd6bf0b (whose flow is that of 81ab530) with the same
+build/, began at the ECO stage, since no stamp before it had changed.
+``make signoff SIGNOFF_ARGS=--record JOBS=12`` ran from 06:30 to 09:44
+UTC and ended with exit status 0::
+
+    SIGNOFF PASS houndfish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS houndfish-revision: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off figures (build/signoff/full and build/signoff/revision_full):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base, 1.08 GHz
+     - revision, 1.12 GHz
+   * - setup at SS (``func``)
+     - +10.2 ps, ``u_w_port/link_up`` to a lane table owner register
+     - +12.0 ps at 892.9 ps, ``u_w_port/link_up`` to a crossbar select
+       copy
+   * - hold at FF
+     - +9.0 ps, crossbar X register to an ejection register file's write
+       data
+     - +9.0 ps, the same path
+   * - output setup and hold at SS
+     - +70.4 ps and +76.5 ps
+     - +58.8 ps and +76.5 ps
+   * - shift mode
+     - setup +5,455 ps at SS, hold +9.0 ps at FF
+     - the same
+   * - port register skew, ``rclk``
+     - 16.0 ps at SS, 15.0 ps at TT, 15.2 ps at FF (46.3 ps allowed)
+     - the same (44.6 ps allowed)
+   * - clock slew at TT, signal slew
+     - 34.5 ps; 273.5 ps at SS, 237.6 ps at TT, 242.0 ps at FF
+     - the same
+   * - power, workload at TT (estimate)
+     - 135.2 mW, clock network 10.40 mW, leakage 1.82 mW
+     - 139.3 mW, clock network 10.75 mW
+   * - IR drop (estimate)
+     - VDD 1.61%, VSS 2.47%
+     - VDD 1.66%, VSS 2.54%
+   * - cells
+     - 71,378 synthesized, 82,235 placed, 12,817.4 um2
+     - 362 resized (0.44%), none added, removed or moved
+   * - wire
+     - 866,716 um, 1,063,527 vias, 0 router and 0 DRC violations
+     - unchanged (frozen V7 to M9, placement, clock tree)
+
+The own checks on both final databases passed, and each failing case
+failed as it should: four-state reset on RTL and final netlist (111
+control output bits known at 53 ``rclk`` edges), 18 scan chains shifting
+on both netlists (17,665 scan flops), ``make measure`` (SLVT 18.9%, 15,572
+of 82,235 cells; the revision 19.1%; worst pair of abutting copies S to N
+at 507.5 of 898.1 ps, in the revision 497.1 of 865.1 ps), and the pin
+order (3,578 pins as in doc/pin_order.txt). scripts/clock_tree_report.tcl
+on the base's final database with sign-off's extraction, one corner a
+session::
+
+    clock  corner sinks   count      min      max     mean   spread
+    rclk   slow   all     17077    295.0    340.7    311.1     45.8
+    rclk   slow   gated   11776    295.0    340.7    311.2     45.8
+    rclk   slow   free     5301    298.2    325.6    310.6     27.4
+    rclk   slow   gated-free gap +0.6 ps
+    rclk   fast   all     17077    178.0    221.1    196.5     43.1
+    rclk   fast   gated-free gap -2.7 ps
+    pclk   slow   all       326    298.1    316.9    311.2     18.8
+    sclk   slow   all       262    119.7    137.5    129.0     17.8
+
+``make release`` (09:30 to 10:34 UTC, beside the own checks) ran the
+release bars of both steppings side by side against the record that
+``make signoff`` had written::
+
+    SIGNOFF PASS houndfish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS houndfish-revision: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check 19 of 19 and 20 of 20. ``make handoff``, beside it,
+wrote the views of both steppings (build/handoff/base and
+build/handoff/revision), and each SDC read back in a fresh session with its
+periods (base ``func``: rclk 925.926, pclk 1,851.852, sclk 1,017.253 ps;
+revision ``func``: rclk 892.857, pclk 1,785.714 ps; ``shift``: 10,000 ps).
+The clock-to-output table of ``n_data_out[20]`` starts at 414.0 ps at SS
+and 249.7 ps at FF in both steppings (release 1.1: 429.3 and 265.5 ps).
+The layout picture runs/images/route_layout_1.1.1.png is drawn by
+scripts/layout_image.py from the base's final GDS of this run.

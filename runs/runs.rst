@@ -620,3 +620,22 @@ from the register-file model.
      - die 197.325 x 168.326 um (33,214.9 um2)
      - RTL freeze, Layout of the repaired RTL. The ECO stage added 250
        cells and so started to route the whole die again.
+   * - release run of 1.1.1: the second layout's build/, ``make signoff
+       SIGNOFF_ARGS=--record JOBS=12`` at fd6bf0b, then ``make release``
+       and ``make handoff``
+     - fd6bf0b (flow of 81ab530)
+     - base's ECO stage (whole die routed again), revision with 362 swaps,
+       sign-off of both, own checks, release bars, hand-off views
+     - +10.2 (base's ECO stage, final report and sign-off); +12.0 at 892.9
+       ps (revision, sign-off)
+     - 0
+     - +8.6 (base's ECO stage, final report); +9.0 (both, sign-off)
+     - 0
+     - 0 (router, 8 iterations, 1 h 26 min); 0 (sign-off drc, both)
+     - 71,378 synthesized; 82,235 placed (81,037 besides taps and fill,
+       4,443 HB)
+     - 12,817.4 um2 of cell area (sign-off); die 197.325 x 168.326 um
+     - RTL freeze, Layout of the repaired RTL. SIGNOFF PASS houndfish (28
+       passed) and houndfish-revision (29 passed); ``make
+       release``: SIGNOFF PASS houndfish (29) and houndfish-revision (30,
+       record among them); ``make handoff`` wrote both steppings' views.
