@@ -321,6 +321,11 @@ ps in the revision, and hold +9.0 ps at FF in both.
 
 Open:
 
+- release 1.1.1 has not been built from an empty build/ in one `make
+  signoff`: its stages ran in three invocations on one build/ (synthesis
+  at dfaccc2, floorplan to the base's final report at 81ab530, the ECO
+  stage onward at fd6bf0b), whose flow inputs are those of 8d0043c, so
+  each stage ran once on the inputs that a rebuild reads.
 - the flow estimates clock wire on M5 (`set_wire_rc -clock -layer M5` in
   the clock-tree and routing stages and in scripts/clock_tree_report.tcl),
   while the routed clock nets of 1.1 lie 87% on M2 to M4 (45.0 mm: 12.9 on
