@@ -292,8 +292,9 @@ counts the 256 words of its buffer, so it is full again only after its stream
 has left on ``ls_out``, in the third cycle after the handshake of its last beat.
 
 A pinned ejection lane also holds one stream at a time. After a last word or an
-abort marker enters its X register, no further word passes until its credit
-counter is full again, and the lane stays pinned.
+abort marker enters its X register, or after a stream is cut (see Ejection
+lanes), no further word passes until its credit counter is full again, and the
+lane stays pinned.
 
 Arbitration and simultaneous requests
 -------------------------------------
@@ -369,7 +370,10 @@ buffer, with address bit 7 selecting the macro. Words from the lane's X
 register are written in order and read out on ``ls_out`` in order. ``ls_out_tid``
 is the source recorded at the lane's reservation (for a pinned lane, the tid
 field of its PIN register). It is fixed at the stream's first word and is
-constant for every beat of the stream. The beat
+constant for every beat of the stream. A pinned stream that is cut without a
+last word, by a fall of its owner's link, a PIN enable clear or a pclk reset,
+ends when the owner's link is up again or when the lane turns pinned again,
+and the next word that the lane takes begins a new stream. The beat
 of the last word has ``tlast`` set. An abort marker is written as a word of zeros
 and leaves as a beat with ``tlast`` and ``tuser`` both set. ``tuser`` is 0 on every
 other beat. A beat is held, with its ``tdata``, ``tlast``, ``tid`` and ``tuser``

@@ -12,6 +12,7 @@ module hf_eject_lane (
   output logic        credit,
   input  logic        tid_load,
   input  logic [5:0]  tid,
+  input  logic        stream_cut,
 
   output logic [63:0] out_tdata,
   output logic        out_tvalid,
@@ -247,6 +248,8 @@ module hf_eject_lane (
         stream_open <= 1'b0;
       else if (write_enable)
         stream_open <= !write_end;
+      else if (stream_cut)
+        stream_open <= 1'b0;
       if (write_enable && !stream_open)
         open_tid <= dynamic_stream ? stream_tid : cfg_pin_tid;
       if (!h_valid || out_tready)

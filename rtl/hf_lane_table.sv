@@ -33,7 +33,8 @@ module hf_lane_table #(
   output logic [4*LANES+3:0][1:0]       select_lane,
   output logic [4*LANES+3:0]            select_clear,
   output logic [4*LANES+3:0]            teardown,
-  output logic [3:0]                    ejection_busy
+  output logic [3:0]                    ejection_busy,
+  output logic [3:0]                    ejection_cut
 );
 
   localparam int MESH = 4 * LANES;
@@ -187,18 +188,30 @@ module hf_lane_table #(
     end
 
     // a pinned ejection lane takes no word after a last word or abort until all
-    // its credits are back, because the ejection buffer keeps one stream end only
+    // its credits are back, because the ejection buffer keeps one stream end
+    // only. A stream cut without a last word ends when its owner's link is up
+    // again or when the lane turns pinned again, and is held apart the same way.
     if (EJECTION) begin : g_pinned_hold
-      logic holding;
+      logic       holding;
+      logic       cut;
+      logic [1:0] pin_link;
+      logic       owner_rise;
 
-      assign holding_next = ((state == PINNED) && stream_end[j]) || (holding && count_next != FULL);
+      assign pin_link = cfg_pin_port[PIN][1:0];
+      assign owner_rise = (state == PINNED) && (cfg_pin_port[PIN] < 3'd4) && link_up_next[pin_link] && !link_up[pin_link];
+      assign holding_next = ((state == PINNED) && (stream_end[j] || owner_rise)) || (holding && count_next != FULL);
 
       always_ff @(posedge clk) begin
-        if (rst)
+        if (rst) begin
           holding <= 1'b0;
-        else
+          cut <= 1'b0;
+        end else begin
           holding <= holding_next;
+          cut <= owner_rise || ((state_next == PINNED) && (state != PINNED));
+        end
       end
+
+      assign ejection_cut[j - MESH] = cut;
 
       hold_blocks_entry: assert property (@(posedge clk) disable iff (rst) !(holding && entered[j]));
     end else begin : g_no_hold

@@ -38,6 +38,7 @@ module hf_local_port (
   output logic [3:0]       ej_credit,
   input  logic [3:0]       ej_tid_load,
   input  logic [5:0]       ej_tid,
+  input  logic [3:0]       ej_cut,
 
   output logic [3:0]       inj_busy,
   output logic [3:0]       inj_word,
@@ -89,6 +90,7 @@ module hf_local_port (
       .credit         (ej_credit[k]),
       .tid_load       (ej_tid_load[k]),
       .tid            (ej_tid),
+      .stream_cut     (ej_cut[k]),
       .out_tdata      (ls_out_tdata[64*k +: 64]),
       .out_tvalid     (ls_out_tvalid[k]),
       .out_tready     (ls_out_tready[k]),

@@ -232,6 +232,7 @@ module houndfish #(
   logic [3:0]                          ej_abort;
   logic [3:0]                          ej_credit;
   logic [3:0]                          ej_tid_load;
+  logic [3:0]                          ej_cut;
   logic [5:0]                          ej_tid;
   logic [3:0]                          ej_busy;
   logic [3:0]                          inj_busy;
@@ -604,7 +605,8 @@ module houndfish #(
     .select_lane    (select_lane),
     .select_clear   (select_clear),
     .teardown       (teardown),
-    .ejection_busy  (ej_busy)
+    .ejection_busy  (ej_busy),
+    .ejection_cut   (ej_cut)
   );
 
   hf_setup_router #(
@@ -685,6 +687,7 @@ module houndfish #(
     .ej_credit         (ej_credit),
     .ej_tid_load       (ej_tid_load),
     .ej_tid            (ej_tid),
+    .ej_cut            (ej_cut),
     .inj_busy          (inj_busy),
     .inj_word          (inj_word),
     .inj_nack          (inj_nack),
