@@ -408,3 +408,114 @@ The clock-to-output table of ``n_data_out[20]`` starts at 414.0 ps at SS
 and 249.7 ps at FF in both steppings (release 1.1: 429.3 and 265.5 ps).
 The layout picture runs/images/route_layout_1.1.1.png is drawn by
 scripts/layout_image.py from the base's final GDS of this run.
+
+Cut pinned streams
+------------------
+
+A pinned stream on an ejection lane can be cut without a last word: by a
+fall of its owner's link (the words of the path in the owner's input lane
+are discarded and no abort marker comes), by a PIN enable clear or by a
+pclk reset, which clears the PIN register and takes the links down. The
+RTL of release 1.1.1 kept such a stream open, so the lane's next stream
+left on ``ls_out`` with the cut stream's tid up to its own last word, and
+the Houndfish-RTR interface (Ejection lanes) fixes the tid at each stream's
+first word.
+
+``hf_eject_lane`` closed its open stream only at a reservation or when it
+wrote a last word or an abort marker, and it loads the stream's tid only at
+a write while no stream is open. A cut stream writes neither. With
+``tready`` low, the next stream's words also entered behind the cut one,
+and the lane keeps one tid register for its buffer.
+
+The change (6d8c2c2, rtl/ tree ``2fe9cc1411260b1978953894aeb1b42a42141173``):
+
+- each ejection lane entry of the lane table gives a cut pulse in the first
+  cycle in which the lane is pinned and in the first cycle in which the link
+  of its pinned mesh owner is up again (registered from ``link_up_next``
+  high while ``link_up`` is low; a link is down for at least three cycles,
+  so every word of the cut stream has been written by then);
+- at that rise the entry holds off new words until its credit counter is
+  full, as after a last word, so a cut stream that still waits in the
+  buffer leaves with its own tid before the next stream enters;
+- the ejection lane closes its open stream on the cut pulse, and the next
+  word written loads the PIN register's tid.
+
+The interface states it in Ejection lanes and in Data transfer and release.
+An owner change with the enable kept is not a cut: the interface leaves its
+order against the data in flight free, and a stream that continues across
+it keeps the tid of its first word.
+
+Sequences in the testbench, each also a run of its own by name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence (run)
+     - On the RTL of 1.1.1
+     - On 6d8c2c2
+   * - ``pinned_link_cut`` (``pinned``): ejection lane 1 pinned for N0 with
+       tid 0x2D, 21 words without a last word, ``n_link_up_in`` low for 8
+       cycles, tid 0x10 written, a 10-word stream
+     - ``BENCH FAIL cycle 111: ejection lane 1: beat tid 55 on the first
+       beat of pinned stream 2, expected 20``
+     - passes; 21 beats with 0x2D, then 10 with 0x10
+   * - ``pinned_stalled_cut`` (``pinned``): the same with ``tready`` low from
+       the fifth beat until the next stream is at N0
+     - ``BENCH FAIL cycle 142: ejection lane 1 took 10 words of the next
+       stream while the cut stream waited in its buffer``; with that check
+       printed only, the next stream's first beat left with 0x2D
+     - passes; the cut words leave in cycles 143 to 159 with 0x2D, N0 gets
+       no credit back until cycle 165, the next stream leaves in cycles 166
+       to 175 with 0x10
+   * - ``pinned_enable_cut`` (``pinned``): the cut stream buffered behind a
+       low ``tready``, the enable cleared, the lane pinned again with 0x10
+     - ``BENCH FAIL cycle 131: ejection lane 1: beat tid 55 on the first
+       beat of pinned stream 2, expected 20``
+     - passes
+   * - ``pinned_reset_cut`` (``pclk_reset``): ejection lane 3 pinned for N0
+       with 0x2C, ``prst_n`` falling 2, 3 and 4 cycles before a stream
+       begins, the configuration written again, a 10-word stream
+     - ``BENCH FAIL cycle 221: ejection lane 3: beat tid 00 on the first
+       beat of pinned stream 5, expected 54``
+     - passes; the sequence fails with a ``bench:`` line if no round cuts a
+       stream that the lane began with the cleared tid
+
+Tids in the messages are octal (55 is 0x2D, 20 is 0x10, 54 is 0x2C). In the
+runs of the lock, ``pinned`` fails on 1.1.1 at cycle 3489 and ``pclk_reset``
+at cycle 1977 with the same messages, with seeds 1 to 6; the other ten runs
+pass. The sequences add 400 cycles to ``pinned`` (3,818) and 303 to
+``pclk_reset`` (2,098); ``link_down`` stays the longest run at 6,710 of the
+bench's 8,000 cycles.
+
+The mesh bus model can now send a pinned stream without a last word and
+ends a lane's send once its words are out, which for every earlier stream
+is the cycle of its last word. The reference model ends a pinned stream
+that has no last word at its cut (a fall of the owner's link, an enable
+clear or a pclk reset), so that the next stream's tid is judged from its
+own first beat and the cut stream's remaining beats are not taken for an
+interleaved stream. At a pclk reset it now clears the registers before it
+unpins the lanes; before, a lane that held no stream was pinned again.
+Every earlier check is as it was.
+
+``signoff run --only lock,design,bench`` on 6d8c2c2 with these sequences:
+17 of 17 items, every run passes. Mutants on 6d8c2c2: 28 of 30 and 18 of 20
+caught, the same four survivors as before.
+
+Weaknesses of these sequences:
+
+- a cut on a pinned mesh output lane is not run, and the model would take
+  a next stream there for an interleaved one;
+- the rest of a stream that its owner keeps sending after an enable clear
+  is not modelled, so ``pinned_enable_cut`` clears the enable only once N0
+  has sent every word;
+- a stream whose last word was sent but discarded in the input lane stays
+  open in the model, as before;
+- the time in which an unpinned lane that holds cut words turns free
+  assumes ``tready`` high, so local grants and STATUS busy bits of that
+  lane are judged loosely in it (no new sequence reads them there);
+- the model accepts the cleared tid on the first beat of a held stream
+  whose first beat had not left at an enable clear (``pinned_tid`` still
+  demands 0x2C there);
+- in ``pinned_reset_cut`` the cut stream's tid and word count are not
+  demanded, only their order;
+- only ejection lanes 1 and 3 with owner N0 at tile (2,2) are run.

@@ -345,12 +345,17 @@ package hf_ref_pkg;
             streams[held].out = index;
             free_lo[index] = NEVER;
             free_hi[index] = NEVER;
+            // a first word taken just after the clear has the register's new tid
+            if (streams[held].tid_out < 0)
+              tid_choices[index] |= 64'd1 << new_value[13:8];
           end else if (index >= 16 || credits_out[index] == 0)
             set_free(index, now + 1, now + 8);
           else begin
             free_lo[index] = NEVER;
             free_hi[index] = NEVER;
           end
+          if (held > 0 && !streams[held].last_in && !streams[held].marker_in && streams[held].fate == OPEN)
+            cut_pinned(streams[held]);
         end
       end else if (lane_state[index] == PINNED) begin
         if (index >= 16)
@@ -373,6 +378,14 @@ package hf_ref_pkg;
         tid_choices[index] |= 64'd1 << tid;
       else
         tid_choices[index] = 64'd1 << tid;
+    endfunction
+
+    // a pinned stream that never gets its last word ends at its cut, and an
+    // unpinned lane holding its words frees once they can have left
+    function void cut_pinned(hf_stream record);
+      record.fate = DROPPED;
+      if (record.out >= 16 && lane_state[record.out] == DRAINING && lane_stream[record.out] == record.id)
+        set_free(record.out, now, now + FREE_SLACK + record.words_in - record.words_out);
     endfunction
 
     // the pinned stream that an ejection lane holds words of
@@ -673,11 +686,14 @@ package hf_ref_pkg;
     endfunction
 
     function void pclk_reset();
+      bit [31:0] pins [20];
       note("pclk reset");
       for (int i = 0; i < 20; i++)
-        if (pin_on(i))
-          pin_written(i, pin_reg(i), 0);
+        pins[i] = pin_reg(i);
       clear_registers();
+      for (int i = 0; i < 20; i++)
+        if (pins[i][0])
+          pin_written(i, pins[i], 0);
       for (int i = 0; i < 20; i++)
         pin_waits[i] = 0;
     endfunction
@@ -743,8 +759,11 @@ package hf_ref_pkg;
           streams[in_stream[index]].fate = DROPPED;
         in_state[index] = IDLE;
         foreach (streams[id])
-          if (streams[id].src == index && streams[id].pinned && streams[id].fate == OPEN)
+          if (streams[id].src == index && streams[id].pinned && streams[id].fate == OPEN) begin
             streams[id].may_abort = 1;
+            if (!streams[id].last_in && !streams[id].marker_in)
+              cut_pinned(streams[id]);
+          end
       end
       owed_lane[port].delete();
       owed_ack[port].delete();
@@ -1128,7 +1147,7 @@ package hf_ref_pkg;
       if (lane_state[index] == PINNED) begin
         if (lane_owner[index] < 0 || record.src != lane_owner[index])
           fail($sformatf("ejection lane %0d (pinned): stream %0d from %s", lane, stream, lane_name(record.src)));
-        if (lane_stream[index] > 0 && lane_stream[index] != stream)
+        if (lane_stream[index] > 0 && lane_stream[index] != stream && streams[lane_stream[index]].fate == OPEN)
           fail($sformatf("ejection lane %0d (pinned): stream %0d interleaved with %0d", lane, stream,
                          lane_stream[index]));
         lane_stream[index] = last ? -1 : stream;
@@ -1137,7 +1156,9 @@ package hf_ref_pkg;
       end else if (lane_state[index] == COMMITTED || lane_state[index] == DRAINING)
         fail($sformatf("ejection lane %0d: beat of stream %0d while stream %0d is unfinished", lane, stream,
                        lane_stream[index]));
-      else
+      else if (record.pinned && record.fate == DROPPED && record.out == index) begin
+        // words taken before the cut, after the lane turned free
+      end else
         identify(lane, record);
       if (record.pinned)
         check_pinned_tid(lane, record, tid, "beat");

@@ -71,6 +71,7 @@ package hf_mesh_pkg;
     bit queued_pinned [4][$];
     int queued_words [4][$];
     int queued_abort_after [4][$];
+    bit queued_without_last [4][$];
     bit [13:0] req_queue [$];
     int req_stream [$];
     bit [2:0] rsp_queue [$];
@@ -180,17 +181,19 @@ package hf_mesh_pkg;
       queued_pinned[lane].push_back(0);
       queued_words[lane].push_back(words);
       queued_abort_after[lane].push_back(abort_after);
+      queued_without_last[lane].push_back(0);
       return stream;
     endfunction
 
     // a stream with no reserve, for a pinned path
-    function int add_pinned(int lane, int words, int abort_after = -1);
+    function int add_pinned(int lane, int words, int abort_after = -1, bit without_last = 0);
       int stream = board.new_stream();
       queued_stream[lane].push_back(stream);
       queued_packet[lane].push_back(0);
       queued_pinned[lane].push_back(1);
       queued_words[lane].push_back(words);
       queued_abort_after[lane].push_back(abort_after);
+      queued_without_last[lane].push_back(without_last);
       return stream;
     endfunction
 
@@ -348,7 +351,7 @@ package hf_mesh_pkg;
           void'(send_data[l].pop_front());
           void'(send_valid[l].pop_front());
           void'(send_last[l].pop_front());
-          if (last_in[l])
+          if (send_data[l].size() == 0)
             send_state[l] = SEND_DRAIN;
         end else if (!valid_in[l])
           data_in[64*l +: 64] = {$urandom, $urandom};
@@ -371,6 +374,7 @@ package hf_mesh_pkg;
       bit pinned = queued_pinned[lane].pop_front();
       int words = queued_words[lane].pop_front();
       int abort_after = queued_abort_after[lane].pop_front();
+      bit without_last = queued_without_last[lane].pop_front();
       send_stream[lane] = stream;
       send_data[lane].delete();
       send_valid[lane].delete();
@@ -384,7 +388,7 @@ package hf_mesh_pkg;
         end
         send_data[lane].push_back(make_word(stream, k));
         send_valid[lane].push_back(1);
-        send_last[lane].push_back(k == words - 1);
+        send_last[lane].push_back(k == words - 1 && !without_last);
       end
       if (pinned)
         send_state[lane] = SEND_STREAM;

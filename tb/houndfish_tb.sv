@@ -3172,6 +3172,161 @@ module houndfish_tb;
     step(8);
   endtask
 
+  // ejection lane 1 pinned for N0, whose link falls after 21 words of a
+  // stream that has no last word
+  task automatic run_pinned_link_cut();
+    int cut;
+    int next;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(pin_address(17), pin_value(1, N, 0, 6'h2D));
+    step(4);
+    cut = neighbour[N].add_pinned(0, 21, -1, 1);
+    wait_out(cut, 21);
+    step(4);
+
+    // words in N0 are lost with the link, and no abort beat follows
+    drop_link(N, 8);
+    wait_links();
+    axi_write(pin_address(17), pin_value(1, N, 0, 6'h10));
+    step(4);
+    next = neighbour[N].add_pinned(0, 10);
+    wait_done(next);
+    if (model.streams[cut].words_out != 21 || model.streams[cut].tid_out != 6'h2D)
+      fail($sformatf("the cut stream left %0d of 21 words with tid %02o, expected tid 55",
+                     model.streams[cut].words_out, model.streams[cut].tid_out));
+    if (model.streams[next].fate != DONE || model.streams[next].words_out != 10 || model.streams[next].tid_out != 6'h10)
+      fail($sformatf("the stream after the cut ended with fate %0d, %0d of 10 words and tid %02o, expected tid 20",
+                     model.streams[next].fate, model.streams[next].words_out, model.streams[next].tid_out));
+    axi_write(pin_address(17), 0);
+    wait_quiet();
+  endtask
+
+  // the same cut with tready low from the fifth beat, so the cut stream
+  // still waits in the ejection buffer when the next stream reaches N0
+  task automatic run_pinned_stalled_cut();
+    int cut;
+    int next;
+    int ahead;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(pin_address(17), pin_value(1, N, 0, 6'h2D));
+    step(4);
+    cut = neighbour[N].add_pinned(0, 21, -1, 1);
+    wait_out(cut, 4);
+    sink.stall[1] = 1;
+    for (int wait_cycles = 0; model.streams[cut].words_in < 21 || neighbour[N].lane_credits[0] != MESH_CREDITS;
+         wait_cycles++) begin
+      if (wait_cycles > 200)
+        fail("the cut stream from N0 did not enter ejection lane 1");
+      step();
+    end
+    step(4);
+    drop_link(N, 8);
+    wait_links();
+    axi_write(pin_address(17), pin_value(1, N, 0, 6'h10));
+    step(4);
+    next = neighbour[N].add_pinned(0, 10);
+    step(40);
+
+    // the lane takes nothing of the next stream while the cut one waits
+    if (model.streams[next].words_in != MESH_CREDITS || neighbour[N].lane_credits[0] != 0)
+      fail($sformatf("ejection lane 1 took %0d words of the next stream while the cut stream waited in its buffer",
+                     model.streams[next].words_in - MESH_CREDITS + neighbour[N].lane_credits[0]));
+    sink.stall[1] = 0;
+    for (int wait_cycles = 0; model.streams[next].first_out_t < 0; wait_cycles++) begin
+      if (wait_cycles > 400)
+        fail("no beat of the stream after the cut left ejection lane 1");
+      step();
+    end
+    ahead = model.streams[cut].words_out;
+    wait_done(next);
+    if (ahead != 21 || model.streams[cut].words_out != 21 || model.streams[cut].tid_out != 6'h2D)
+      fail($sformatf("the cut stream left %0d of 21 words ahead of the next stream, %0d in all, tid %02o, expected 55",
+                     ahead, model.streams[cut].words_out, model.streams[cut].tid_out));
+    if (model.streams[next].fate != DONE || model.streams[next].words_out != 10 || model.streams[next].tid_out != 6'h10)
+      fail($sformatf("the stream after the cut ended with fate %0d, %0d of 10 words and tid %02o, expected tid 20",
+                     model.streams[next].fate, model.streams[next].words_out, model.streams[next].tid_out));
+    axi_write(pin_address(17), 0);
+    wait_quiet();
+  endtask
+
+  // the enable of ejection lane 1 cleared under a stream that has no last
+  // word, then the lane pinned again with a new tid
+  task automatic run_pinned_enable_cut();
+    int cut;
+    int next;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(pin_address(17), pin_value(1, N, 0, 6'h2D));
+    step(4);
+    cut = neighbour[N].add_pinned(0, 21, -1, 1);
+    wait_out(cut, 4);
+    sink.stall[1] = 1;
+    for (int wait_cycles = 0; model.streams[cut].words_in < 21 || neighbour[N].lane_credits[0] != MESH_CREDITS;
+         wait_cycles++) begin
+      if (wait_cycles > 200)
+        fail("the cut stream from N0 did not enter ejection lane 1");
+      step();
+    end
+    axi_write(pin_address(17), pin_value(0, N, 0, 6'h2D));
+    step(10);
+    sink.stall[1] = 0;
+    wait_out(cut, 21);
+    step(10);
+    axi_write(pin_address(17), pin_value(1, N, 0, 6'h10));
+    step(4);
+    next = neighbour[N].add_pinned(0, 10);
+    wait_done(next);
+    if (model.streams[cut].words_out != 21 || model.streams[cut].tid_out != 6'h2D)
+      fail($sformatf("the cut stream left %0d of 21 words with tid %02o, expected tid 55",
+                     model.streams[cut].words_out, model.streams[cut].tid_out));
+    if (model.streams[next].fate != DONE || model.streams[next].tid_out != 6'h10)
+      fail($sformatf("the stream after the pin was set again ended with fate %0d and tid %02o, expected tid 20",
+                     model.streams[next].fate, model.streams[next].tid_out));
+    axi_write(pin_address(17), 0);
+    wait_quiet();
+  endtask
+
+  // ejection lane 3 pinned for N0 when prst_n falls as a stream begins, a
+  // cycle apart in each round, so that in some round the lane takes the first
+  // words with the cleared tid
+  task automatic run_pinned_reset_cut();
+    int whole;
+    int cut;
+    int next;
+    bit cleared_tid = 0;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(pin_address(19), pin_value(1, N, 0, 6'h2C));
+    step(4);
+    whole = neighbour[N].add_pinned(0, 10);
+    wait_done(whole);
+    for (int delay = 2; delay <= 4; delay++) begin
+      prst_request = 3;
+      step(delay);
+      cut = neighbour[N].add_pinned(0, 40);
+      step(40);
+      if (model.streams[cut].words_out > 0 && model.streams[cut].tid_out == 0)
+        cleared_tid = 1;
+
+      // configuration written again
+      bring_up(HERE);
+      axi_write(pin_address(19), pin_value(1, N, 0, 6'h2C));
+      step(4);
+      next = neighbour[N].add_pinned(0, 10);
+      wait_done(next);
+      if (model.streams[next].fate != DONE || model.streams[next].tid_out != 6'h2C)
+        fail($sformatf("the stream after cut stream %0d (%0d words, tid %02o) had fate %0d and tid %02o, expected tid 54",
+                       cut, model.streams[cut].words_out, model.streams[cut].tid_out, model.streams[next].fate,
+                       model.streams[next].tid_out));
+    end
+    if (!cleared_tid)
+      fail("bench: no pclk reset cut a stream that ejection lane 3 began with the cleared tid");
+    axi_write(pin_address(19), 0);
+    wait_quiet();
+  endtask
+
   initial begin
     step();
     while (now < 24)
@@ -3190,6 +3345,9 @@ module houndfish_tb;
         run_pin_while_busy();
         run_pin_while_reserved();
         run_pinned_tid();
+        run_pinned_link_cut();
+        run_pinned_stalled_cut();
+        run_pinned_enable_cut();
       end
       "rclk_reset": begin
         run_rclk_reset();
@@ -3200,6 +3358,7 @@ module houndfish_tb;
         run_pclk_reset();
         run_pclk_reset_credits();
         run_held_response_reset();
+        run_pinned_reset_cut();
       end
       "srst_reset": run_srst_reset();
       "link_down": begin
@@ -3235,6 +3394,10 @@ module houndfish_tb;
       "held_response_reset": run_held_response_reset();
       "waiting_beat_reset": run_waiting_beat_reset();
       "pinned_tid": run_pinned_tid();
+      "pinned_link_cut": run_pinned_link_cut();
+      "pinned_stalled_cut": run_pinned_stalled_cut();
+      "pinned_enable_cut": run_pinned_enable_cut();
+      "pinned_reset_cut": run_pinned_reset_cut();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
