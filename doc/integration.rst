@@ -91,19 +91,20 @@ path between two copies at 1.08 GHz (295.6 ps at 1.12 GHz), and 132.2 ps on the
 sample bus path. Clock skew between neighbouring tiles uses these margins.
 
 The mean clock arrival at the tile's registers (insertion delay from the
-clock pin, sign-off's extraction, ``func`` mode) of release 1.1.1, the same
+clock pin, sign-off's extraction, ``func`` mode) of release 1.1.2, the same
 in both steppings because the revision changes no clock cell (release run
-of 1.1.1, sign-off of each stepping):
+of 1.1.2, sign-off of each stepping):
 
 =========  ==========  ==========  ==========
 Clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``rclk``   311.1 ps    236.0 ps    196.5 ps
-``pclk``   311.2 ps    219.2 ps    166.7 ps
-``sclk``   129.0 ps    95.6 ps     78.3 ps
+``rclk``   309.9 ps    234.8 ps    195.0 ps
+``pclk``   310.1 ps    217.6 ps    164.6 ps
+``sclk``   120.0 ps    88.7 ps     72.0 ps
 =========  ==========  ==========  ==========
 
-Release 1.1 had 324.6 ps of ``rclk`` insertion at SS and 204.9 ps at FF,
+Release 1.1.1 had 311.1 ps of ``rclk`` insertion at SS and 196.5 ps at FF,
+release 1.1 324.6 and 204.9 ps,
 and release 1.0 369.5 and 219.0 ps on its routed base before the ECO
 stage. The chip's clock distribution balances
 the tile's clock pins against these figures, and the Liberty views of

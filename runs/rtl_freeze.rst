@@ -409,6 +409,131 @@ and 249.7 ps at FF in both steppings (release 1.1: 429.3 and 265.5 ps).
 The layout picture runs/images/route_layout_1.1.1.png is drawn by
 scripts/layout_image.py from the base's final GDS of this run.
 
+1.1.1 against 1.1, both from their release runs (sign-off figures from
+build/signoff/full and build/signoff/revision_full; the tree's figures from
+scripts/clock_tree_report.tcl on the base's final database with sign-off's
+extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of 1.1, kept in 1.1.1
+     - Stepping
+     - 1.1
+     - 1.1.1
+     - State
+   * - SIGNOFF PASS, every check
+     - base
+     - 28 passed
+     - 28 passed
+     - met
+   * - SIGNOFF PASS, every check, frozen items and goals
+     - revision
+     - 29 passed, frozen 11 of 11, goals 10 of 10
+     - 29 passed, frozen 11 of 11, goals 10 of 10
+     - met
+   * - setup at SS at least +10 ps
+     - base
+     - +10.8 ps
+     - +10.2 ps
+     - met
+   * - setup at SS at least +10 ps
+     - revision
+     - +11.1 ps
+     - +12.0 ps at 892.9 ps
+     - met
+   * - hold at FF at least +1.3 ps
+     - both
+     - +7.0 ps
+     - +9.0 ps
+     - met
+   * - SLVT at most 32% of cells (``make measure``)
+     - base / revision
+     - 18.7% / 18.7%
+     - 18.9% / 19.1%
+     - met
+   * - changed share at most 4%
+     - revision
+     - 0.15% (118 swaps)
+     - 0.44% (362 swaps, none added, removed or moved)
+     - met
+   * - ECO stage changes no clock-tree cell
+     - both
+     - 0
+     - 0 (base: 49 swaps, 24 slew buffers, 5 hold buffers, 54 delay
+       cells and 149 swaps after the new route; revision: 362 swaps, all
+       on data paths)
+     - met
+   * - port register skew, ``rclk`` at SS
+     - both
+     - 18.1 ps
+     - 16.0 ps (46.3 ps allowed; 44.6 ps in the revision)
+     - met
+   * - ``rclk`` gated and free branches within 5 ps in mean arrival at
+       SS
+     - both
+     - -1.1 ps
+     - +0.6 ps
+     - met
+   * - ``rclk`` spread at most 50 ps over all register clock pins at SS
+     - both
+     - 32.8 ps
+     - 45.8 ps (295.0 to 340.7 ps)
+     - met
+   * - mean ``rclk`` insertion below 1.0's unrepaired base (369.5 /
+       219.0 ps), SS / FF
+     - both
+     - 324.6 / 204.9 ps
+     - 311.1 / 196.5 ps
+     - met
+   * - clock-network power at most 12.5 mW, workload at TT
+     - base / revision
+     - 10.93 / 11.30 mW
+     - 10.40 / 10.75 mW
+     - met
+   * - total power at most 1.0's (139.49 / 143.7 mW), workload at TT
+       (estimate)
+     - base / revision
+     - 135.62 / 139.69 mW
+     - 135.24 / 139.29 mW
+     - met
+   * - IR drop within 3% per rail (estimate)
+     - base
+     - VDD 1.58%, VSS 2.46%
+     - VDD 1.61%, VSS 2.47%
+     - met
+   * - IR drop within 3% per rail (estimate)
+     - revision
+     - VDD 1.63%, VSS 2.54%
+     - VDD 1.66%, VSS 2.54%
+     - met
+   * - outline, pins and doc/pin_order.txt unchanged
+     - both
+     - die 197.325 x 168.326 um, 3,578 pins
+     - the same; pin order as in doc/pin_order.txt
+     - met
+   * - signal slew at most 320 ps, clock slew at TT at most 60 ps
+     - both
+     - 292.7 ps, 33.4 ps
+     - 273.5 ps (SS), 34.5 ps
+     - met
+   * - DRC, LVS, routing
+     - both
+     - pass, 0 markers
+     - pass, 0 markers
+     - met
+   * - gate-level runs, coverage, mutants
+     - both
+     - 24 of 24; 99.7% and 98.8%; 28 of 30 and 18 of 20
+     - the same
+     - met
+   * - cells and area, reported
+     - base
+     - 71,125 synthesized, 80,991 placed, 12,707.9 um2
+     - 71,378 synthesized, 82,235 placed (4,443 HB cells in the final
+       netlist), 12,817.4 um2
+     - reported
+
 Cut pinned streams
 ------------------
 
@@ -519,3 +644,150 @@ Weaknesses of these sequences:
 - in ``pinned_reset_cut`` the cut stream's tid and word count are not
   demanded, only their order;
 - only ejection lanes 1 and 3 with owner N0 at tile (2,2) are run.
+
+Layout of the cut-stream repair
+-------------------------------
+
+Both steppings of 6d8c2c2 were built and signed off by one ``make signoff
+SIGNOFF_ARGS=--record JOBS=12`` in a clean clone of main at 6d8c2c2 with an
+empty build/ (detailed routing at 12 threads), started at 15:22 UTC. The
+flow is that of release 1.1.1; no stage was taken from an earlier build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - synthesis
+     - 71,433 cells (1.1.1: 71,378), 17,701 plain flops
+   * - clock trees
+     - setup -4.0 ps at SS, hold +0.7 ps at FF; ``rclk`` mean 325.8 ps at
+       SS, 202.0 ps at FF
+   * - global route and hold step
+     - setup -50.6 ps at SS (-37.4 ps with scan_en and test_mode at 0),
+       hold +9.6 ps at FF after 190 hold buffers, 0 congestion report lines
+   * - detailed route
+     - 42,335, 9,472, 8,050, 419, 29, 4, 4 and 0 violations; 867,366 um of
+       wire, 1,064,575 vias, 1 h 36 min, peak 37.7 GB
+   * - final report
+     - setup -43.7 ps at SS (182 endpoints), hold +0.7 ps at FF, 80,918
+       cells, SLVT 19.2%, ``rclk`` mean 310.1 ps at SS and 195.2 ps at FF
+   * - ECO stage (base)
+     - 169 threshold voltage swaps (165 for setup, 4 for hold) that left no
+       setup endpoint within the 10 ps margin, 46 slew buffers and 1
+       resize, 5 hold buffers, 22 delay cells (165 cells added or resized),
+       then the whole die routed again: 42,663, 9,647, 7,986, 444, 50, 4, 4
+       and 0 violations in 1 h 36 min (peak 40.1 GB), 867,584 um, 1,065,834
+       vias; after the new route 75 more swaps for setup
+   * - ECO stage's final report
+     - setup +10.2 ps at SS, hold +7.8 ps at FF, 81,082 cells besides taps
+       and fill, SLVT 19.2%, ``rclk`` mean 309.9 ps at SS
+   * - revision (1.12 GHz)
+     - 494 threshold voltage swaps (the flow's count; its rounds for setup
+       report 481, 12, 2, 1 and 1), none added, removed or moved
+
+The worst path of the global route and of the final report runs from
+``u_e_port/link_up`` through the lane table's select terms of ejection lane
+1 to the 80 ``select_copy`` flops of crossbar output 17::
+
+    Startpoint: u_e_port/link_up$_SDFF_PP0_
+    Endpoint: u_crossbar/g_output[17].u_lane/select_copy[30]$_SDFFE_PP0P_
+     2   11.5  106.5   54.3  913.9 ^ u_lane_table/_4847_/Y (NAND2x2_ASAP7_75t_R)
+     7    8.2   22.1   45.3  967.3 ^ u_crossbar/g_output[17].u_lane/place11296/Y (BUFx10_ASAP7_75t_L)
+    42   51.8  116.5   65.0 1033.2 ^ u_crossbar/g_output[17].u_lane/load_slew20370/Y (BUFx8_ASAP7_75t_R)
+    33   40.9   95.9   99.6 1157.5 ^ u_crossbar/g_output[17].u_lane/load_slew20369/Y (BUFx8_ASAP7_75t_R)
+
+In 1.1.1 the same select term reached these flops through a tree of OR
+gates that synthesis had built from the clear and release terms, and the
+path to ``select_copy[38]`` had +113.8 ps on the global route; here one
+NAND2 drives the copies' enable, placement buffers its 80 loads, and that
+path has -37.4 ps. The worst select copy of ejection outputs 16 to 19 reads
++14.2, -37.4, +42.7 and -6.7 ps on this global route, against +41.2, +41.9,
++64.5 and +42.1 ps in 1.1.1. The select terms themselves are unchanged by
+the repair; the new cut logic adds four loads to each port's ``link_up``
+and ``link_up_next``.
+
+The ECO stage's log, before and after its route::
+
+    [INFO FLW-0955] ECO round 0: 165 swaps for setup, 4 for hold, 0 setup and 0 hold endpoints failing.
+    [INFO RSZ-0038] Inserted 46 buffers in 46 nets.
+    [INFO FLW-0967] ECO: 22 delay cells at register pins, 0 hold endpoints failing, 0 within 10 ps.
+    [INFO FLW-0951] ECO: 169 threshold voltage swaps, 165 cells added or resized.
+    [INFO FLW-0952] ECO: wires of 84664 nets removed, the die is routed again.
+    ...
+    [INFO DRT-0267] cpu time = 17:41:30, elapsed time = 01:36:08, memory = 33372.27 (MB), peak = 40130.11 (MB)
+    [INFO FLW-0955] ECO round 0: 74 swaps for setup, 0 for hold, 0 setup and 0 hold endpoints failing.
+    [INFO FLW-0969] ECO: after the new route, 0 setup and 0 hold endpoints failing, 0 within 5 ps in hold.
+
+``make signoff SIGNOFF_ARGS=--record JOBS=12`` ran from 15:22 to 21:20 UTC
+and ended with exit status 0::
+
+    SIGNOFF PASS houndfish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS houndfish-revision: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off figures (build/signoff/full and build/signoff/revision_full):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base, 1.08 GHz
+     - revision, 1.12 GHz
+   * - setup at SS (``func``)
+     - +7.2 ps, input ``n_data_in[4]`` to ``u_n_port/rx_data[4]``
+     - +11.0 ps at 892.9 ps, input ``n_data_in[232]`` to
+       ``u_n_port/rx_data[232]``
+   * - hold at FF
+     - +9.1 ps
+     - +9.1 ps
+   * - shift mode
+     - setup +5,495 ps at SS, hold +9.1 ps at FF
+     - the same
+   * - port register skew, ``rclk``
+     - 23.7 ps at SS, 21.1 ps at TT, 22.6 ps at FF (46.3 ps allowed)
+     - the same (44.6 ps allowed)
+   * - clock slew at TT, signal slew
+     - 36.9 ps; 284.7 ps at SS, 254.1 ps at TT, 258.7 ps at FF
+     - the same
+   * - power, workload at TT (estimate)
+     - 135.1 mW, clock network 10.22 mW, leakage 1.82 mW
+     - 139.1 mW, clock network 10.56 mW
+   * - IR drop (estimate)
+     - VDD 1.61%, VSS 2.47%
+     - VDD 1.66%, VSS 2.55%
+   * - cells
+     - 71,433 synthesized, 82,281 placed, 12,830.3 um2
+     - 494 swapped (0.60%), none added, removed or moved
+   * - wire
+     - 867,584 um, 1,065,834 vias, 0 router and 0 DRC violations
+     - unchanged (frozen V7 to M9, placement, clock tree)
+
+The base's setup at sign-off is 3.0 ps below the +10.2 ps of the ECO
+stage's own final report: its worst path is an input of the north port,
+whose budget sign-off counts from the mean clock arrival over SS, TT and FF
+and the flow's ECO from a reference register chosen over SS and FF. The
+release target of at least +10 ps of setup in the base, kept since release
+1.1, is therefore missed by 2.8 ps; the specification's bar (slack at least
+0) and every sign-off limit are met.
+
+The own checks on both final databases passed, and each failing case
+failed as it should: four-state reset on RTL and final netlist (111 control
+output bits known at 53 ``rclk`` edges), 18 scan chains shifting on both
+netlists, ``make measure`` (SLVT 19.0%, 15,596 of 82,281 cells; the revision
+19.1%; worst pair of abutting copies N to S at 520.9 of 898.1 ps, in the
+revision 505.6 of 865.1 ps), and the pin order (3,578 pins as in
+doc/pin_order.txt). scripts/clock_tree_report.tcl on the base's final
+database with sign-off's extraction, one corner a session::
+
+    clock  corner sinks   count      min      max     mean   spread
+    rclk   slow   all     17081    295.2    338.3    309.9     43.1
+    rclk   slow   gated   11776    295.2    333.7    310.6     38.5
+    rclk   slow   free     5305    295.4    338.3    308.4     42.9
+    rclk   slow   gated-free gap +2.2 ps
+    rclk   fast   all     17081    182.5    220.9    195.0     38.4
+    rclk   fast   gated-free gap -1.6 ps
+    pclk   slow   all       326    302.8    315.0    310.1     12.3
+    sclk   slow   all       262    113.8    124.6    120.0     10.8
+
+The layout picture runs/images/route_layout_1.1.2.png is drawn by
+scripts/layout_image.py from the base's final GDS of this run.

@@ -639,3 +639,25 @@ from the register-file model.
        passed) and houndfish-revision (29 passed); ``make
        release``: SIGNOFF PASS houndfish (29) and houndfish-revision (30,
        record among them); ``make handoff`` wrote both steppings' views.
+   * - release run of 1.1.2: a clean clone of main at 6d8c2c2 with an
+       empty build/, one ``make signoff SIGNOFF_ARGS=--record JOBS=12``,
+       then, at 2aba0de in the same clone, ``make release`` and ``make
+       handoff``
+     - 6d8c2c2 (testbench of 2aba0de for the release bars)
+     - synthesis to GDS, base's ECO stage (whole die routed again),
+       revision with 494 swaps, sign-off of both, own checks, release bars,
+       hand-off views
+     - -50.6 (global route; -37.4 with scan_en and test_mode at 0); -43.7
+       (final report); +10.2 (ECO stage's final report); +7.2 (base,
+       sign-off); +11.0 at 892.9 ps (revision, sign-off)
+     - -7,178.5 (global route); -2,635.9 (final report); 0 (sign-off)
+     - +9.6 (global route); +0.7 (final report); +7.8 (ECO stage's final
+       report); +9.1 (both, sign-off)
+     - 0
+     - 0 (router, 8 iterations, 1 h 36 min, base and ECO stage each); 0
+       (sign-off drc, both)
+     - 71,433 synthesized; 82,281 placed
+     - 12,830.3 um2 of cell area (sign-off); die 197.325 x 168.326 um
+     - RTL freeze, Layout of the cut-stream repair. SIGNOFF PASS houndfish
+       (28 passed) and houndfish-revision (29 passed); base setup +7.2 ps
+       misses the release target of +10 ps.

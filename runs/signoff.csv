@@ -4,33 +4,33 @@ houndfish,bench_hop_reserve_cycles,4
 houndfish,bench_hop_response_cycles,3
 houndfish,bench_link_bits_per_cycle,256
 houndfish,bench_sample_bus_cycles,1
-houndfish,cell_area_um2,12817.4
+houndfish,cell_area_um2,12830.3
 houndfish,core_area_um2,31726.5
 houndfish,die_area_um2,33214.9
 houndfish,excepted_endpoints,0
 houndfish,exceptions,1
-houndfish,hold_slack_ns,0.009009
+houndfish,hold_slack_ns,0.009116
 houndfish,period_ns,0.925926
-houndfish,power_mw,135.242
-houndfish,setup_slack_ns,0.010209
-houndfish,synth_cells,71378
-houndfish,timed_endpoints,76476
-houndfish,wire_length_um,866716
+houndfish,power_mw,135.064
+houndfish,setup_slack_ns,0.007213
+houndfish,synth_cells,71433
+houndfish,timed_endpoints,76492
+houndfish,wire_length_um,867585
 houndfish-revision,bench_hop_data_cycles,4
 houndfish-revision,bench_hop_reserve_cycles,4
 houndfish-revision,bench_hop_response_cycles,3
 houndfish-revision,bench_link_bits_per_cycle,256
 houndfish-revision,bench_sample_bus_cycles,1
-houndfish-revision,cell_area_um2,12817.4
-houndfish-revision,changed_cells_pct,0.440202
+houndfish-revision,cell_area_um2,12830.3
+houndfish-revision,changed_cells_pct,0.600382
 houndfish-revision,core_area_um2,31726.5
 houndfish-revision,die_area_um2,33214.9
 houndfish-revision,excepted_endpoints,0
 houndfish-revision,exceptions,1
-houndfish-revision,hold_slack_ns,0.009009
+houndfish-revision,hold_slack_ns,0.009116
 houndfish-revision,period_ns,0.892857
-houndfish-revision,power_mw,139.295
-houndfish-revision,setup_slack_ns,0.012045
-houndfish-revision,synth_cells,71378
-houndfish-revision,timed_endpoints,76476
-houndfish-revision,wire_length_um,866716
+houndfish-revision,power_mw,139.108
+houndfish-revision,setup_slack_ns,0.01096
+houndfish-revision,synth_cells,71433
+houndfish-revision,timed_endpoints,76492
+houndfish-revision,wire_length_um,867585
