@@ -763,9 +763,10 @@ Sign-off figures (build/signoff/full and build/signoff/revision_full):
      - unchanged (frozen V7 to M9, placement, clock tree)
 
 The base's setup at sign-off is 3.0 ps below the +10.2 ps of the ECO
-stage's own final report: its worst path is an input of the north port,
+stage's own final report. Its worst path is an input of the north port,
 whose budget sign-off counts from the mean clock arrival over SS, TT and FF
-and the flow's ECO from a reference register chosen over SS and FF. The
+and the flow's ECO from a reference register chosen over SS and FF, which
+is the likely cause; the two were not compared path by path. The
 release target of at least +10 ps of setup in the base, kept since release
 1.1, is therefore missed by 2.8 ps; the specification's bar (slack at least
 0) and every sign-off limit are met.
@@ -791,3 +792,20 @@ database with sign-off's extraction, one corner a session::
 
 The layout picture runs/images/route_layout_1.1.2.png is drawn by
 scripts/layout_image.py from the base's final GDS of this run.
+
+``make handoff``, beside ``make release``, wrote the views of both
+steppings (build/handoff/base and build/handoff/revision), and each SDC
+read back in a fresh session with its periods (base ``func``: rclk 925.926,
+pclk 1,851.852, sclk 1,017.253 ps; revision ``func``: rclk 892.857, pclk
+1,785.714 ps; ``shift``: 10,000 ps). The clock-to-output table of
+``n_data_out[20]`` starts at 414.3 ps at SS and 255.2 ps at FF in both
+steppings (1.1.1: 414.0 and 249.7 ps).
+``make release`` (21:14 to 22:18 UTC, at 2aba0de in the same clone, beside
+the own checks at first) ran the release bars of both steppings against the
+record that ``make signoff`` had written, with the testbench of 2aba0de on
+the RTL and on both final netlists::
+
+    SIGNOFF PASS houndfish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS houndfish-revision: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check 19 of 19 and 20 of 20.
