@@ -372,8 +372,9 @@ is the source recorded at the lane's reservation (for a pinned lane, the tid
 field of its PIN register). It is fixed at the stream's first word and is
 constant for every beat of the stream. A pinned stream that is cut without a
 last word, by a fall of its owner's link, a PIN enable clear or a pclk reset,
-ends when the owner's link is up again or when the lane turns pinned again,
-and the next word that the lane takes begins a new stream. The beat
+ends when that owner's link is up again, when the PIN register names another
+owner, or when the lane turns pinned again, and the next word that the lane
+takes begins a new stream. The beat
 of the last word has ``tlast`` set. An abort marker is written as a word of zeros
 and leaves as a beat with ``tlast`` and ``tuser`` both set. ``tuser`` is 0 on every
 other beat. A beat is held, with its ``tdata``, ``tlast``, ``tid`` and ``tuser``

@@ -190,24 +190,37 @@ module hf_lane_table #(
     // a pinned ejection lane takes no word after a last word or abort until all
     // its credits are back, because the ejection buffer keeps one stream end
     // only. A stream cut without a last word ends when its owner's link is up
-    // again or when the lane turns pinned again, and is held apart the same way.
+    // again, when the PIN register names another owner or when the lane turns
+    // pinned again, and is held apart the same way.
     if (EJECTION) begin : g_pinned_hold
       logic       holding;
       logic       cut;
       logic [1:0] pin_link;
       logic       owner_rise;
+      logic       owner_fall;
+      logic       owner_moved;
+      logic       fallen;
+      logic [4:0] fallen_owner;
 
       assign pin_link = cfg_pin_port[PIN][1:0];
       assign owner_rise = (state == PINNED) && (cfg_pin_port[PIN] < 3'd4) && link_up_next[pin_link] && !link_up[pin_link];
-      assign holding_next = ((state == PINNED) && (stream_end[j] || owner_rise)) || (holding && count_next != FULL);
+      assign owner_fall = (state == PINNED) && (cfg_pin_port[PIN] < 3'd4) && link_up[pin_link] && !link_up_next[pin_link];
+      // the owner whose link fell is no longer the one that the PIN register names
+      assign owner_moved = (state == PINNED) && fallen && ({cfg_pin_port[PIN], cfg_pin_lane[PIN]} != fallen_owner);
+      assign holding_next = ((state == PINNED) && (stream_end[j] || owner_rise || owner_moved)) || (holding && count_next != FULL);
 
       always_ff @(posedge clk) begin
         if (rst) begin
           holding <= 1'b0;
           cut <= 1'b0;
+          fallen <= 1'b0;
+          fallen_owner <= '0;
         end else begin
           holding <= holding_next;
-          cut <= owner_rise || ((state_next == PINNED) && (state != PINNED));
+          cut <= owner_rise || owner_moved || ((state_next == PINNED) && (state != PINNED));
+          fallen <= (state == PINNED) && (state_next == PINNED) && (owner_fall || (fallen && !owner_rise && !owner_moved));
+          if (owner_fall)
+            fallen_owner <= {cfg_pin_port[PIN], cfg_pin_lane[PIN]};
         end
       end
 
