@@ -71,7 +71,10 @@ if {$::env(ECO_REPAIR)} {
     # the two may pick different pins. In the 1.1 release run sign-off's pin
     # arrived 1.1 ps later at SS than the flow's (348.1 against 347.0 ps), and
     # the revision's input paths, repaired to 10 ps here, signed off at
-    # +9.2 ps. The revision therefore repairs to 12 ps.
+    # +9.2 ps. The revision therefore repairs to 12 ps. In the 1.1.2 release
+    # run the base, repaired to 10 ps here (+10.2 ps in the flow's final
+    # report), signed off at +7.2 ps on an input path (n_data_in[4]), so the
+    # base repairs to 14 ps.
     set setup_margin $::env(ECO_SETUP_MARGIN)
     set hold_margin 5
     # The base keeps SLVT at or below 28% of its cells and a revision at 32%,

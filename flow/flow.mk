@@ -47,9 +47,9 @@ ECO_SIZING ?= 1
 # ECO_CLOCK_SWAPS=0: the clock-tree stage balances the tree, and the ECO
 # stage only reports on clock buffers (1.0 swapped 25 of them).
 ECO_CLOCK_SWAPS ?= 0
-# Setup is repaired to 10 ps at SS in the base and 12 ps in the revision
+# Setup is repaired to 14 ps at SS in the base and 12 ps in the revision
 # (flow/eco.tcl says why).
-ECO_SETUP_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 14
 ECO_SETTINGS = ECO_REPAIR=$(ECO_REPAIR) ECO_SIZING=$(ECO_SIZING) ECO_SLVT_SHARE=$(ECO_SLVT_SHARE) \
 	ECO_CHANGE_SHARE=$(ECO_CHANGE_SHARE) ECO_CLOCK_SWAPS=$(ECO_CLOCK_SWAPS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 

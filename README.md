@@ -300,7 +300,7 @@ case `check-floorplan-bad`) and `signoff run --early` on the placed database.
 | `make mutants`, `make coverage` | the mutant and coverage checks of `signoff` |
 | `make model` | the Murphi protocol model with rumur (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow stages, results in build/flow |
-| `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database: threshold voltage swaps, sizing and buffers with `ECO_SIZING=1` (then the whole die is routed again), setup repaired to `ECO_SETUP_MARGIN` (10 ps in the base, 12 ps in the revision), clock cells only reported, nets renamed only with `ECO_REPAIR=0` |
+| `make cts`, `make grt`, `make route`, `make final`, `make eco` | clock trees, routing, GDS and the ECO on the routed database: threshold voltage swaps, sizing and buffers with `ECO_SIZING=1` (then the whole die is routed again), setup repaired to `ECO_SETUP_MARGIN` (14 ps in the base, 12 ps in the revision), clock cells only reported, nets renamed only with `ECO_REPAIR=0` |
 | `make revision` | the 1.12 GHz revision as an ECO on the repaired base, judged by signoff/houndfish_revision.toml |
 | `make layout-image`, `make handoff` | picture of the repaired base, hand-off views of both steppings in build/handoff/base and build/handoff/revision (GDS, LEF, Liberty at SS and FF, netlist, SPEF per corner from the sign-off run, SDC per mode) |
 | `make pin-order`, `make check-pin-order`, `make check-pin-order-bad` | pin order of the ECO stage's database in build/handoff, its comparison with doc/pin_order.txt, and the failing case |
