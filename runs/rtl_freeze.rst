@@ -645,6 +645,62 @@ Weaknesses of these sequences:
   demanded, only their order;
 - only ejection lanes 1 and 3 with owner N0 at tile (2,2) are run.
 
+Owner moved under a cut stream
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface (Ejection lanes) also ends a cut pinned stream when the PIN
+register names another owner, and the row "PIN owner or tid changed on a
+pinned lane" of Arbitration and simultaneous requests gives the new tid from
+the lane's next stream. Two sequences of the ``pinned`` run check this on
+ejection lane 1 of tile (2,2), with ``ls_out_tready[1]`` high throughout.
+Each is also a run of its own by name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sequence
+     - On the RTL of release 1.1.2
+     - On 9fc2bdb
+   * - ``pinned_owner_moved``: PIN[17] 0x2D01, 21 words from N0 without a
+       last word, ``n_link_up_in`` low from then until S0's stream has
+       left, PIN[17] 0x1005 written while it is low, a 10-word stream from
+       S0
+     - ``BENCH FAIL cycle 107: ejection lane 1: beat tid 55 on the first
+       beat of pinned stream 2, expected 20``
+     - passes; 21 beats with 0x2D, then 10 with 0x10
+   * - ``pinned_owner_bounce``: PIN[17] 0x2D01, 24 words from N0 without a
+       last word, ``n_link_up_in`` low for 34 cycles, PIN[17] 0x1105
+       written while it is low, a 10-word stream from S0 once the link of
+       N is up again
+     - ``BENCH FAIL cycle 131: ejection lane 1: beat tid 55 on the first
+       beat of pinned stream 2, expected 21``
+     - passes; 24 beats with 0x2D, then 10 with 0x11
+
+The failures above are from the sequences run alone. In the runs of the
+lock on the RTL of 1.1.2, ``pinned`` fails at ``pinned_owner_moved`` with
+``BENCH FAIL cycle 3885: ejection lane 1: beat tid 55 on the first beat of
+pinned stream 85, expected 20`` (cycles 3889 to 3903 with seeds 2 to 6),
+and the other eleven runs pass. On 9fc2bdb ``signoff run --only
+lock,design,bench`` gives 17 of 17 items, and ``pinned`` also passes with
+seeds 2 to 6. The reference model already judged the new tid and was not
+changed. The sequences add 244 cycles to ``pinned`` (3,818 before, 4,062
+after, 0.33 and 0.41 s of simulation). ``link_down`` stays the longest run
+at 6,710 of the bench's 8,000 cycles. Mutants on 9fc2bdb with these
+sequences: 28 of 30 and 18 of 20 caught, the same four survivors as before.
+
+Weaknesses of these sequences:
+
+- only old owner N0 and new owner S0 on ejection lane 1 are run, so a move
+  to another lane of the same port, to an injection lane or back to N0
+  while its link is down is not checked;
+- every word of the cut stream has left before the link falls, so a move
+  while cut words still wait in the ejection buffer behind a low
+  ``tready``, and the hold-off of S0's words until then, is not run;
+- the PIN write lands about ten cycles after the fall, never in the cycle
+  of the fall or of the rise;
+- in ``pinned_owner_bounce`` the rise of the link of N comes after the
+  write, never before it.
+
 Layout of the cut-stream repair
 -------------------------------
 

@@ -3327,6 +3327,84 @@ module houndfish_tb;
     wait_quiet();
   endtask
 
+  // ejection lane 1 pinned for N0, whose link falls after 21 words of a
+  // stream that has no last word and stays down while the PIN register is
+  // moved to S0 and S0 sends a whole stream
+  task automatic run_pinned_owner_moved();
+    int cut;
+    int next;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(pin_address(17), pin_value(1, N, 0, 6'h2D));
+    step(4);
+    cut = neighbour[N].add_pinned(0, 21, -1, 1);
+    wait_out(cut, 21);
+    step(4);
+
+    // owner moved under the down link
+    neighbour[N].up_drive = 0;
+    step(12);
+    axi_write(pin_address(17), pin_value(1, S, 0, 6'h10));
+    step(4);
+    next = neighbour[S].add_pinned(0, 10);
+    wait_done(next);
+    if (model.link[N])
+      fail("bench: the link of N rose before the stream from S0 had left");
+    step(4);
+    neighbour[N].up_drive = 1;
+    wait_links();
+
+    if (model.streams[cut].words_out != 21 || model.streams[cut].tid_out != 6'h2D)
+      fail($sformatf("the cut stream left %0d of 21 words with tid %02o, expected tid 55",
+                     model.streams[cut].words_out, model.streams[cut].tid_out));
+    if (model.streams[next].out != 17)
+      fail($sformatf("the stream from S0 left on ejection lane %0d, expected lane 1", model.streams[next].out - 16));
+    if (model.streams[next].fate != DONE || model.streams[next].words_out != 10 || model.streams[next].tid_out != 6'h10)
+      fail($sformatf("the stream from S0 after the move ended with fate %0d, %0d of 10 words and tid %02o, expected tid 20",
+                     model.streams[next].fate, model.streams[next].words_out, model.streams[next].tid_out));
+    axi_write(pin_address(17), 0);
+    wait_quiet();
+  endtask
+
+  // the same owner change, with the link of N up again before S0 sends
+  task automatic run_pinned_owner_bounce();
+    int cut;
+    int next;
+    int fall;
+    clear_pins();
+    bring_up(HERE);
+    axi_write(pin_address(17), pin_value(1, N, 0, 6'h2D));
+    step(4);
+    cut = neighbour[N].add_pinned(0, 24, -1, 1);
+    wait_out(cut, 24);
+    step(4);
+
+    // owner moved while the link of N is down
+    neighbour[N].up_drive = 0;
+    fall = now;
+    step(12);
+    axi_write(pin_address(17), pin_value(1, S, 0, 6'h11));
+    if (model.link[N])
+      fail("bench: the link of N rose before the PIN write");
+    while (now - fall < 34)
+      step();
+    neighbour[N].up_drive = 1;
+    wait_links();
+
+    next = neighbour[S].add_pinned(0, 10);
+    wait_done(next);
+    if (model.streams[cut].words_out != 24 || model.streams[cut].tid_out != 6'h2D)
+      fail($sformatf("the cut stream left %0d of 24 words with tid %02o, expected tid 55",
+                     model.streams[cut].words_out, model.streams[cut].tid_out));
+    if (model.streams[next].out != 17)
+      fail($sformatf("the stream from S0 left on ejection lane %0d, expected lane 1", model.streams[next].out - 16));
+    if (model.streams[next].fate != DONE || model.streams[next].words_out != 10 || model.streams[next].tid_out != 6'h11)
+      fail($sformatf("the stream from S0 after N rose ended with fate %0d, %0d of 10 words and tid %02o, expected tid 21",
+                     model.streams[next].fate, model.streams[next].words_out, model.streams[next].tid_out));
+    axi_write(pin_address(17), 0);
+    wait_quiet();
+  endtask
+
   initial begin
     step();
     while (now < 24)
@@ -3348,6 +3426,8 @@ module houndfish_tb;
         run_pinned_link_cut();
         run_pinned_stalled_cut();
         run_pinned_enable_cut();
+        run_pinned_owner_moved();
+        run_pinned_owner_bounce();
       end
       "rclk_reset": begin
         run_rclk_reset();
@@ -3398,6 +3478,8 @@ module houndfish_tb;
       "pinned_stalled_cut": run_pinned_stalled_cut();
       "pinned_enable_cut": run_pinned_enable_cut();
       "pinned_reset_cut": run_pinned_reset_cut();
+      "pinned_owner_moved": run_pinned_owner_moved();
+      "pinned_owner_bounce": run_pinned_owner_bounce();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();
