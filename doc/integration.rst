@@ -91,20 +91,20 @@ path between two copies at 1.08 GHz (295.6 ps at 1.12 GHz), and 132.2 ps on the
 sample bus path. Clock skew between neighbouring tiles uses these margins.
 
 The mean clock arrival at the tile's registers (insertion delay from the
-clock pin, sign-off's extraction, ``func`` mode) of release 1.1.2, the same
+clock pin, sign-off's extraction, ``func`` mode) of release 1.1.3, the same
 in both steppings because the revision changes no clock cell (release run
-of 1.1.2, sign-off of each stepping):
+of 1.1.3, sign-off of each stepping):
 
 =========  ==========  ==========  ==========
 Clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``rclk``   309.9 ps    234.8 ps    195.0 ps
-``pclk``   310.1 ps    217.6 ps    164.6 ps
-``sclk``   120.0 ps    88.7 ps     72.0 ps
+``rclk``   325.3 ps    246.5 ps    204.7 ps
+``pclk``   341.4 ps    239.4 ps    181.2 ps
+``sclk``   132.4 ps    97.8 ps     80.2 ps
 =========  ==========  ==========  ==========
 
-Release 1.1.1 had 311.1 ps of ``rclk`` insertion at SS and 196.5 ps at FF,
-release 1.1 324.6 and 204.9 ps,
+Release 1.1.2 had 309.9 ps of ``rclk`` insertion at SS and 195.0 ps at FF,
+release 1.1.1 311.1 and 196.5 ps, release 1.1 324.6 and 204.9 ps,
 and release 1.0 369.5 and 219.0 ps on its routed base before the ECO
 stage. The chip's clock distribution balances
 the tile's clock pins against these figures, and the Liberty views of

@@ -865,3 +865,166 @@ the RTL and on both final netlists::
     SIGNOFF PASS houndfish-revision: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 with the record check 19 of 19 and 20 of 20.
+
+Layout of the owner-change repair
+---------------------------------
+
+Both steppings of 9fc2bdb, with the base's ECO margin of cfc33f6 (setup
+repaired to 14 ps at SS), were built and signed off by one ``make signoff
+SIGNOFF_ARGS=--record JOBS=12`` in a clean clone of main at cfc33f6 with an
+empty build/ (detailed routing at 12 threads), started at 00:47 UTC. No
+stage was taken from an earlier build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - synthesis
+     - 71,573 cells in the flow's count (sign-off: 71,561; 1.1.2: 71,433),
+       184 clock gates as in 1.1.2
+   * - clock trees
+     - ``rclk`` mean 340.6 ps at SS and 211.2 ps at FF on the flow's
+       estimate (1.1.2: 325.8 and 202.0 ps); 176 trunk nets above the
+       gates (1.1.2: 105)
+   * - global route and hold step
+     - setup -43.0 ps at SS (-12.2 ps with scan_en and test_mode at 0),
+       hold +8.0 ps at FF, 0 congestion report lines; ``rclk`` spread
+       51.3 ps at SS on the estimate (1.1.2: 39.8 ps)
+   * - detailed route
+     - 42,816, 9,433, 7,874, 376, 26, 8, 8 and 0 violations; 872,538 um of
+       wire, 1,067,230 vias, 1 h 31 min, peak 38.3 GB
+   * - final report
+     - setup -27.1 ps at SS (37 endpoints, all from ``scan_en`` to scan
+       inputs of injection lane 3's ``s_data``), hold +0.4 ps at FF,
+       80,671 cells besides taps and fill, SLVT 19.3%, ``rclk`` mean
+       325.1 ps at SS and 204.7 ps at FF
+   * - ECO stage (base)
+     - 87 threshold voltage swaps (65 for setup, 22 for hold) that left no
+       setup endpoint within the 14 ps margin, 27 slew buffers and 2
+       resizes, 124 hold buffers and 1 delay cell (154 cells added or
+       resized), then the whole die routed again: 42,303, 9,333, 7,741,
+       343, 14, 4, 4 and 0 violations in 1 h 28 min (peak 40.0 GB),
+       872,704 um, 1,067,566 vias; after the new route 43 more swaps for
+       setup
+   * - ECO stage's final report
+     - setup +14.1 ps at SS, hold +9.3 ps at FF, 80,823 cells besides taps
+       and fill, SLVT 19.3%, ``rclk`` mean 325.3 ps at SS
+   * - revision (1.12 GHz)
+     - 720 threshold voltage swaps (the flow's count; its rounds for setup
+       report 705, 17, 8 and 2), none added, removed or moved
+
+The ECO stage's log, before and after its route::
+
+    [INFO FLW-0955] ECO round 0: 65 swaps for setup, 21 for hold, 0 setup and 0 hold endpoints failing.
+    [INFO RSZ-0038] Inserted 27 buffers in 27 nets.
+    [INFO RSZ-0032] Inserted 124 hold buffers.
+    [INFO FLW-0967] ECO: 1 delay cells at register pins, 0 hold endpoints failing, 0 within 10 ps.
+    [INFO FLW-0951] ECO: 87 threshold voltage swaps, 154 cells added or resized.
+    [INFO FLW-0952] ECO: wires of 84417 nets removed, the die is routed again.
+    ...
+    [INFO DRT-0267] cpu time = 16:10:38, elapsed time = 01:28:29, memory = 33325.41 (MB), peak = 40013.08 (MB)
+    [INFO FLW-0955] ECO round 0: 41 swaps for setup, 0 for hold, 0 setup and 0 hold endpoints failing.
+    [INFO FLW-0969] ECO: after the new route, 0 setup and 0 hold endpoints failing, 0 within 5 ps in hold.
+
+The worst select path of 1.1.2, from ``u_e_port/link_up`` to the select
+copies of crossbar output 17, is not among the final report's misses here;
+the base's worst path at sign-off runs from the same flop to the select
+copies of output 2 (+14.1 ps).
+
+``make signoff SIGNOFF_ARGS=--record JOBS=12`` ran from 00:47 to 06:28 UTC
+and ended with exit status 0::
+
+    SIGNOFF PASS houndfish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS houndfish-revision: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off figures (build/signoff/full and build/signoff/revision_full):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base, 1.08 GHz
+     - revision, 1.12 GHz
+   * - setup at SS (``func``)
+     - +14.1 ps, ``u_e_port/link_up`` to
+       ``u_crossbar/g_output[2].u_lane/select_copy[33]``
+     - +12.0 ps at 892.9 ps, ``u_s_port/link_count[1]`` to the enable of slot 6's clock gate in lane buffer 14
+   * - hold at FF
+     - +6.4 ps, input ``s_data_in[94]`` to ``u_s_port/rx_data[94]``
+     - +6.4 ps, the same path
+   * - shift mode
+     - setup +5,477 ps at SS, hold +6.4 ps at FF
+     - the same
+   * - port register skew, ``rclk``
+     - 18.6 ps at SS, 18.0 ps at TT, 18.9 ps at FF (46.3 ps allowed)
+     - the same (44.6 ps allowed)
+   * - clock slew at TT, signal slew
+     - 34.4 ps; 257.2 ps at SS, 244.6 ps at TT, 249.9 ps at FF
+     - the same
+   * - power, workload at TT (estimate)
+     - 135.6 mW, clock network 10.75 mW, leakage 1.82 mW
+     - 139.7 mW, clock network 11.11 mW, leakage 1.82 mW
+   * - IR drop (estimate)
+     - VDD 1.61%, VSS 2.47%
+     - VDD 1.66%, VSS 2.54%
+   * - cells
+     - 71,561 synthesized, 82,022 placed, 12,826.2 um2
+     - 720 swapped (0.88%), none added, removed or moved
+   * - wire
+     - 872,705 um, 1,067,566 vias, 0 router and 0 DRC violations
+     - unchanged (frozen V7 to M9, placement, clock tree)
+
+The base's setup of +14.1 ps meets the release target of at least +10 ps
+that 1.1.2 missed. Hold at FF fell from +9.1 to +6.4 ps on an input of the
+south port, whose hold budget counts from the mean clock arrival; the
+limit is 0 and the project's target +1.3 ps.
+
+The own checks on both final databases passed, and each failing case
+failed as it should: four-state reset on RTL and final netlist (111 control
+output bits known at 53 ``rclk`` edges), 18 scan chains shifting on both
+netlists, ``make measure`` (starting utilization 46.5%, SLVT 19.0%, 15,608
+of 82,022 cells, the revision 19.2%; worst pair of abutting copies W to E
+at 516.5 of 898.1 ps, in the revision 510.6 of 865.1 ps), and the pin order
+(3,578 pins as in doc/pin_order.txt).
+
+scripts/clock_tree_report.tcl on the base's final database with sign-off's
+extraction, one corner a session::
+
+    clock  corner sinks   count      min      max     mean   spread
+    rclk   slow   all     17105    309.1    360.4    325.3     51.3
+    rclk   slow   gated   11776    309.1    360.4    325.4     51.3
+    rclk   slow   free     5329    313.3    343.9    325.0     30.6
+    rclk   slow   gated-free gap +0.4 ps
+    rclk   fast   all     17105    190.1    226.7    204.7     36.6
+    rclk   fast   gated-free gap -1.4 ps
+    pclk   slow   all       326    327.8    348.0    341.4     20.1
+    sclk   slow   all       262    125.8    146.1    132.4     20.3
+
+The ``rclk`` spread of 51.3 ps at SS misses the project's target of at most
+50 ps, kept since release 1.1. The branch table gives the cause: the gate
+of slot 3 of lane buffer 14 sits one buffer level deeper in the trunk of
+the clock-tree stage (10 levels against 8 or 9), so it is clocked at
+279.9 ps against 233 to 265 ps for the other gates, and its 64 flops at
+349.8 to 360.4 ps::
+
+    clock  branch                                                 corner  sinks leaves levels wire_um   min    mean   max  root_gate
+    rclk   g_buffer\[14\].u_buffer/g_slot\[3\].u_slot_gate.u_icg slow       64      5  10-10    99.8 349.8  356.4 360.4  279.9
+
+Without that branch the spread is 39.5 ps (309.1 to 348.6 ps). The tree
+was not rebuilt; the ECO stage changes no clock cell. ``pclk`` is clocked
+16.1 ps after ``rclk`` at SS (341.4 against 325.3 ps; 1.1.2: 0.2 ps), and
+the paths between the two pass at sign-off.
+
+The layout picture runs/images/route_layout_1.1.3.png is drawn by
+scripts/layout_image.py from the base's final GDS of this run.
+
+``make release`` and ``make handoff`` were not run on this layout: the run
+took 5 h 41 min of the working session, and the release bars (about 1 h) and the
+hand-off views did not fit after it. In their place, ``signoff run --only gatesim`` ran in a
+clone of 6b99b72 on the release run's build/, so that the two owner-change
+sequences, which the sign-off runs of cfc33f6 did not have, ran on the
+gate-level netlists: 24 of 24 runs passed on the base's synthesized and
+final netlists (build/signoff/gatesim_6b99b72) and 24 of 24 on the
+revision's (build/signoff/gatesim_revision_6b99b72). The record check of
+the release bars was not run.

@@ -661,3 +661,23 @@ from the register-file model.
      - RTL freeze, Layout of the cut-stream repair. SIGNOFF PASS houndfish
        (28 passed) and houndfish-revision (29 passed); base setup +7.2 ps
        misses the release target of +10 ps.
+   * - release run of 1.1.3: a clean clone of main at cfc33f6 with an
+       empty build/, one ``make signoff SIGNOFF_ARGS=--record JOBS=12``
+     - cfc33f6 (RTL of 9fc2bdb)
+     - synthesis to GDS, base's ECO stage (whole die routed again),
+       revision with 720 swaps, sign-off of both, own checks; release bars
+       and hand-off views not run
+     - -43.0 (global route; -12.2 with scan_en and test_mode at 0); -27.1
+       (final report); +14.1 (ECO stage's final report); +14.1 (base,
+       sign-off); +12.0 at 892.9 ps (revision, sign-off)
+     - -498.6 (global route); -264.4 (final report); 0 (sign-off)
+     - +8.0 (global route); +0.4 (final report); +9.3 (ECO stage's final
+       report); +6.4 (base, sign-off); +6.4 (revision, sign-off)
+     - 0
+     - 0 (router, 8 iterations, 1 h 31 min base, 1 h 28 min ECO stage); 0
+       (sign-off drc, both)
+     - 71,561 synthesized; 82,022 placed
+     - 12,826.2 um2 of cell area (sign-off); die 197.325 x 168.326 um
+     - RTL freeze, Layout of the owner-change repair. SIGNOFF PASS
+       houndfish (28 passed) and houndfish-revision (29 passed); ``rclk`` spread
+       51.3 ps misses the target of 50 ps.
