@@ -11,13 +11,13 @@ port (four injection and four ejection AXI4-Stream lanes behind twelve
 `fakeregfile_128x64` register files), an AXI4-Lite register block and one
 pipeline stage of the 260-bit fronthaul sample bus on its own clock.
 
-<img src="runs/images/route_layout_1.1.2.png" width="360" alt="routed tile of release 1.1.2, M4 to M7 and the M9 straps">
+<img src="runs/images/route_layout_1.1.3.png" width="360" alt="routed tile of release 1.1.3, M4 to M7 and the M9 straps">
 
-The signed-off base of release 1.1.2 (release run at 6d8c2c2): M4 in blue, M5 in green, M6 in orange, M7 in red (the
+The signed-off base of release 1.1.3 (release run at cfc33f6): M4 in blue, M5 in green, M6 in orange, M7 in red (the
 crossbar's vertical bundles in the centre, the grid's straps on a 10.8 um
 pitch and the denser straps over the two rows of register files) and the M9
-supply straps in grey. runs/images/route_layout_1.1.1.png is the base of
-release 1.1.1, runs/images/route_layout_1.1.png that of release 1.1, runs/images/route_layout.png that of release 1.0, and
+supply straps in grey. runs/images/route_layout_1.1.2.png is the base of
+release 1.1.2, runs/images/route_layout_1.1.1.png that of release 1.1.1, runs/images/route_layout_1.1.png that of release 1.1, runs/images/route_layout.png that of release 1.0, and
 runs/images/place_units.png shows the placement by unit, with the register
 files in two rows on the north and south edges.
 
@@ -25,7 +25,8 @@ files in two rows on the north and south edges.
 
 | Release | Commit on main | What it delivers |
 |---|---|---|
-| 1.1.2 | a400b90 (run at 6d8c2c2, testbench of 2aba0de) | the repair of the tid after a cut pinned stream (6d8c2c2) in both steppings, built and signed off by one `make signoff SIGNOFF_ARGS=--record JOBS=12` from a clean checkout with an empty build/: SIGNOFF PASS both; base setup +7.2 ps misses the release target of +10 ps |
+| 1.1.3 | e8167b7 (run at cfc33f6, testbench of 6b99b72) | the repair of the tid after an owner change under a cut pinned stream (9fc2bdb) and the base's ECO margin of 14 ps (cfc33f6) in both steppings, built and signed off by one `make signoff SIGNOFF_ARGS=--record JOBS=12` from a clean checkout with an empty build/: SIGNOFF PASS both; `make release` and `make handoff` not run |
+| 1.1.2 | a400b90 (run at 6d8c2c2, testbench of 2aba0de) | the repair of the tid after a cut pinned stream (6d8c2c2) in both steppings, built and signed off by one `make signoff SIGNOFF_ARGS=--record JOBS=12` from a clean checkout with an empty build/: SIGNOFF PASS both, `make release` PASS on both, `make handoff`; base setup +7.2 ps misses the release target of +10 ps |
 | 1.1.1 | 8d0043c (run at fd6bf0b, flow of 81ab530) | the RTL repairs of dfaccc2 in both steppings, with the outline set in the flow: SIGNOFF PASS both, `make release` PASS on both, `make handoff` |
 | 1.1 | 8607065 (flow of 6e90aa7) | both steppings on clock trees balanced in the clock-tree stage: SIGNOFF PASS both, `make release` PASS on both |
 | 1.0 | 6505e0e | both steppings on the stock clock tree with 26 clock buffer swaps in the ECO stage |
@@ -33,90 +34,119 @@ files in two rows on the north and south edges.
 Main carries branch main only; a release is named by its commit, not by a
 tag. 
 
-Release 1.1.2 is the current release: main from a400b90 carries its RTL,
+Release 1.1.3 is the current release: main from e8167b7 carries its RTL,
 flow, record (runs/signoff.csv) and run records, and the figures of this
-README are those of its release run unless a section says otherwise.
+README are those of its release run unless a section says otherwise. Its
+release bars (`make release`) and hand-off views (`make handoff`) were not
+run; release 1.1.2 is the last release with both.
 
-## Release 1.1.2
+## Release 1.1.3
 
-Release 1.1.2 mends one fault of the RTL of 1.1.1: a pinned stream on an
-ejection lane that was cut without a last word, by a fall of its owner's
-link, a PIN enable clear or a pclk reset, stayed open in the lane, so the
-lane's next stream left with the cut stream's tid up to its own last word.
-The lane table now ends such a stream when the owner's link is up again or
-when the lane turns pinned again, and holds off the next stream's words
-until the cut stream has left (6d8c2c2). The Houndfish-RTR interface states
-the rule in Ejection lanes. Four sequences of the testbench (2aba0de), inside
-the runs `pinned` and `pclk_reset`, fail on the RTL of 1.1.1 and pass on
-6d8c2c2; every earlier check stays as it was (run record RTL freeze, Cut
-pinned streams). No ECO script or patch became unused: flow/eco.tcl and
-eco/revision.patch build the ECO stage and the revision of 1.1.2 as they
-did those of 1.1.1, and no metal-only change of an earlier database is
-used. On 2aba0de `signoff run --only lock,design,bench` passes
-(17 of 17 items, all twelve runs), mutants 28 of 30 and 18 of 20 (the four survivors listed under Closed and open), coverage 99.7% of lines and 98.8% of branches.
+Release 1.1.3 mends one fault of the RTL of 1.1.2: a pinned stream on an
+ejection lane that was cut by a fall of its owner's link stayed open in the
+lane when the PIN register was given another owner, with the enable kept,
+before that owner's link was up again, so the new owner's first stream left
+with the cut stream's tid. The lane table now records the owner whose link
+fell, and ends the cut stream when the PIN register names another owner,
+with the same hold as at the owner's rise (9fc2bdb). The Houndfish-RTR
+interface states the rule in Ejection lanes. Two sequences of the testbench
+(6b99b72), inside the run `pinned`, fail on the RTL of 1.1.2 and pass on
+9fc2bdb; every earlier check stays as it was (run record RTL freeze, Owner
+moved under a cut stream). The base's ECO stage now repairs setup to 14 ps
+at SS instead of 10 ps (cfc33f6), since 1.1.2's base, repaired to 10 ps,
+signed off at +7.2 ps. No ECO script or patch became unused: flow/eco.tcl
+and eco/revision.patch build the ECO stage and the revision of 1.1.3 as
+they did those of 1.1.2, and no metal-only change of an earlier database is
+used. On 6b99b72 `signoff run --only lock,design,bench` passes (17 of 17
+items, all twelve runs), mutants 28 of 30 and 18 of 20 (the four survivors
+listed under Closed and open), coverage 99.7% of lines and 98.8% of
+branches, and `.ci/run` with an empty HOME on a clean clone exits 0 in
+1,618 s.
 
-The release run: a clean clone of main at 6d8c2c2 with an empty build/ and
-one `make signoff SIGNOFF_ARGS=--record JOBS=12` (15:22 to 21:20 UTC, exit status 0), which
-built both steppings from synthesis to GDS, ran both sign-offs and the own
-checks. The ECO stage made 169 threshold voltage swaps and added or resized 165
-cells (46 slew buffers, 5 hold buffers and 22 delay cells among them), so
-it routed the whole die again (1 h 36 min, 0 violations); the revision made 494 threshold voltage swaps and nothing
-else. Then, in the same clone moved to 2aba0de (which changes only the
-testbench, so no stage of the flow ran again), `make release`, which runs
-the bench with the four new sequences on the RTL and on both final
-netlists, and `make handoff`. Verdicts of `make signoff`, then of `make
-release`:
+The release run: a clean clone of main at cfc33f6 with an empty build/ and
+one `make signoff SIGNOFF_ARGS=--record JOBS=12` (00:47 to 06:28 UTC, exit
+status 0), which built both steppings from synthesis to GDS, ran both
+sign-offs and the own checks. The ECO stage made 87 threshold voltage swaps
+and added or resized 154 cells (27 slew buffers, 2 resizes, 124 hold
+buffers and 1 delay cell), so it routed the whole die again (1 h 28 min, 0
+violations), and made 43 more swaps after the new route. The revision made
+720 threshold voltage swaps and nothing else. Verdicts:
 
     SIGNOFF PASS houndfish: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS houndfish-revision: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS houndfish: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-    SIGNOFF PASS houndfish-revision: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The own checks on both final databases passed and their failing cases
 failed (four-state reset, 18 scan chains, `make measure`, pin order: 3,578
-pins as in doc/pin_order.txt). `make handoff` wrote the views of both
-steppings (build/handoff/base and build/handoff/revision: GDS, LEF, netlist,
-Liberty at SS and FF, SPEF at SS, TT and FF, SDC for `func` and `shift`,
-each SDC read back with its periods); the clock-to-output table of `n_data_out[20]` starts at 414.3 ps at SS
-and 255.2 ps at FF in both steppings (1.1.1: 414.0 and 249.7 ps).
+pins as in doc/pin_order.txt). In place of the release bars, `signoff run
+--only gatesim` ran in a clone of 6b99b72 on the release run's build/, so
+that the two new sequences ran on the gate-level netlists: 24 of 24 runs
+pass on the synthesized and final netlists of each stepping.
 
-1.1.2 against 1.1.1, both from their release runs (sign-off figures from
+`make release` and `make handoff` were not run on the layout of 1.1.3. The
+layout run took 5 h 41 min of the working session, which left no room in it for
+the release bars (about 1 h) or the hand-off views, so the release bars of
+1.1.3 are not judged and no hand-off views of 1.1.3 are written (Closed and
+open). The testbench that `make release` would run on both final netlists
+is that of 6b99b72, with the two new sequences; the sign-off runs of the
+release run used the testbench of cfc33f6, without them.
+
+1.1.3 against 1.1.2, both from their release runs (sign-off figures from
 build/signoff/full and build/signoff/revision_full; the tree's figures from
 scripts/clock_tree_report.tcl on the base's final database with sign-off's
-extraction):
+extraction, one corner a session):
 
-| Target of 1.1.1, kept in 1.1.2 | Stepping | 1.1.1 | 1.1.2 | State |
+| Target of 1.1.2, kept in 1.1.3 | Stepping | 1.1.2 | 1.1.3 | State |
 |---|---|---|---|---|
 | SIGNOFF PASS, every check | base | 28 passed | 28 passed | met |
 | SIGNOFF PASS, every check, frozen items and goals | revision | 29 passed, frozen 11 of 11, goals 10 of 10 | 29 passed, frozen 11 of 11, goals 10 of 10 | met |
-| setup at SS at least +10 ps | base | +10.2 ps | +7.2 ps (input `n_data_in[4]` to `u_n_port/rx_data[4]`; the ECO stage's own timing read +10.2 ps) | missed |
-| setup at SS at least +10 ps | revision | +12.0 ps at 892.9 ps | +11.0 ps at 892.9 ps | met |
-| hold at FF at least +1.3 ps | both | +9.0 ps | +9.1 ps (base), +9.1 ps (revision) | met |
-| SLVT at most 32% of cells (`make measure`) | base / revision | 18.9% / 19.1% | 19.0% / 19.1% | met |
-| changed share at most 4% | revision | 0.44% (362 swaps) | 0.60% (494 swaps, none added, removed or moved) | met |
-| ECO stage changes no clock-tree cell | both | 0 | 0 (base: 169 swaps, 46 slew buffers and 1 resize, 5 hold buffers, 22 delay cells and 75 swaps after the new route; revision: 494 swaps, all on data paths) | met |
-| port register skew, `rclk` at SS | both | 16.0 ps | 23.7 ps (46.3 ps allowed; 44.6 ps in the revision) | met |
-| `rclk` gated and free branches within 5 ps in mean arrival at SS | both | +0.6 ps | +2.2 ps | met |
-| `rclk` spread at most 50 ps over all register clock pins at SS | both | 45.8 ps | 43.1 ps (295.2 to 338.3 ps) | met |
-| mean `rclk` insertion below 1.0's unrepaired base (369.5 / 219.0 ps), SS / FF | both | 311.1 / 196.5 ps | 309.9 / 195.0 ps | met |
-| clock-network power at most 12.5 mW, workload at TT | base / revision | 10.40 / 10.75 mW | 10.22 / 10.56 mW | met |
-| total power at most 1.0's (139.49 / 143.7 mW), workload at TT (estimate) | base / revision | 135.24 / 139.29 mW | 135.06 / 139.11 mW | met |
+| setup at SS at least +10 ps | base | +7.2 ps | +14.1 ps (`u_e_port/link_up` to `u_crossbar/g_output[2].u_lane/select_copy[33]`) | met |
+| setup at SS at least +10 ps | revision | +11.0 ps at 892.9 ps | +12.0 ps at 892.9 ps | met |
+| hold at FF at least +1.3 ps | both | +9.1 ps | +6.4 ps (base, input `s_data_in[94]` to `u_s_port/rx_data[94]`), +6.4 ps (revision) | met |
+| SLVT at most 32% of cells (`make measure`) | base / revision | 19.0% / 19.1% | 19.0% / 19.2% | met |
+| changed share at most 4% | revision | 0.60% (494 swaps) | 0.88% (720 swaps, none added, removed or moved) | met |
+| ECO stage changes no clock-tree cell | both | 0 | 0 (base: 87 swaps, 27 slew buffers and 2 resizes, 124 hold buffers, 1 delay cell and 43 swaps after the new route; revision: 720 swaps, all on data paths) | met |
+| port register skew, `rclk` at SS | both | 23.7 ps | 18.6 ps (46.3 ps allowed; 44.6 ps in the revision) | met |
+| `rclk` gated and free branches within 5 ps in mean arrival at SS | both | +2.2 ps | +0.4 ps | met |
+| `rclk` spread at most 50 ps over all register clock pins at SS | both | 43.1 ps | 51.3 ps (309.1 to 360.4 ps; 39.5 ps without the 64 flops of one gated branch) | missed |
+| mean `rclk` insertion below 1.0's unrepaired base (369.5 / 219.0 ps), SS / FF | both | 309.9 / 195.0 ps | 325.3 / 204.7 ps | met |
+| clock-network power at most 12.5 mW, workload at TT | base / revision | 10.22 / 10.56 mW | 10.75 / 11.11 mW | met |
+| total power at most 1.0's (139.49 / 143.7 mW), workload at TT (estimate) | base / revision | 135.06 / 139.11 mW | 135.64 / 139.70 mW | met |
 | IR drop within 3% per rail (estimate) | base | VDD 1.61%, VSS 2.47% | VDD 1.61%, VSS 2.47% | met |
-| IR drop within 3% per rail (estimate) | revision | VDD 1.66%, VSS 2.54% | VDD 1.66%, VSS 2.55% | met |
+| IR drop within 3% per rail (estimate) | revision | VDD 1.66%, VSS 2.55% | VDD 1.66%, VSS 2.54% | met |
 | outline, pins and doc/pin_order.txt unchanged | both | die 197.325 x 168.326 um, 3,578 pins | the same; pin order as in doc/pin_order.txt | met |
-| signal slew at most 320 ps, clock slew at TT at most 60 ps | both | 273.5 ps (SS), 34.5 ps | 284.7 ps (SS), 36.9 ps | met |
+| signal slew at most 320 ps, clock slew at TT at most 60 ps | both | 284.7 ps (SS), 36.9 ps | 257.2 ps (SS), 34.4 ps | met |
 | DRC, LVS, routing | both | pass, 0 markers | pass, 0 markers | met |
 | gate-level runs, coverage, mutants | both | 24 of 24; 99.7% and 98.8%; 28 of 30 and 18 of 20 | the same | met |
-| cells and area, reported | base | 71,378 synthesized, 82,235 placed, 12,817.4 um2 | 71,433 synthesized, 82,281 placed, 12,830.3 um2 | reported |
+| cells and area, reported | base | 71,433 synthesized, 82,281 placed, 12,830.3 um2 | 71,561 synthesized, 82,022 placed, 12,826.2 um2 | reported |
 
-Rebuild of release 1.1.2, from a clean checkout of a400b90 with an empty
+The `rclk` spread of 51.3 ps misses the target of 50 ps by 1.3 ps. One
+gated branch, the gate of slot 3 of lane buffer 14, sits one buffer level
+deeper in the clock-tree stage's trunk (10 levels against 8 or 9), so its
+gate is clocked at 279.9 ps at SS against 233 to 265 ps for the others, and
+its 64 flops at 349.8 to 360.4 ps; without it the spread is 39.5 ps. The
+port register skew (18.6 ps) and every sign-off check pass. The clock tree
+was not rebuilt in this release.
+
+Rebuild of release 1.1.3, from a clean checkout of e8167b7 with an empty
 build/: `make signoff SIGNOFF_ARGS=--record JOBS=12`, then `make release`,
-then `make handoff`. On the machine of the records the first took
-5 h 58 min: about 2 h 25 min to the base's final report, about 1 h 55 min for the ECO stage,
-which routes the whole die again when it adds cells, and the sign-offs of
-both steppings with the own checks after it (about 1 h 40 min).
+then `make handoff`. On the machine of the records the first took 5 h 41 min:
+about 2 h 20 min to the base's final report, about 1 h 45 min for the ECO
+stage, which routes the whole die again when it adds cells, and the
+sign-offs of both steppings with the own checks after it (about 1 h 40 min).
 
 ## Earlier releases
+
+Release 1.1.2 (record a400b90, run at 6d8c2c2, testbench of 2aba0de) mends
+the tid after a pinned stream cut without a last word: the lane table ends
+such a stream when the owner's link is up again or when the lane turns
+pinned again. One `make signoff SIGNOFF_ARGS=--record JOBS=12` from a clean
+checkout with an empty build/ built both steppings and gave SIGNOFF PASS for
+both (28 and 29 checks), with base setup of +7.2 ps against the release
+target of +10 ps; `make release` passed on both (29 and 30 checks) and
+`make handoff` wrote the views of both. Its RTL has the fault of the owner
+moved under a cut stream that 1.1.3 mends. Run record RTL freeze, Cut
+pinned streams and Layout of the cut-stream repair (with the table of 1.1.2
+against 1.1.1).
 
 Release 1.1.1 (record 8d0043c, RTL of dfaccc2) mends four faults of the RTL
 of 1.1: an orphaned reserved lane that a late acknowledgment committed set
@@ -153,85 +183,88 @@ release`, then `make handoff`.
 ## Targets and results
 
 Each row is a target of the specification or a limit of the sign-off
-configuration, with the figure of release 1.1.2 (RTL of 6d8c2c2) and the run that gave
-it: the release run of 1.1.2 (`make signoff SIGNOFF_ARGS=--record JOBS=12`
-at 6d8c2c2 from an empty build/, base sign-off in build/signoff/full,
+configuration, with the figure of release 1.1.3 (RTL of 9fc2bdb) and the run that gave
+it: the release run of 1.1.3 (`make signoff SIGNOFF_ARGS=--record JOBS=12`
+at cfc33f6 from an empty build/, base sign-off in build/signoff/full,
 revision sign-off in build/signoff/revision_full, own checks from the same
 `make signoff`).
 Figures marked (estimate) rest on the abstract, typical-only model of the
 register files (Houndfish-RTR integration notes, Estimates from the
-register-file model). Release 1.1.1's figures are in the section Release 1.1.2, and those of
+register-file model). Release 1.1.2's figures are in the section Release 1.1.3, and those of
 older releases in the run records and the table of runs in runs/.
 
 | Target | Specification | 1.08 GHz base | Run | 1.12 GHz revision | Run |
 |---|---|---|---|---|---|
-| setup at SS, every mode | slack at least 0 | +7.2 ps | base sign-off | +11.0 ps at 892.9 ps | revision sign-off |
-| hold at FF, every mode | slack at least 0 | +9.1 ps | base sign-off | +9.1 ps | revision sign-off |
+| setup at SS, every mode | slack at least 0 | +14.1 ps | base sign-off | +12.0 ps at 892.9 ps | revision sign-off |
+| hold at FF, every mode | slack at least 0 | +6.4 ps | base sign-off | +6.4 ps | revision sign-off |
 | clock relations | `pclk` = `rclk`/2 synchronous, `sclk` asynchronous | 0 unlisted crossings | base sign-off | 0 unlisted crossings | revision sign-off |
 | port delays | mesh 35%, stream port 45%, AXI4-Lite 50%, sample bus 45% | met at sign-off | base sign-off | met at sign-off | revision sign-off |
-| port paths of two abutting copies | within one period | worst pair N to S, 520.9 of 898.1 ps | `make measure` in `make checks` | worst pair N to S, 505.6 of 865.1 ps | `make checks-revision` |
-| port register skew, `rclk` | at most 5% of the period (46.3 ps; 44.6 ps in the revision) | 23.7 ps at SS, 21.1 ps at TT, 22.6 ps at FF | base sign-off | 23.7 ps at SS, 21.1 ps at TT, 22.6 ps at FF | revision sign-off |
+| port paths of two abutting copies | within one period | worst pair W to E, 516.5 of 898.1 ps | `make measure` in `make checks` | worst pair W to E, 510.6 of 865.1 ps | `make checks-revision` |
+| port register skew, `rclk` | at most 5% of the period (46.3 ps; 44.6 ps in the revision) | 18.6 ps at SS, 18.0 ps at TT, 18.9 ps at FF | base sign-off | 18.6 ps at SS, 18.0 ps at TT, 18.9 ps at FF | revision sign-off |
 | data word per hop, lane buffer empty | at most 4 cycles | 4 | bench, base sign-off | 4 | revision sign-off |
 | reserve packet per hop | at most 4 cycles | 4 | bench, base sign-off | 4 | revision sign-off |
 | sample bus | exactly 1 `sclk` cycle | 1 | bench, base sign-off | 1 | revision sign-off |
 | link throughput, one output link | 256 bits per cycle | 256 | bench, base sign-off | 256 | revision sign-off |
-| modes | functional, and scan shift at 100 MHz | shift setup +5,495 ps at SS, hold +9.1 ps at FF | base sign-off | shift setup +5,495 ps at SS, hold +9.1 ps at FF | revision sign-off |
+| modes | functional, and scan shift at 100 MHz | shift setup +5,477 ps at SS, hold +6.4 ps at FF | base sign-off | shift setup +5,477 ps at SS, hold +6.4 ps at FF | revision sign-off |
 | full scan | every flop on a chain | 18 chains shift on the final netlist | `make checks` | 18 chains shift | `make checks-revision` |
-| SLVT share | at most 32% of cells | 19.0% (15,596 of 82,281) | `make measure` in `make checks` | 19.1% (15,717 of 82,281) | `make checks-revision` |
+| SLVT share | at most 32% of cells | 19.0% (15,608 of 82,022) | `make measure` in `make checks` | 19.2% (15,711 of 82,022) | `make checks-revision` |
 | outline aspect | within 1.2 | 1.17 (die 197.325 x 168.326 um) | base sign-off | outline frozen | revision sign-off |
 | die area, locked at RTL freeze | 33,150 to 33,215 um2 | 33,214.9 um2 | base sign-off | outline frozen | revision sign-off |
-| starting utilization | 46% | 46.4% | `make measure` | outline frozen | revision sign-off |
+| starting utilization | 46% | 46.5% | `make measure` | outline frozen | revision sign-off |
 | pin sides and mirroring | mesh ports on their own edges and mirrored, stream port and AXI4-Lite west, sample bus in north and out south | 3,578 pins on their edges, as in doc/pin_order.txt | `make check-pin-order` | pins and pin order frozen | revision sign-off |
 | layers | signals on M1 to M7, power on M8 and M9 | no signal wire above M7 | base sign-off | V7 to M9 frozen | revision sign-off |
-| static IR drop (estimate) | at most 3% per rail at 1.5 mW per SRAM | VDD 1.61%, VSS 2.47% at 7.46 mW per register file | base sign-off | VDD 1.66%, VSS 2.55% | revision sign-off |
-| changed instances | at most 4% in the revision |  |  | 494 swaps, 0 added, removed or moved: 0.60% of 82,281 cells | revision sign-off |
-| cells | about 50,000 placed, at most 100,000 (locked) | 71,433 synthesized, 82,281 placed | base sign-off | 82,281 placed, none added | revision sign-off |
-| signal slew | at most 320 ps | 0 pins over, worst 284.7 ps at SS | base sign-off | 0 pins over, worst 284.7 ps at SS | revision sign-off |
-| clock slew at TT | at most 60 ps | 36.9 ps | base sign-off | 36.9 ps | revision sign-off |
+| static IR drop (estimate) | at most 3% per rail at 1.5 mW per SRAM | VDD 1.61%, VSS 2.47% at 7.46 mW per register file | base sign-off | VDD 1.66%, VSS 2.54% | revision sign-off |
+| changed instances | at most 4% in the revision |  |  | 720 swaps, 0 added, removed or moved: 0.88% of 82,022 cells | revision sign-off |
+| cells | about 50,000 placed, at most 100,000 (locked) | 71,561 synthesized, 82,022 placed | base sign-off | 82,022 placed, none added | revision sign-off |
+| signal slew | at most 320 ps | 0 pins over, worst 257.2 ps at SS | base sign-off | 0 pins over, worst 257.2 ps at SS | revision sign-off |
+| clock slew at TT | at most 60 ps | 34.4 ps | base sign-off | 34.4 ps | revision sign-off |
 | DRC, LVS and routing | no class of error beyond a stock block's | pass, 0 markers | base sign-off | pass, 0 markers | revision sign-off |
 | gate-level bench | every run passes on both netlists | 24 of 24 | base sign-off | 24 of 24 | revision sign-off |
 | coverage | 90% of lines and of branches | 99.7% and 98.8% | base sign-off | 99.7% and 98.8% | revision sign-off |
 | mutants | 85% of all, 70% of control | 28 of 30, 18 of 20 | base sign-off | 28 of 30, 18 of 20 | revision sign-off |
-| power, workload at TT (estimate) | none given | 135.1 mW (clock network 10.2 mW) | base sign-off | 139.1 mW (clock network 10.6 mW) | revision sign-off |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | base sign-off; `make release` | SIGNOFF PASS, 29 checks pass (frozen and goals among them) | revision sign-off; `make release` |
+| power, workload at TT (estimate) | none given | 135.6 mW (clock network 10.7 mW) | base sign-off | 139.7 mW (clock network 11.1 mW) | revision sign-off |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | base sign-off (`make release` not run) | SIGNOFF PASS, 29 checks pass (frozen and goals among them) | revision sign-off (`make release` not run) |
 
 ## Closed and open
 
-Both steppings of release 1.1.2 are signed off: one `make signoff` from a
-clean checkout of 6d8c2c2 with an empty build/ gave SIGNOFF PASS for
-`houndfish` (28 checks pass) and for `houndfish-revision` (29 checks pass,
-frozen and goals among them) with an empty pending list, the project's
-own checks pass on both final databases, `make release` passes the release bars of both (29 and 30 checks, the
-record check among them), and `make handoff` wrote the views of both (run record RTL freeze, Layout
-of the cut-stream repair).
+Both steppings of release 1.1.3 are signed off: one `make signoff` from a
+clean checkout of cfc33f6 with an empty build/ gave SIGNOFF PASS for
+`houndfish` (28 checks pass) and for `houndfish-revision` (29 checks pass, frozen and goals among them) with an empty pending list, and the project's own checks pass on both
+final databases (run record RTL freeze, Layout of the owner-change repair).
+`make release` and `make handoff` were not run on 1.1.3 (below).
 
 Closed: the interface specification and the plan, the design review tables
 (R1 to R23, and C1 to C5 of the clock-tree rebuild), the protocol model
 (`make model`, three sizes pass), the full RTL at `LANES` = 4, frozen at
-7a3650c and repaired at dfaccc2 and 6d8c2c2, the reference model and
+7a3650c and repaired at dfaccc2, 6d8c2c2 and 9fc2bdb, the reference model and
 self-checking testbench (twelve runs, with the eleven sequences of R13 to
-R23 and the nine of the RTL repairs inside them), constraints for `func`
+R23 and the eleven of the RTL repairs inside them), constraints for `func`
 and `shift`, the flow from synthesis through detailed routing, fill and GDS
 with 18 scan chains, three clock trees balanced in the clock-tree stage and
-the power grid to M9, the ECO stage, the hand-off views of both steppings
+the power grid to M9, the ECO stage, the hand-off views of both steppings (last written for 1.1.2)
 and the pin order, and the project's own checks with their failing cases.
-Every target of release 1.1.1 is met again in both steppings of 1.1.2 but
-one (section Release 1.1.2): the ECO stage changes no clock cell, the port
-registers lie within 23.7 ps of the `rclk` mean at SS, the gated and free
-branches 2.2 ps apart, `rclk` spreads over 43.1 ps at SS (at most 50), the
-clock network draws 10.22 mW, the revision has +11.0 ps of setup, and hold
-has +9.1 ps at FF in both.
+Every target of release 1.1.2 is met again in both steppings of 1.1.3 but
+one (section Release 1.1.3), and the base's setup target that 1.1.2 missed
+is met: setup has +14.1 ps in the base and +12.0 ps at 892.9 ps in the revision, hold
++6.4 ps in both at FF, the ECO stage changes no clock cell,
+the port registers lie within 18.6 ps of the `rclk` mean at SS, the gated
+and free branches 0.4 ps apart, and the clock network draws 10.75 mW.
 
 Open:
 
-- setup in the base has +7.2 ps at sign-off, against the release target
-  of at least +10 ps kept since release 1.1 (the specification asks for
-  slack at least 0). The worst path is the input `n_data_in[4]` to
-  `u_n_port/rx_data[4]`; the ECO stage's own timing read +10.2 ps. The
-  flow counts port budgets from a reference register chosen over SS and
-  FF and sign-off from the mean arrival over SS, TT and FF, which is the
-  likely cause of the 3.0 ps gap; it was not measured path by path. The
-  ECO stage was not run again with a larger margin in this release.
+- `make release` (the release bars of both steppings, with the record
+  check) and `make handoff` (the hand-off views) were not run on the layout
+  of 1.1.3: its `make signoff` took 5 h 41 min of the working session. Both can be
+  run from the release run's build/, in a clone of the same commit at the
+  same path (the flow's stamps hold paths), so that no stage runs again.
+- the sign-off runs of 1.1.3 simulated the testbench of cfc33f6, without
+  the two owner-change sequences; on the testbench of 6b99b72, with them, `signoff run --only gatesim` passed 24 of 24 runs on the synthesized and final netlists of the base and 24 of 24 on those of the revision (build/signoff/gatesim_6b99b72 and gatesim_revision_6b99b72 of the release run's build/), and the bench on RTL 17 of 17 items. The record check of `make release` was not run.
+- the `rclk` spread at SS is 51.3 ps, against the target of at most 50 ps
+  kept since release 1.1: the gate of slot 3 of lane buffer 14 sits one
+  buffer level deeper in the trunk than the other gates (10 levels against
+  8 or 9), and its 64 flops arrive at 349.8 to 360.4 ps; without that
+  branch the spread is 39.5 ps. The clock tree was not rebuilt, and the
+  port register skew (18.6 ps, 46.3 ps allowed) and sign-off pass.
 - the flow estimates clock wire on M5 (`set_wire_rc -clock -layer M5` in
   the clock-tree and routing stages and in scripts/clock_tree_report.tcl),
   while the routed clock nets of 1.1 lie 87% on M2 to M4 (45.0 mm: 12.9 on
@@ -241,12 +274,13 @@ Open:
   measured.
 - the ECO stage routes the whole die again when it adds cells (kept wires
   gave DRT-1231 on unchanged flops), which costs about as much as the base's
-  detailed routing (1 h 36 min, 0 violations in the release run of 1.1.2).
+  detailed routing (1 h 28 min, 0 violations in the release run of 1.1.3).
 - the flow's ECO counts port budgets from a reference register chosen over
-  SS and FF, sign-off over SS, TT and FF; they differ by 3.0 ps at SS on
-  the base's worst input path of 1.1.2 (first item), which the revision's
-  12 ps margin covers and the base's 10 ps margin does not.
-- the databases of releases 1.0 to 1.1.1 are not kept; each is rebuilt from
+  SS and FF, sign-off over SS, TT and FF; they differed by 3.0 ps at SS on
+  the base's worst input path of 1.1.2. The margins of 14 ps in the base
+  and 12 ps in the revision cover it, and the two were not compared path
+  by path.
+- the databases of releases 1.0 to 1.1.2 are not kept; each is rebuilt from
   its commit.
 - four mutants survive the bench, none of which a legal stimulus within a
   short run can expose: an inverted clock at one buffer slot's clock gate,
@@ -258,17 +292,21 @@ Open:
   lane is not exact, and register reads are judged within 12 cycles
   (Houndfish-RTR design review, R19 to R23).
 - bench weaknesses of the RTL repairs (run record RTL freeze, RTL repairs
-  after release 1.1 and Cut pinned streams): the second case of the
+  after release 1.1, Cut pinned streams and Owner moved under a cut
+  stream): the second case of the
   orphaned lane is judged only by the crossbar's `single_feeder` assertion;
   a tid written while a pinned stream's first word may be entering the
   ejection lane is not judged; the rest of a pinned stream that its owner
   keeps sending after a PIN enable clear is not modelled; a cut on a pinned
   mesh output lane is not run; the cut sequences use ejection lanes 1 and 3
-  with owner N0 only; `LANES` = 2 is not run.
-- an owner change on a pinned ejection lane with the enable kept does not
-  end the lane's stream, so a stream of the new owner that follows a cut
-  stream of the old one without a link fall keeps the old stream's tid; the
-  interface leaves the order of an owner change against data in flight
+  with owner N0 only; the owner-change sequences move ejection lane 1 from
+  N0 to S0 only, after every cut word has left, and never write the PIN
+  register in the cycle of a link's fall or rise; `LANES` = 2 is not run.
+- an owner change on a pinned ejection lane with the enable kept ends the
+  lane's stream only when that stream was cut by a fall of its owner's
+  link. A stream of the new owner that follows an open stream of the old
+  one, with no cut between them, continues that stream and keeps its tid;
+  the interface leaves the order of an owner change against data in flight
   free, and no sequence runs it.
 - the design is about 50% above the planned cell count, and the lane count
   stays 4 (run record First synthesis and the lane count).
@@ -276,14 +314,15 @@ Open:
   5.96 mW of its typical Liberty view plus the configuration's 1.5 mW, while
   the specification assumes 1.5 mW per SRAM. At 1.5 mW per register file the
   chosen grid gives 5.7 and 8.8 mV (Power grid).
-- hold at FF has +9.1 ps in both steppings of 1.1.2, a block-level figure;
-  flat timing at the top must still check the abutted paths with the real
-  skew between neighbours.
-- the select copies of crossbar output 17 (ejection lane 1) take their
-  enable from one NAND2 through two slew buffers with 75 loads in this
-  netlist, which gave the base -43.7 ps in its final report before the ECO
-  stage; the ECO stage's swaps closed it (run record RTL freeze, Layout of
-  the cut-stream repair), and the RTL's select terms are not restructured.
+- hold at FF has +6.4 ps in the base and in the revision of 1.1.3, a block-level
+  figure; flat timing at the top must still check the abutted paths with
+  the real skew between neighbours.
+- the select copies of a crossbar output take their enable from the lane
+  table's select terms through placement's slew buffers (in 1.1.2, one
+  NAND2 and two slew buffers with 75 loads for output 17, -43.7 ps in its
+  final report before the ECO stage). In 1.1.3 the worst such path, from
+  `u_e_port/link_up` to the copies of output 2, has +14.1 ps at sign-off;
+  the RTL's select terms are not restructured.
 
 ## Use
 
@@ -321,7 +360,8 @@ final report (detailed routing 1 h 23 min) and the ECO stage 1 h 40 min
 on the same machine, detailed routing of the base took 1 h 41 min and of
 the ECO stage 1 h 26 min, with a peak of 39.7 GB; in that of 1.1.2,
 1 h 36 min each (peak 40.1 GB), and the whole `make signoff` from an empty
-build/ 5 h 58 min; 1.0's records give 2 h 15 min
+build/ 5 h 58 min; in that of 1.1.3, 1 h 31 min and 1 h 28 min (peak
+40.0 GB), and the whole `make signoff` 5 h 41 min; 1.0's records give 2 h 15 min
 for detailed routing on another machine and a rebuild elsewhere 4 h 40 min;
 the times are those of one machine each.
 
