@@ -1019,9 +1019,13 @@ the paths between the two pass at sign-off.
 The layout picture runs/images/route_layout_1.1.3.png is drawn by
 scripts/layout_image.py from the base's final GDS of this run.
 
-``make release`` and ``make handoff`` were not run on this layout: the run
-took 5 h 41 min of the working session, and the release bars (about 1 h) and the
-hand-off views did not fit after it. In their place, ``signoff run --only gatesim`` ran in a
+``make release`` was not run on this layout: the run took 5 h 41 min of
+the working session, and the release bars (about 1 h) did not fit after it.
+``make handoff`` ran in the same clone after ``make signoff`` (06:31 to
+06:53 UTC, exit status 0) and wrote the views of both steppings; each SDC
+read back in a fresh session with its periods (base ``func``: rclk 925.926,
+pclk 1,851.852, sclk 1,017.253 ps; revision ``func``: rclk 892.857, pclk
+1,785.714 ps; ``shift``: 10,000 ps). In their place, ``signoff run --only gatesim`` ran in a
 clone of 6b99b72 on the release run's build/, so that the two owner-change
 sequences, which the sign-off runs of cfc33f6 did not have, ran on the
 gate-level netlists: 24 of 24 runs passed on the base's synthesized and

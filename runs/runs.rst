@@ -662,11 +662,12 @@ from the register-file model.
        (28 passed) and houndfish-revision (29 passed); base setup +7.2 ps
        misses the release target of +10 ps.
    * - release run of 1.1.3: a clean clone of main at cfc33f6 with an
-       empty build/, one ``make signoff SIGNOFF_ARGS=--record JOBS=12``
+       empty build/, one ``make signoff SIGNOFF_ARGS=--record JOBS=12``,
+       then ``make handoff``
      - cfc33f6 (RTL of 9fc2bdb)
      - synthesis to GDS, base's ECO stage (whole die routed again),
-       revision with 720 swaps, sign-off of both, own checks; release bars
-       and hand-off views not run
+       revision with 720 swaps, sign-off of both, own checks, hand-off
+       views; release bars not run
      - -43.0 (global route; -12.2 with scan_en and test_mode at 0); -27.1
        (final report); +14.1 (ECO stage's final report); +14.1 (base,
        sign-off); +12.0 at 892.9 ps (revision, sign-off)

@@ -25,7 +25,7 @@ files in two rows on the north and south edges.
 
 | Release | Commit on main | What it delivers |
 |---|---|---|
-| 1.1.3 | e8167b7 (run at cfc33f6, testbench of 6b99b72) | the repair of the tid after an owner change under a cut pinned stream (9fc2bdb) and the base's ECO margin of 14 ps (cfc33f6) in both steppings, built and signed off by one `make signoff SIGNOFF_ARGS=--record JOBS=12` from a clean checkout with an empty build/: SIGNOFF PASS both; `make release` and `make handoff` not run |
+| 1.1.3 | e8167b7 (run at cfc33f6, testbench of 6b99b72) | the repair of the tid after an owner change under a cut pinned stream (9fc2bdb) and the base's ECO margin of 14 ps (cfc33f6) in both steppings, built and signed off by one `make signoff SIGNOFF_ARGS=--record JOBS=12` from a clean checkout with an empty build/: SIGNOFF PASS both, `make handoff`; `make release` not run |
 | 1.1.2 | a400b90 (run at 6d8c2c2, testbench of 2aba0de) | the repair of the tid after a cut pinned stream (6d8c2c2) in both steppings, built and signed off by one `make signoff SIGNOFF_ARGS=--record JOBS=12` from a clean checkout with an empty build/: SIGNOFF PASS both, `make release` PASS on both, `make handoff`; base setup +7.2 ps misses the release target of +10 ps |
 | 1.1.1 | 8d0043c (run at fd6bf0b, flow of 81ab530) | the RTL repairs of dfaccc2 in both steppings, with the outline set in the flow: SIGNOFF PASS both, `make release` PASS on both, `make handoff` |
 | 1.1 | 8607065 (flow of 6e90aa7) | both steppings on clock trees balanced in the clock-tree stage: SIGNOFF PASS both, `make release` PASS on both |
@@ -37,8 +37,8 @@ tag.
 Release 1.1.3 is the current release: main from e8167b7 carries its RTL,
 flow, record (runs/signoff.csv) and run records, and the figures of this
 README are those of its release run unless a section says otherwise. Its
-release bars (`make release`) and hand-off views (`make handoff`) were not
-run; release 1.1.2 is the last release with both.
+release bars (`make release`) were not run; release 1.1.2 is the last
+release with them.
 
 ## Release 1.1.3
 
@@ -82,13 +82,17 @@ pins as in doc/pin_order.txt). In place of the release bars, `signoff run
 that the two new sequences ran on the gate-level netlists: 24 of 24 runs
 pass on the synthesized and final netlists of each stepping.
 
-`make release` and `make handoff` were not run on the layout of 1.1.3. The
-layout run took 5 h 41 min of the working session, which left no room in it for
-the release bars (about 1 h) or the hand-off views, so the release bars of
-1.1.3 are not judged and no hand-off views of 1.1.3 are written (Closed and
-open). The testbench that `make release` would run on both final netlists
-is that of 6b99b72, with the two new sequences; the sign-off runs of the
-release run used the testbench of cfc33f6, without them.
+`make release` was not run on the layout of 1.1.3. The layout run took
+5 h 41 min of the working session, which left no room in it for the release
+bars (about 1 h), so the release bars of 1.1.3, with their record check,
+are not judged (Closed and open). The testbench that `make release` would
+run on both final netlists is that of 6b99b72, with the two new sequences;
+the sign-off runs of the release run used the testbench of cfc33f6, without
+them. `make handoff` ran in the same clone after `make signoff` (06:31 to
+06:53 UTC, exit status 0) and wrote the views of both steppings
+(build/handoff/base and build/handoff/revision: GDS, LEF, netlist, Liberty
+at SS and FF, SPEF at SS, TT and FF, SDC for `func` and `shift`), each SDC
+read back in a fresh session with its periods.
 
 1.1.3 against 1.1.2, both from their release runs (sign-off figures from
 build/signoff/full and build/signoff/revision_full; the tree's figures from
@@ -231,7 +235,7 @@ Both steppings of release 1.1.3 are signed off: one `make signoff` from a
 clean checkout of cfc33f6 with an empty build/ gave SIGNOFF PASS for
 `houndfish` (28 checks pass) and for `houndfish-revision` (29 checks pass, frozen and goals among them) with an empty pending list, and the project's own checks pass on both
 final databases (run record RTL freeze, Layout of the owner-change repair).
-`make release` and `make handoff` were not run on 1.1.3 (below).
+`make handoff` wrote the views of both steppings; `make release` was not run on 1.1.3 (below).
 
 Closed: the interface specification and the plan, the design review tables
 (R1 to R23, and C1 to C5 of the clock-tree rebuild), the protocol model
@@ -241,7 +245,7 @@ self-checking testbench (twelve runs, with the eleven sequences of R13 to
 R23 and the eleven of the RTL repairs inside them), constraints for `func`
 and `shift`, the flow from synthesis through detailed routing, fill and GDS
 with 18 scan chains, three clock trees balanced in the clock-tree stage and
-the power grid to M9, the ECO stage, the hand-off views of both steppings (last written for 1.1.2)
+the power grid to M9, the ECO stage, the hand-off views of both steppings
 and the pin order, and the project's own checks with their failing cases.
 Every target of release 1.1.2 is met again in both steppings of 1.1.3 but
 one (section Release 1.1.3), and the base's setup target that 1.1.2 missed
@@ -253,10 +257,10 @@ and free branches 0.4 ps apart, and the clock network draws 10.75 mW.
 Open:
 
 - `make release` (the release bars of both steppings, with the record
-  check) and `make handoff` (the hand-off views) were not run on the layout
-  of 1.1.3: its `make signoff` took 5 h 41 min of the working session. Both can be
-  run from the release run's build/, in a clone of the same commit at the
-  same path (the flow's stamps hold paths), so that no stage runs again.
+  check) was not run on the layout of 1.1.3: its `make signoff` took
+  5 h 41 min of the working session. It can be run from the release run's
+  build/, in a clone of the same commit at the same path (the flow's stamps
+  hold paths), so that no stage runs again.
 - the sign-off runs of 1.1.3 simulated the testbench of cfc33f6, without
   the two owner-change sequences; on the testbench of 6b99b72, with them, `signoff run --only gatesim` passed 24 of 24 runs on the synthesized and final netlists of the base and 24 of 24 on those of the revision (build/signoff/gatesim_6b99b72 and gatesim_revision_6b99b72 of the release run's build/), and the bench on RTL 17 of 17 items. The record check of `make release` was not run.
 - the `rclk` spread at SS is 51.3 ps, against the target of at most 50 ps
